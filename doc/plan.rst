@@ -1,0 +1,501 @@
+=====================
+Longbill-L1D datasheet
+=====================
+
+Longbill-L1D is the 64 KB sectored L1 data cache of one GPU compute unit, on
+ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C. Four load-store ports
+reach four line-interleaved banks through a crossbar at the top level. Each
+bank is a hardened partition, l1d_bank, with its own tag and data SRAMs. A
+footprint prefetcher at the top learns which 32-byte sectors of a 512-byte
+region are used after a trigger load, and fetches that footprint from L2 on
+the next trigger miss by the same load.
+
+The cache is write-through with no write allocate. A STORE invalidates its
+sector and is acknowledged. The store data reaches L2 on the load-store
+unit's own path, so the L2 links carry fetches and fills only. The ports and
+what is seen at them are given in the Longbill-L1D interface specification.
+
+1 Organization
+==============
+
+1.1 Capacity and address map
+----------------------------
+
+The cache holds 4 banks x 32 sets x 4 ways of 128-byte lines, each of four
+32-byte sectors, which is 64 KB. Lines are interleaved over the banks by
+A[8:7], so the four lines of a 512-byte region lie in the four banks at the
+same set. A region's footprint of 16 sectors is four 4-bit sector masks, one
+for each bank. The address fields are given in section 1 of the interface
+specification.
+
+1.2 Memories
+------------
+
+All 36 SRAMs are ASAP7 fake macros, each used behind a wrapper. They have a
+typical-corner Liberty view only, so every path through them is timed with a
+10% derate. The table lists them.
+
+================== ============== ===== ============== ================================
+Macro              Size (um)      Count Wrapper        Use
+================== ============== ===== ============== ================================
+fakeram_256x128    16.72 x 84.00  16    l1d_sram_data  data, 1RW, 4 a bank
+fakeregfile_32x46  6.08 x 16.80   16    l1d_sram_tag   tags, 1R1W, one a way, 4 a bank
+fakeram7_256x32    8.36 x 42.00   4     l1d_sram_hist  history table, one a way, top
+================== ============== ===== ============== ================================
+
+Data SRAMs are used in pairs. SRAMs 0 and 1 hold ways 0 and 1, and SRAMs 2
+and 3 hold ways 2 and 3. The even SRAM of a pair holds bits 127:0 of each
+sector and the odd one bits 255:128. The row address is {way[0], set,
+sector}, so one access to a pair reads or writes a whole sector. A hit reads
+one pair and a fill writes one pair.
+
+The tag word has the fields below.
+
+======= ====== ======================================================
+Bits    Field  Meaning
+======= ====== ======================================================
+33:0    tag    A[47:14] of the line
+41:34   hset   history set that predicted the line
+43:42   hway   history way that predicted the line
+44      hvalid prediction record valid
+45      --     reserved, written 0
+======= ====== ======================================================
+
+A history entry is 32 bits, as below.
+
+======= ========== ====================================================
+Bits    Field      Meaning
+======= ========== ====================================================
+3:0     confidence saturating count, 0 to 15
+19:4    footprint  bit i for region offset i
+30:20   tag        PC[20:10] of the trigger load
+31      valid      entry valid
+======= ========== ====================================================
+
+The history set of a trigger is PC[9:2] XOR {offset, offset}, where offset is
+the trigger's region offset.
+
+1.3 Line state
+--------------
+
+Each sector of each line has four state bits in flip-flops: a two-bit state,
+a touched bit and a prefetched bit. A bank has 32 sets x 4 ways x 4 sectors x
+4 bits = 2,048 such flip-flops, so reset empties the cache in one cycle. The
+states are listed below.
+
+===== ======== ==============================================================
+Code  State    Meaning
+===== ======== ==============================================================
+0     I        not present
+1     V        valid data in the data SRAM
+2     P        pending, a fetch is outstanding
+3     D        pending, and the fill is to be dropped
+===== ======== ==============================================================
+
+A line is present in a way when any of its sectors is not I. A present line
+is protected, and is never chosen as a victim, while any of its sectors is P
+or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names its way. Touched is set by a LOAD or REPLAY that
+hits. Prefetched is set for each sector that a PREFETCH fetches. Both are
+cleared when a new line is allocated in the way and by invalidate-all.
+
+1.4 Units
+---------
+
+The RTL has the units below, one module per file. The active-region table size
+is the parameter ART_ENTRIES of l1d_top (8 to 32).
+
+================= ========= =====================================================
+Unit              Level     Function
+================= ========= =====================================================
+l1d_top           top       instances, reset distribution, scan ports
+l1d_reset_sync    top       two-flop reset synchronizer with test bypass
+l1d_ingress       top       port registers, two-entry buffer a port, registered ready
+l1d_xbar_alloc    top       grant of each bank to one requester a cycle
+l1d_return_mux    top       bank and register responses to the four return ports
+l1d_art           top       active-region table, access delay line, record handling
+l1d_hist          top       history table pipeline, lookup and training
+l1d_prefetch      top       prefetch slots, one a bank
+l1d_l2_req        top       fetch queues and merge onto the L2 request link
+l1d_fill          top       fill buffer of four beats, credits, shared fill bus
+l1d_config        top       registers, counters, CONFIG and ERROR responses
+l1d_bank          partition tag and data pipeline, line state, miss entries
+l1d_sram_data     both      wrapper of fakeram_256x128
+l1d_sram_tag      partition wrapper of fakeregfile_32x46
+l1d_sram_hist     top       wrapper of fakeram7_256x32
+l1d_clock_gate    both      wrapper of the ICG cell
+================= ========= =====================================================
+
+2 Pipeline
+==========
+
+2.1 Load hit
+------------
+
+A load hit takes 7 cycles from the accepting edge (edge 0) to the return
+valid (after edge 7), against a limit of 8. The stages are listed with the
+edge that ends each.
+
+===== ==== ================ ===========================================================
+Stage Edge Place            Work
+===== ==== ================ ===========================================================
+P0    0    top, north       request registered in the port buffer, bank decoded
+X1    1    top, centre      bank grant with credit check, request registered for the bank
+B1    2    bank             tag SRAM samples the set from the pins, B0 register takes the rest
+B2    3    bank             tag words registered at the SRAM pins
+B3    4    bank             tag compare, line state, hit way, data SRAM samples its address
+B4    5    bank             data registered at the SRAM pins
+B5    6    bank, north      partition output register
+R0    7    top, north band  return mux by byte lane, return register drives the port
+===== ==== ================ ===========================================================
+
+SRAM outputs are registered in the cycle that they are read. Every partition
+port is registered next to its pin, except the set index, which drives the
+tag SRAM read address straight from the pins. It is launched by the top's X1
+register, so the hit takes 7 cycles and one is held in reserve.
+
+2.2 Forwarding in the bank
+--------------------------
+
+The tag SRAM is read two edges before the compare completes. A tag word that
+either of the two older operations wrote to the same set is therefore
+forwarded into the compare, the younger one winning. This also covers the
+1R1W SRAM's read of a word in the cycle that it is written, which returns the
+old word. Line state and miss entries are read in B3 after the previous
+operation's update, so they need no forwarding. A FILL writes the data SRAM at
+the edge that ends its B3, so a LOAD one cycle behind reads the new data.
+
+2.3 Operations in B3
+--------------------
+
+Each kind of request does the following in B3, where "the line" is the way
+whose tag matches and whose line is present.
+
+LOAD and REPLAY
+   Sector V: hit, touched is set, DATA is returned and the request credit
+   (or the replay's miss entry) is released. Sector P or D: the load waits on
+   the sector in a miss entry. Sector I: it becomes P, a fetch of that sector
+   is queued and the load waits on it. No line: a victim is chosen. If there is
+   one, an eviction record is sent when the old line has a touched or
+   prefetched sector, the new tag word is written, the sector becomes P, the
+   others I, and the load waits on a fetch. With no victim the load waits in
+   its entry, blocked on the set. A LOAD takes a free miss entry and a REPLAY
+   keeps its own.
+STORE
+   Sector V becomes I and P becomes D. STORE_ACK is returned in every case.
+PREFETCH
+   The sectors of its mask that are I become P and prefetched, and are fetched
+   with the prefetch flag in one fetch. With no line, a victim is taken as for
+   a load and the tag word is written with the prediction record. A present
+   line whose tag word holds no valid prediction record gets the prefetch's
+   record written into it. The prefetch
+   waits in a miss entry until all its sectors are filled. It is dropped, and
+   its credit returned, when no sector is left to fetch or no victim exists.
+FILL
+   Sector P: the data is written and the sector becomes V. Sector D: nothing
+   is written and the sector becomes I. In both cases the loads that wait on
+   the sector become ready to replay, the sector leaves the mask of a waiting
+   prefetch, and loads blocked on the set become ready. A fill for a sector
+   that is neither P nor D is dropped.
+
+The victim is the lowest way with no present line. Otherwise it is the first
+unprotected way at or after the bank's rotating victim pointer, which advances
+past each way that it gives.
+
+While a set holds a load that was blocked and has not yet taken a way, a
+victim in that set goes only to such a load. Any other LOAD or REPLAY that
+needs a victim there becomes BLOCKED behind it, and a PREFETCH there is
+dropped. Without this rule new lines could take every way that a replay frees
+before the blocked load's replay reaches B3, and that load could wait for
+ever.
+
+2.4 Miss entries and replay
+---------------------------
+
+A bank has 16 miss entries, one for each request credit. An entry holds the
+port, id, tag, set and sector of its load, or the line and remaining sector
+mask of its prefetch, the way that it waits on, its state and its age. The
+states are listed below.
+
+========= =====================================================================
+State     Meaning
+========= =====================================================================
+WAIT      a load waits for the fill of its sector
+BLOCKED   a load found all four ways of its set protected
+READY     a load can replay, offered on replay_valid
+ISSUED    its REPLAY request is in the pipeline
+PREFETCH  a prefetch waits for the fills of its sectors
+========= =====================================================================
+
+READY entries are offered oldest first, and the offer may change to an older
+entry that becomes ready before it is granted. A BLOCKED entry becomes READY
+when a fill for its set is handled or any entry of its set retires, because
+either can remove the protection of a way. A replay that misses again re-runs
+the miss path in its own entry, keeps its age, and reuses the way that holds
+its tag where that line is present.
+
+Each entry that needs a fetch holds a fetch-pending bit, so at most 16
+fetches wait in a bank. They are sent oldest first while the bank holds a
+fetch credit.
+
+2.5 Invalidate-all
+------------------
+
+The bank applies ``inv_all`` to the line state in one edge, after the update
+of the operation then completing B3. Every V sector becomes I, every P sector
+becomes D, and touched and prefetched are cleared. A fill then in B1 or B2
+finds its sector D and is dropped. One completing B3 at that edge is
+overwritten to I, and its waiters still replay and fetch again.
+
+3 Crossbar and allocation
+=========================
+
+3.1 Grants
+----------
+
+Each cycle l1d_xbar_alloc gives each bank at most one requester, in the
+priority order fill, replay, prefetch, then the port heads in round robin. A
+port is granted at most once a cycle, and a granted replay for port p blocks
+port p's head in that cycle. Two replays for one port in one cycle are served in
+round-robin order of the banks. A CONFIG request, and any request answered
+with ERROR, takes its port's grant for the cycle with no bank. l1d_config
+answers it with the same 7-cycle latency. Every response therefore lands in a
+return slot that nothing else uses, and the return mux needs no queue.
+
+3.2 Credits
+-----------
+
+The allocator holds 16 request credits for each bank. It takes one for each
+LOAD or PREFETCH that it grants, and a bank returns it as given in section 4.3
+of the interface specification. A LOAD is granted only with a credit free,
+and a PREFETCH only while 8 or more are free, so prefetches cannot starve
+demand loads. A replay owns its miss entry and takes none. The loop is about 6
+cycles, so a bank keeps one load a cycle with up to 10 misses outstanding.
+
+3.3 Fills
+---------
+
+Fill beats are registered at the pins and queued in a four-beat buffer. The
+oldest beat is sent to its bank as a FILL request, which no other request can
+delay. Its data follows on one 256-bit fill bus that the four banks share, in
+the next cycle. The beat's buffer entry is then freed and its credit returned
+on ``l2_fill_credit``.
+
+4 Footprint prefetch
+====================
+
+4.1 Active regions
+------------------
+
+The active-region table (ART) has ART_ENTRIES fully associative entries. Each
+holds a region, the trigger's region offset, the history set and tag of its
+trigger, and the footprint gathered so far.
+
+Every LOAD and STORE granted to a bank is recorded in a delay line beside the
+bank pipeline, with its region offset and PC. The record meets the bank's
+``ret_miss`` in the cycle where the bank's response would be, and the ART
+handles all four banks' records there in one cycle. Each record sets its
+sector in a matching entry. A LOAD record with ``ret_miss`` and no matching
+entry is a trigger. Of the triggers in one cycle, the lowest bank's is taken.
+Its entry is allocated with the sectors of every record of that cycle in its
+region, so simultaneous triggers and accesses of one region merge. The other
+triggers of that cycle are not recorded. Because the records are handled at
+the bank's response time, a trigger is allocated before any later access of
+its region is applied, and no access close behind a trigger is lost.
+
+A free entry is taken first. With none free, the entry at the replacement
+pointer is replaced, and its footprint is written to the history table as if
+its region had been evicted.
+
+4.2 Prediction
+--------------
+
+A trigger looks up its history set. On a tag hit with confidence at or above
+the threshold in CTRL, and with prefetch enabled, the footprint less the
+trigger's own sector becomes one PREFETCH request for each bank whose mask is
+not empty. Each carries the prediction record {valid, way, set}. l1d_prefetch
+holds one request for each bank, and a new one is dropped while that slot is
+full.
+
+4.3 Training
+------------
+
+Eviction records queue at the top in one two-record FIFO for each bank. A
+record that finds its FIFO full is dropped and counted in DROPPED. Records
+are handled in round-robin order of the banks, each when the history pipeline
+can take its operations, and wait in their FIFO until then. A record whose region
+has an ART entry ends that generation: the gathered footprint is written to
+the trigger's history entry and the ART entry is freed. A record with a valid
+prediction record adjusts that entry's confidence, up by one when a
+prefetched sector was touched, and otherwise down by one when any sector was
+prefetched.
+
+A footprint write to a set whose valid way has the trigger's tag replaces the
+footprint and keeps the confidence. Otherwise the lowest invalid way, or else
+the way with the lowest confidence, gets the new entry with confidence 2.
+
+4.4 History pipeline
+--------------------
+
+The history table reads a set in all four ways, modifies one way and writes it
+back. Operations are taken in the priority order lookup, replacement
+training, then eviction records. One replacement training waits in a holding
+register, and a second one that finds it full is dropped. The single port
+starts at most one read-modify-write every two cycles, and lookups use the
+free read edges. An operation reads its set at edge n, registers the four words at edge
+n+1, and a training operation writes at edge n+2. Because the SRAMs are
+single-port, a write has the port at its edge and a read waits. An operation
+whose words are registered at the edge where an older operation writes the
+same set takes the written word in place of the SRAM's, so a lookup or
+training read that follows always sees the written value. This update and
+forward is the top's hardest single-cycle path, and is placed next to the
+history SRAMs.
+
+5 Reset and configuration
+=========================
+
+rst_n is asynchronous and active low. l1d_reset_sync makes a synchronous reset
+for the top, and a register for each partition drives its rst_n. In
+test_mode the synchronizer is bypassed. The request ports raise ready only
+after every partition has left reset. The history table is cleared by a
+256-cycle sweep after reset. The registers and their reset values are given in
+section 2.6 of the interface specification.
+
+The L2 keeps running while the cache alone is reset, so fill credits are set
+up again through ``l2_fill_reset``, as given in section 2.5 of the interface
+specification. The L2 then also discards the fetches made before the reset, so
+that an old fill cannot answer a new fetch of the same sector.
+
+6 Clock gating and test
+=======================
+
+Every flip-flop is a scan flip-flop with a synchronous reset, since ASAP7 has
+no scan flip-flop with an asynchronous reset. Wide registers that load on an
+enable (the data registers at the SRAM outputs, the partition output register,
+the fill bus, the return registers, buffer entries and ART entries) are clocked
+through ICG cells behind l1d_clock_gate. The test enable of each gate is
+scan_en or test_mode.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+A partition is about 163 x 109 um (1.5:1) at a starting utilization of 53%,
+counting cells, taps and macros over the core. The four data SRAMs sit along
+the south edge in two mirrored pairs, their pins facing a channel of about
+30 um between the two SRAMs of a pair, where the sector's 256 output
+registers are placed. The tag SRAMs stand in the centre column. The
+line-state flip-flops and the B0 to B2 logic fill the north band and the
+centre. All partition pins are on the north edge, facing the top. Free sites
+are kept beside the SRAM pin edges, where hold buffers crowd.
+
+7.2 Top level
+-------------
+
+The four partitions stand in a row along the die's south edge, u_bank0 at the
+west, with channels of 10 um, within the 12 um limit. The top region above
+them is about 100 um tall, set by the horizontal wiring of the crossbar:
+about 1,200 wires cross the die's centre line. The die is therefore about
+700 x 225 um.
+
+The return registers and the request ingress sit in a band along the north
+edge. The request pins of the four ports (about 350) are grouped at the
+centre of the north edge, over the allocator, so that X1 has no long wire.
+Return data pins are ordered by byte lane (byte k of all four ports
+together), with the return mux under its lane. This halves the horizontal
+return wiring against grouping by port. The allocator and the ART sit at the
+centre, the history SRAMs and their pipeline just west of centre, and the
+fill buffer and L2 request merge at the east. L2 pins are on the east edge
+above u_bank3 and test pins on the west edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. The top crosses a
+partition only vertically on M7, so all horizontal top wiring stays in the top
+region.
+
+8 Clock
+=======
+
+The clock enters at the southwest corner. A trunk on M6 and M7, with a
+double-width, double-spacing rule and a repeater about every 100 um, runs
+north in the west margin and then east along the south band of the top
+region. Its repeaters are large clock inverters or SLVT buffers, about 33 ps
+for each 100 um at SS, because RVT buffers take about 46 ps. The trunk taps
+each partition's clock pin (north edge, centre) and the top's leaf trees, and
+the near taps are delayed to match the far ones. SRAM clock pins hang on the
+register tree of their level.
+
+The insertion budget at SS with 5% derate is shared as below, against the
+limit of 590 ps.
+
+=================================== ========
+Part                                Budget
+=================================== ========
+driving cell of the clock port      25 ps
+trunk, about 925 um to the far sinks 280 ps
+tree inside a partition or top leaf 180 ps
+reserve                             105 ps
+total                               590 ps
+=================================== ========
+
+Skew is held to 80 ps within a partition and 100 ps across levels.
+
+9 Power
+=======
+
+Each partition has a grid on M1 to M6 with its supply pins on M6. The top's
+M7 straps cross the partitions and connect to those pins. The 3% static drop
+limit is shared as 1% in a partition and 2% at the top, since their drops
+add. SRAM power is taken as 6, 1.5 and 2.5 mW for each data, tag and history
+SRAM. The top's drop analysis loads each l1d_bank instance with its full power
+from the workload run, SRAMs and logic, at its M6 supply pins.
+
+10 Budgets
+==========
+
+10.1 Port budgets of the top
+----------------------------
+
+The port budgets are input and output delays in the SDC, counted from the
+mean clock arrival at the registers.
+
+======== =============== =========== ============ ========================
+Ports    Modes           Input delay Output delay Inside the block
+======== =============== =========== ============ ========================
+lsu_*    func, capture   380 ps      430 ps       563 ps in, 513 ps out
+l2_*     func, capture   500 ps      500 ps       443 ps in and out
+all      shift           3.0 ns      3.0 ns       7.0 ns
+======== =============== =========== ============ ========================
+
+10.2 Timing limits
+------------------
+
+Setup uncertainty is 28 ps and hold uncertainty 5 ps. Cells and nets carry a
+5% derate, early and late, and the typical-only SRAM views 10%. The maximum
+transition is 150 ps. SLVT cells are at most 28% of the cells at each level,
+and hold buffers take under 10% of the cell area in a partition and 8% at the
+top.
+
+10.3 ECO room
+-------------
+
+The B0 revision is a timing ECO on the routed A0 database with hold
+uncertainty 10 ps and maximum transition 100 ps, adding or resizing at most 5%
+of a level's instances and moving at most 1%. A partition has about 22,000
+instances, so about 1,100 changes are allowed. A0 leaves room for it by the
+free sites beside the SRAM pin edges and by the ordinary margins of its own
+repair. The B0 violations are counted on the first routed A0 database of each
+level, and A0's margins are raised before A0 closes if they exceed 5%.
+
+11 Known limitations
+====================
+
+The prefetcher trades accuracy for size in two places, and neither affects
+the data returned.
+
+- An eviction record that waits in its FIFO while a new generation of its
+  region starts ends that new generation, so the footprint written holds only
+  the accesses of the new generation so far.
+- A prediction record names a history set and way but not the history tag. If
+  the way is given to another PC before the record returns, the confidence of
+  the new entry is adjusted instead.
