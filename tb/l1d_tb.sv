@@ -1,0 +1,1401 @@
+// -----------------------------------------------------------------------------
+// l1d_tb.sv
+// Self-checking top-level testbench of Longbill-L1D
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module l1d_tb;
+  import l1d_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and pins
+  // ---------------------------------------------------------------------------
+  real    period_ns = 0.943;
+  real    high_ns   = 0.471;
+  real    low_ns    = 0.472;
+  logic   clk       = 0;
+  logic   rst_n     = 0;
+  longint edges     = 0;
+
+  logic         req_valid  [4];
+  logic         req_ready  [4];
+  logic [1:0]   req_op     [4];
+  logic [42:0]  req_addr   [4];
+  logic [31:0]  req_pc     [4];
+  logic [7:0]   req_id     [4];
+  logic         ret_valid  [4];
+  logic [1:0]   ret_status [4];
+  logic [7:0]   ret_id     [4];
+  logic [255:0] ret_data   [4];
+
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [40:0]  l2_req_addr;
+  logic [3:0]   l2_req_sectors;
+  logic         l2_req_prefetch;
+  logic         l2_fill_valid;
+  logic [42:0]  l2_fill_addr;
+  logic [255:0] l2_fill_data;
+  logic         l2_fill_credit;
+  logic         l2_fill_reset;
+
+  logic         scan_en   = 0;
+  logic         test_mode = 0;
+  logic [19:0]  scan_in   = '0;
+  logic [19:0]  scan_out;
+
+  l1d_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lsu_req0_valid  (req_valid[0]),
+    .lsu_req0_ready  (req_ready[0]),
+    .lsu_req0_op     (req_op[0]),
+    .lsu_req0_addr   (req_addr[0]),
+    .lsu_req0_pc     (req_pc[0]),
+    .lsu_req0_id     (req_id[0]),
+    .lsu_req1_valid  (req_valid[1]),
+    .lsu_req1_ready  (req_ready[1]),
+    .lsu_req1_op     (req_op[1]),
+    .lsu_req1_addr   (req_addr[1]),
+    .lsu_req1_pc     (req_pc[1]),
+    .lsu_req1_id     (req_id[1]),
+    .lsu_req2_valid  (req_valid[2]),
+    .lsu_req2_ready  (req_ready[2]),
+    .lsu_req2_op     (req_op[2]),
+    .lsu_req2_addr   (req_addr[2]),
+    .lsu_req2_pc     (req_pc[2]),
+    .lsu_req2_id     (req_id[2]),
+    .lsu_req3_valid  (req_valid[3]),
+    .lsu_req3_ready  (req_ready[3]),
+    .lsu_req3_op     (req_op[3]),
+    .lsu_req3_addr   (req_addr[3]),
+    .lsu_req3_pc     (req_pc[3]),
+    .lsu_req3_id     (req_id[3]),
+    .lsu_ret0_valid  (ret_valid[0]),
+    .lsu_ret0_status (ret_status[0]),
+    .lsu_ret0_id     (ret_id[0]),
+    .lsu_ret0_data   (ret_data[0]),
+    .lsu_ret1_valid  (ret_valid[1]),
+    .lsu_ret1_status (ret_status[1]),
+    .lsu_ret1_id     (ret_id[1]),
+    .lsu_ret1_data   (ret_data[1]),
+    .lsu_ret2_valid  (ret_valid[2]),
+    .lsu_ret2_status (ret_status[2]),
+    .lsu_ret2_id     (ret_id[2]),
+    .lsu_ret2_data   (ret_data[2]),
+    .lsu_ret3_valid  (ret_valid[3]),
+    .lsu_ret3_status (ret_status[3]),
+    .lsu_ret3_id     (ret_id[3]),
+    .lsu_ret3_data   (ret_data[3]),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_ready    (l2_req_ready),
+    .l2_req_addr     (l2_req_addr),
+    .l2_req_sectors  (l2_req_sectors),
+    .l2_req_prefetch (l2_req_prefetch),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_addr    (l2_fill_addr),
+    .l2_fill_data    (l2_fill_data),
+    .l2_fill_credit  (l2_fill_credit),
+    .l2_fill_reset   (l2_fill_reset),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  l1d_tb_l2 l2 (
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_ready    (l2_req_ready),
+    .l2_req_addr     (l2_req_addr),
+    .l2_req_sectors  (l2_req_sectors),
+    .l2_req_prefetch (l2_req_prefetch),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_addr    (l2_fill_addr),
+    .l2_fill_data    (l2_fill_data),
+    .l2_fill_credit  (l2_fill_credit),
+    .l2_fill_reset   (l2_fill_reset)
+  );
+
+  always @(posedge clk) edges <= edges + 1;
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+  string  test_name   = "";
+  int     seed        = 1;
+  longint now         = 0;
+  longint cycle_limit = 40000;
+  bit     checking    = 0;
+
+  bit     reset_low   = 1;
+  longint fall_cycle  = 0;
+  longint rise_cycle  = 0;
+
+  l1d_request port_queue [4][$];
+  l1d_request presented  [4];
+  bit         id_busy    [4][256];
+  int         id_next    [4];
+  int         port_count [4];
+  int         port_limit = 48;
+
+  longint unsigned tag_counter = 64'h100;
+  int unsigned     pc_counter  = 1;
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+  task automatic finish_fail(string reason);
+    $display("test %s failed at edge %0d (%0t)", test_name, now, $realtime);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One cycle: every check and drive happens at the falling edge, then the
+  // test thread runs
+  // ---------------------------------------------------------------------------
+  event cycle_done;
+
+  always @(negedge clk) begin
+    now = edges;
+    watch_reset();
+    if (checking) begin
+      if (!in_reset_window()) collect_responses();
+      l2.tick(now, reset_low || now <= rise_cycle + 4);
+      drive_ports();
+      model.end_of_edge(now);
+      if (model.failed) finish_fail(model.failure);
+    end
+    if (now > cycle_limit) finish_fail($sformatf("watchdog: %0d cycles without the end of the run", cycle_limit));
+    -> cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset of the cache and its visible behaviour
+  // ---------------------------------------------------------------------------
+  function automatic bit in_reset_window();
+    return now >= fall_cycle + 3 && (reset_low || now <= rise_cycle + 2);
+  endfunction
+
+  function automatic void forget_requests();
+    model.reset();
+    for (int port = 0; port < 4; port++) begin
+      foreach (id_busy[port][id]) id_busy[port][id] = 0;
+      port_count[port] = 0;
+      if (presented[port] != null) begin
+        id_busy[port][presented[port].id] = 1;
+        port_count[port] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void watch_reset();
+    if (now == fall_cycle + 3) begin
+      forget_requests();
+      checking = 1;
+    end
+    if (checking && in_reset_window()) begin
+      for (int port = 0; port < 4; port++) begin
+        if (req_ready[port] !== 0) model.fail($sformatf("lsu_req%0d_ready high in reset", port));
+        if (ret_valid[port] !== 0) model.fail($sformatf("lsu_ret%0d_valid high in reset", port));
+      end
+      if (l2_req_valid !== 0)   model.fail("l2_req_valid high in reset");
+      if (l2_fill_credit !== 0) model.fail("l2_fill_credit high in reset");
+      if (l2_fill_reset !== 1)  model.fail("l2_fill_reset low in reset");
+    end
+    if (checking && !reset_low && now == rise_cycle + 4)
+      for (int port = 0; port < 4; port++)
+        if (req_ready[port] !== 1)
+          model.fail($sformatf("lsu_req%0d_ready still low four cycles after rst_n rose", port));
+  endfunction
+
+  task automatic apply_reset(int low_cycles);
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    run(low_cycles);
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+  endtask
+
+  task automatic wait_ready();
+    while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3]) || in_reset_window() || reset_low) step();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Responses
+  // ---------------------------------------------------------------------------
+  function automatic void collect_responses();
+    for (int port = 0; port < 4; port++)
+      if (ret_valid[port]) begin
+        model.respond(port, int'(ret_status[port]), ret_id[port], ret_data[port], now);
+        if (id_busy[port][ret_id[port]] && (presented[port] == null || presented[port].id != ret_id[port])) begin
+          id_busy[port][ret_id[port]] = 0;
+          port_count[port]--;
+        end
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request ports: valid is held with every field until the transfer
+  // ---------------------------------------------------------------------------
+  function automatic int free_id(int port);
+    for (int step_count = 0; step_count < 256; step_count++) begin
+      int id;
+      id = (id_next[port] + step_count) % 256;
+      if (!id_busy[port][id]) begin
+        id_next[port] = (id + 1) % 256;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void drive_ports();
+    for (int port = 0; port < 4; port++) begin
+      if (presented[port] == null) begin
+        req_valid[port] = 0;
+        req_op[port]    = '0;
+        req_addr[port]  = '0;
+        req_pc[port]    = '0;
+        req_id[port]    = '0;
+        if (port_queue[port].size() != 0 && port_queue[port][0].earliest <= now + 1 && port_count[port] < port_limit) begin
+          int id;
+          id = free_id(port);
+          if (id >= 0) begin
+            l1d_request request;
+            request            = port_queue[port].pop_front();
+            request.id         = 8'(id);
+            id_busy[port][id]  = 1;
+            port_count[port]++;
+            presented[port]    = request;
+            req_valid[port]    = 1;
+            req_op[port]       = 2'(request.op);
+            req_addr[port]     = request.addr;
+            req_pc[port]       = request.pc;
+            req_id[port]       = request.id;
+          end
+        end
+      end
+      if (presented[port] != null && req_ready[port] === 1) begin
+        model.accept(presented[port], now + 1);
+        presented[port] = null;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request helpers for the tests
+  // ---------------------------------------------------------------------------
+  function automatic longint unsigned fresh_tag();
+    tag_counter++;
+    return tag_counter;
+  endfunction
+
+  // PCs differ in bits 20:10, so no two share a history entry
+  function automatic logic [31:0] fresh_pc();
+    pc_counter++;
+    return 32'h4000_0000 | ((pc_counter % 2048) << 10);
+  endfunction
+
+  function automatic l1d_request issue(int port, int op, sector_t address, logic [31:0] pc, int delay);
+    l1d_request request;
+    request          = new(port, op, address, pc);
+    request.earliest = now + 2 + delay;
+    port_queue[port].push_back(request);
+    return request;
+  endfunction
+
+  function automatic l1d_request load(int port, sector_t address, logic [31:0] pc, int delay = 0);
+    return issue(port, OP_LOAD, address, pc, delay);
+  endfunction
+
+  // The write data reaches L2 now and the STORE request follows after the
+  // delay, as the load-store unit waits for the L2's acknowledgement
+  function automatic l1d_request store(int port, sector_t address, int delay = 1);
+    l1d_request request;
+    int unsigned version;
+    version               = model.write(address);
+    request               = issue(port, OP_STORE, address, 32'h5000_0000 | (32'(port) << 2), delay < 1 ? 1 : delay);
+    request.store_version = version;
+    return request;
+  endfunction
+
+  function automatic l1d_request config_access(int port, int index, bit write, logic [31:0] value, int delay = 0);
+    sector_t address;
+    address = '0;
+    address[3:0] = 4'(index);
+    address[4]   = write;
+    return issue(port, OP_CONFIG, address, value, delay);
+  endfunction
+
+  task automatic wait_done(l1d_request request);
+    while (!request.done && !request.lost) step();
+  endtask
+
+  task automatic wait_all(l1d_request requests[$]);
+    foreach (requests[index]) wait_done(requests[index]);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int port = 0; port < 4; port++)
+      if (port_queue[port].size() != 0 || presented[port] != null) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int port = 0; port < 4; port++)
+      if (port_queue[port].size() != 0 || presented[port] != null) return 0;
+    return !model.busy();
+  endfunction
+
+  task automatic wait_idle();
+    while (!ports_idle()) step();
+  endtask
+
+  task automatic read_register(int index, output logic [31:0] value);
+    l1d_request request;
+    request = config_access(0, index, 0, 0);
+    wait_done(request);
+    value = request.data[31:0];
+  endtask
+
+  task automatic write_register(int index, logic [31:0] value);
+    l1d_request request;
+    request = config_access(0, index, 1, value);
+    wait_done(request);
+  endtask
+
+  // Loads every sector of a list, four a cycle, and waits for them
+  task automatic warm(sector_t sectors[$], logic [31:0] pc);
+    foreach (sectors[index]) void'(load(index % 4, sectors[index], pc + 32'(4 * (index % 8)), 1 + index / 4));
+    wait_idle();
+  endtask
+
+  function automatic void expect_fetches(sector_t address, int expected, string what);
+    if (l2.fetched(address) != expected)
+      model.fail($sformatf("%s: sector %h fetched %0d times, expected %0d", what, address, l2.fetched(address), expected));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random traffic over a pool of sectors
+  // ---------------------------------------------------------------------------
+  sector_t pool[$];
+  logic [31:0] pool_pcs[$];
+
+  function automatic void make_pool(int tags, int sets, int first_set, int pcs);
+    longint unsigned tag_list[$];
+    pool.delete();
+    pool_pcs.delete();
+    for (int tag = 0; tag < tags; tag++) tag_list.push_back(fresh_tag());
+    for (int tag = 0; tag < tags; tag++)
+      for (int set = 0; set < sets; set++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int sector = 0; sector < 4; sector++)
+            pool.push_back(make_sector(tag_list[tag], first_set + set, bank, sector));
+    for (int index = 0; index < pcs; index++) pool_pcs.push_back(fresh_pc());
+  endfunction
+
+  function automatic sector_t pool_pick();
+    return pool[model.random.range(0, pool.size() - 1)];
+  endfunction
+
+  function automatic logic [31:0] pool_pc();
+    return pool_pcs[model.random.range(0, pool_pcs.size() - 1)];
+  endfunction
+
+  // One cycle of random requests; percentages of loads and stores among issues
+  function automatic void random_cycle(int issue_percent, int store_percent, int config_percent, int store_delay_max);
+    for (int port = 0; port < 4; port++) begin
+      int choice;
+      if (port_queue[port].size() > 2 || !model.random.chance(issue_percent)) continue;
+      choice = model.random.range(0, 99);
+      if (choice < store_percent)
+        void'(store(port, pool_pick(), model.random.range(1, store_delay_max)));
+      else if (choice < store_percent + config_percent) begin
+        if (port == 0) void'(config_access(0, model.random.range(0, 7), 0, 0, 0));
+        else if (model.random.chance(50)) void'(config_access(port, model.random.range(0, 6), model.random.chance(30), 32'h30, 0));
+        else void'(issue(port, OP_RESERVED, pool_pick(), pool_pc(), 0));
+      end else
+        void'(load(port, pool_pick(), pool_pc(), 0));
+    end
+  endfunction
+
+  task automatic random_traffic(int cycles, int issue_percent, int store_percent, int config_percent, int store_delay_max);
+    repeat (cycles) begin
+      random_cycle(issue_percent, store_percent, config_percent, store_delay_max);
+      step();
+    end
+  endtask
+
+  function automatic void l2_timing(int ready_percent, int latency_min, int latency_max, int beat_percent);
+    l2.ready_percent = ready_percent;
+    l2.latency_min   = latency_min;
+    l2.latency_max   = latency_max;
+    l2.beat_percent  = beat_percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Footprint helpers
+  // ---------------------------------------------------------------------------
+
+  // The other sectors of a footprint, read by the four ports at full rate
+  // right behind the trigger, each cycle in four different banks
+  function automatic void footprint_reads(sector_t base, int trigger, logic [15:0] footprint, logic [31:0] pc, int start);
+    int remaining [4][$];
+    int cycle;
+    for (int offset = 0; offset < 16; offset++)
+      if (footprint[offset] && offset != trigger) remaining[offset / 4].push_back(offset);
+    cycle = 0;
+    while (remaining[0].size() + remaining[1].size() + remaining[2].size() + remaining[3].size() != 0) begin
+      for (int port = 0; port < 4; port++) begin
+        int bank;
+        bank = (port + cycle) % 4;
+        if (remaining[bank].size() != 0)
+          void'(load(port, region_sector(base, remaining[bank].pop_front()), pc, start + cycle));
+      end
+      cycle++;
+    end
+  endfunction
+
+  task automatic footprint_burst(sector_t base, int trigger, logic [15:0] footprint, logic [31:0] pc, bit wait_for_it = 1);
+    while (!queues_empty()) step();
+    void'(load(0, region_sector(base, trigger), pc, 1));
+    footprint_reads(base, trigger, footprint, pc, 2);
+    if (wait_for_it) wait_idle();
+  endtask
+
+  // Seven new lines through the set of one bank, one at a time, replace the
+  // region's line there whatever the victim pointer's start
+  task automatic evict_line(sector_t base, int bank);
+    l1d_request request;
+    for (int count = 0; count < 7; count++) begin
+      request = load(0, make_sector(fresh_tag(), set_of(base), bank, 0), fresh_pc());
+      wait_done(request);
+    end
+    run(60);
+  endtask
+
+  // A lone trigger, then the prefetch fetches of its region are compared
+  // with the footprint less the trigger's sector
+  task automatic expect_prediction(sector_t base, int trigger, logic [15:0] footprint, logic [31:0] pc, bit expected,
+                                   string what);
+    longint      start;
+    logic [15:0] wanted;
+    logic [15:0] seen;
+    l1d_request  request;
+    int          previous [16];
+    start  = now;
+    wanted = footprint & ~(16'h1 << trigger);
+    request = load(0, region_sector(base, trigger), pc, 1);
+    wait_done(request);
+    run(150);
+    seen = l2.prefetched_in_region(base, start);
+    if (expected && seen != wanted)
+      model.fail($sformatf("%s: prefetch fetches named sectors %h of the region, expected %h", what, seen, wanted));
+    if (!expected && seen != 0)
+      model.fail($sformatf("%s: prefetch fetches named sectors %h, expected none", what, seen));
+    for (int offset = 0; offset < 16; offset++) previous[offset] = l2.fetched(region_sector(base, offset));
+    footprint_reads(base, trigger, footprint, pc, 1);
+    wait_idle();
+    if (expected)
+      for (int offset = 0; offset < 16; offset++)
+        if (wanted[offset] && l2.fetched(region_sector(base, offset)) != previous[offset])
+          model.fail($sformatf("%s: prefetched sector %h fetched again by a demand load", what,
+                               region_sector(base, offset)));
+    $display("%s: prefetch fetches covered %h of %h", what, seen, wanted);
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained four-port hits, throughput and latency figures
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    sector_t     working [4][$];
+    sector_t     all_sectors[$];
+    l1d_request  window[$];
+    l1d_request  request;
+    longint      tags [2];
+    longint      first_accept;
+    longint      last_accept;
+    longint      window_start;
+    longint      window_end;
+    longint      bytes;
+    int          latency_max;
+    int          isolated;
+    int          count_at [longint];
+    real         bytes_per_cycle;
+    int          window_cycles;
+
+    tags[0] = fresh_tag();
+    tags[1] = fresh_tag();
+    make_pool(1, 8, 0, 8);
+    for (int tag = 0; tag < 2; tag++)
+      for (int set = 0; set < 8; set++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int sector = 0; sector < 4; sector++) begin
+            working[bank].push_back(make_sector(tags[tag], set, bank, sector));
+            all_sectors.push_back(make_sector(tags[tag], set, bank, sector));
+          end
+
+    // Warm-up fills the working set
+    warm(all_sectors, 32'h4100_0000);
+    run(40);
+
+    // Hit without contention
+    request = load(0, working[2][5], 32'h4100_0040);
+    wait_done(request);
+    isolated = request.latency();
+    run(20);
+
+    // Four ports in four different banks every cycle
+    window_cycles = 1600;
+    for (int cycle = 0; cycle < window_cycles; cycle++)
+      for (int port = 0; port < 4; port++) begin
+        int bank;
+        bank = (port + cycle + cycle / 7) % 4;
+        window.push_back(load(port, working[bank][model.random.range(0, working[bank].size() - 1)],
+                              32'h4100_0000 + 32'(4 * model.random.range(0, 15)), 1 + cycle));
+      end
+    wait_all(window);
+
+    first_accept = window[0].accept_edge;
+    last_accept  = window[0].accept_edge;
+    latency_max  = isolated;
+    foreach (window[index]) begin
+      if (window[index].accept_edge < first_accept) first_accept = window[index].accept_edge;
+      if (window[index].accept_edge > last_accept) last_accept = window[index].accept_edge;
+      if (window[index].latency() > latency_max) latency_max = window[index].latency();
+      if (count_at.exists(window[index].response_edge)) count_at[window[index].response_edge]++;
+      else count_at[window[index].response_edge] = 1;
+    end
+    window_start = first_accept + HIT_LATENCY + 16;
+    window_end   = last_accept + HIT_LATENCY - 16;
+    bytes = 0;
+    for (longint edge_number = window_start; edge_number <= window_end; edge_number++)
+      if (count_at.exists(edge_number)) bytes += 32 * count_at[edge_number];
+    bytes_per_cycle = real'(bytes) / real'(window_end - window_start + 1);
+    $display("FIGURE hit_bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    $display("workload: %0d hits accepted over %0d edges, isolated hit %0d edges", window.size(),
+             last_accept - first_accept + 1, isolated);
+    if (bytes != 128 * (window_end - window_start + 1))
+      model.fail($sformatf("four ports hitting four banks returned %0.2f bytes a cycle, not 128", bytes_per_cycle));
+    if (latency_max != HIT_LATENCY)
+      model.fail($sformatf("hit latency %0d edges without contention, not %0d", latency_max, HIT_LATENCY));
+
+    // Mixed traffic after the window: stores and new lines among the hits
+    foreach (working[bank]) foreach (working[bank][index]) pool.push_back(working[bank][index]);
+    random_traffic(400, 90, 8, 0, 6);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // prefetch: training by eviction and by table replacement, prediction
+  // ---------------------------------------------------------------------------
+  task automatic test_prefetch();
+    sector_t     base;
+    logic [31:0] pc;
+    logic [31:0] value;
+    logic [15:0] pattern;
+    longint      start;
+
+    // History sweep after reset
+    run(300);
+
+    // Footprint of all 16 sectors, trained when one of the region's lines
+    // is evicted
+    pc    = fresh_pc();
+    base  = make_sector(fresh_tag(), 3, 0, 0);
+    start = now;
+    footprint_burst(base, 0, 16'hFFFF, pc);
+    if (l2.prefetch_fetches_since(start) != 0)
+      model.fail("prefetch fetches before any footprint was trained");
+    evict_line(base, 0);
+    expect_prediction(make_sector(fresh_tag(), 5, 0, 0), 0, 16'hFFFF, pc, 1, "trained by eviction");
+
+    // More regions than the active-region table holds: replaced entries train
+    pc      = fresh_pc();
+    pattern = 16'b1000_0100_0110_0001;
+    start   = now;
+    for (int region = 0; region < 48; region++) begin
+      footprint_burst(make_sector(fresh_tag(), 8 + region % 24, 0, 0), 5, pattern, pc, 0);
+      run(12);
+    end
+    wait_idle();
+    run(60);
+    expect_prediction(make_sector(fresh_tag(), 6, 0, 0), 5, pattern, pc, 1, "trained by replacement");
+
+    read_register(REG_PREFETCHES, value);
+    if (value == 0) model.fail("PREFETCHES reads 0 after prefetches were fetched");
+    $display("prefetch: PREFETCHES reads %0d", value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // conflicts: bank conflicts and one sector from several ports
+  // ---------------------------------------------------------------------------
+  task automatic test_conflicts();
+    sector_t    warm_sectors[$];
+    sector_t    bank_sectors [4][$];
+    l1d_request requests[$];
+    longint     tags [2];
+    int         patterns [5];
+
+    tags[0] = fresh_tag();
+    tags[1] = fresh_tag();
+    for (int tag = 0; tag < 2; tag++)
+      for (int set = 0; set < 4; set++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int sector = 0; sector < 4; sector++) begin
+            warm_sectors.push_back(make_sector(tags[tag], set, bank, sector));
+            bank_sectors[bank].push_back(make_sector(tags[tag], set, bank, sector));
+          end
+    warm(warm_sectors, fresh_pc());
+
+    // All four ports on one bank: one grant a cycle, in turn
+    for (int bank = 0; bank < 4; bank++) begin
+      longint first_response;
+      longint last_response;
+      longint first_accept;
+      longint last_accept;
+      int     in_window;
+      int     per_port [4];
+      int     window_length;
+      requests.delete();
+      for (int cycle = 0; cycle < 120; cycle++)
+        for (int port = 0; port < 4; port++)
+          requests.push_back(load(port, bank_sectors[bank][model.random.range(0, bank_sectors[bank].size() - 1)],
+                                  fresh_pc(), 1 + cycle));
+      wait_all(requests);
+      first_response = requests[0].response_edge;
+      last_response  = requests[0].response_edge;
+      foreach (requests[index]) begin
+        if (requests[index].response_edge < first_response) first_response = requests[index].response_edge;
+        if (requests[index].response_edge > last_response) last_response = requests[index].response_edge;
+      end
+      in_window = 0;
+      per_port  = '{0, 0, 0, 0};
+      foreach (requests[index])
+        if (requests[index].response_edge >= first_response + 8 && requests[index].response_edge <= last_response - 8) begin
+          in_window++;
+          per_port[requests[index].port]++;
+        end
+      window_length = int'(last_response - first_response - 15);
+      if (in_window != window_length)
+        model.fail($sformatf("bank %0d answered %0d loads in %0d cycles with four ports waiting", bank, in_window,
+                             window_length));
+      for (int port = 0; port < 4; port++)
+        if (per_port[port] < window_length / 4 - 2 || per_port[port] > window_length / 4 + 2)
+          model.fail($sformatf("bank %0d served port %0d %0d times in %0d cycles", bank, port, per_port[port],
+                               window_length));
+    end
+
+    // One sector from two, three or four ports in one cycle, hit and miss
+    patterns = '{4'b0011, 4'b1100, 4'b1111, 4'b1010, 4'b1101};
+    for (int trial = 0; trial < 20; trial++) begin
+      sector_t address;
+      int      mask;
+      bit      fresh;
+      bit      with_store;
+      mask       = patterns[trial % 5];
+      fresh      = trial % 2;
+      with_store = (trial % 4 == 3) && mask != 4'b1111;
+      address    = fresh ? make_sector(fresh_tag(), 24 + trial % 4, trial % 4, trial % 4)
+                         : bank_sectors[trial % 4][model.random.range(0, bank_sectors[trial % 4].size() - 1)];
+      for (int port = 0; port < 4; port++)
+        if (mask[port]) void'(load(port, address, fresh_pc(), 1));
+        else if (with_store) begin
+          void'(store(port, address, 1));
+          with_store = 0;
+        end
+      wait_idle();
+      if (fresh && !((trial % 4 == 3) && mask != 4'b1111)) expect_fetches(address, 1, "one sector from several ports");
+    end
+
+    // Random conflicts: half the requests on bank 0
+    make_pool(3, 2, 0, 6);
+    foreach (warm_sectors[index]) pool.push_back(warm_sectors[index]);
+    l2_timing(80, 8, 40, 100);
+    repeat (800) begin
+      for (int port = 0; port < 4; port++)
+        if (port_queue[port].size() < 2 && model.random.chance(85)) begin
+          sector_t address;
+          address = pool_pick();
+          if (model.random.chance(50)) address[3:2] = 2'b00;
+          if (model.random.chance(10)) void'(store(port, address, model.random.range(1, 8)));
+          else void'(load(port, address, pool_pc(), 0));
+        end
+      step();
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stores: stores against pending fills, store then load, write delays
+  // ---------------------------------------------------------------------------
+  task automatic test_stores();
+    sector_t    hot[$];
+    l1d_request waiting[$];
+    l1d_request written;
+    l1d_request after;
+
+    // A STORE to a pending sector with loads waiting on it
+    for (int trial = 0; trial < 8; trial++) begin
+      sector_t address;
+      address = make_sector(fresh_tag(), trial, trial % 4, trial % 4);
+      l2.hold[address] = 1;
+      waiting.delete();
+      for (int port = 0; port < 3; port++) waiting.push_back(load(port, address, fresh_pc(), 1 + port * (trial % 3)));
+      run(20);
+      written = store(3, address, model.random.range(1, 20));
+      wait_done(written);
+      foreach (waiting[index]) waiting[index].min_version = written.store_version;
+      run(model.random.range(0, 10));
+      l2.release_sector(address);
+      wait_all(waiting);
+      if (l2.fetched(address) < 2)
+        model.fail($sformatf("loads waiting on sector %h did not fetch again after a STORE dropped its fill", address));
+    end
+
+    // The fill's beat and the STORE close together, in either order
+    for (int offset = -8; offset <= 8; offset++) begin
+      sector_t    address;
+      l1d_request first;
+      address = make_sector(fresh_tag(), 16 + (offset + 8) % 8, (offset + 8) % 4, 2);
+      l2.hold[address] = 1;
+      first = load(0, address, fresh_pc());
+      while (l2.fetched(address) == 0) step();
+      run(6);
+      if (offset >= 0) begin
+        l2.release_sector(address);
+        run(offset);
+        written = store(1, address, model.random.range(1, 3));
+      end else begin
+        written = store(1, address, model.random.range(1, 3));
+        run(-offset);
+        l2.release_sector(address);
+      end
+      wait_done(written);
+      after = load(2, address, fresh_pc());
+      wait_done(after);
+      wait_done(first);
+    end
+
+    // STORE then LOAD of one sector in consecutive cycles, on two ports and on one
+    for (int trial = 0; trial < 8; trial++) begin
+      sector_t address;
+      int      fetches;
+      address = make_sector(fresh_tag(), 24 + trial % 4, trial % 4, trial % 4);
+      after   = load(0, address, fresh_pc());
+      wait_done(after);
+      run(4);
+      fetches = l2.fetched(address);
+      written = store(trial % 2 ? 0 : 1, address, 2);
+      after   = load(0, address, fresh_pc(), 3);
+      after.min_version = written.store_version;
+      wait_done(after);
+      wait_done(written);
+      if (written.accept_edge + 1 != after.accept_edge && trial % 2 == 0)
+        model.fail("the STORE and LOAD were not accepted in consecutive cycles");
+      expect_fetches(address, fetches + 1, "LOAD one cycle behind a STORE");
+    end
+
+    // Random stores and loads with variable L2 write delays
+    make_pool(2, 1, 28, 4);
+    for (int index = 0; index < 8; index++) hot.push_back(pool[model.random.range(0, pool.size() - 1)]);
+    pool = hot;
+    l2_timing(80, 4, 30, 90);
+    random_traffic(1200, 50, 35, 0, 40);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // invalidate: invalidate-all with fills outstanding and loads waiting
+  // ---------------------------------------------------------------------------
+  task automatic test_invalidate();
+    sector_t     present[$];
+    sector_t     pending[$];
+    int unsigned newest [sector_t];
+    l1d_request  requests[$];
+    l1d_request  reloads[$];
+    l1d_request  command;
+    longint      tag_present;
+    longint      tag_pending;
+
+    tag_present = fresh_tag();
+    tag_pending = fresh_tag();
+    for (int set = 0; set < 4; set++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int sector = 0; sector < 4; sector++) present.push_back(make_sector(tag_present, set, bank, sector));
+    warm(present, fresh_pc());
+
+    // Misses held at the L2, two loads waiting on each sector
+    for (int set = 4; set < 6; set++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int sector = 0; sector < 2; sector++) begin
+          sector_t address;
+          address = make_sector(tag_pending, set, bank, sector);
+          pending.push_back(address);
+          l2.hold[address] = 1;
+        end
+    foreach (pending[index]) begin
+      requests.push_back(load(index % 4, pending[index], fresh_pc(), 1 + index / 4));
+      requests.push_back(load((index + 1) % 4, pending[index], fresh_pc(), 8 + index / 4));
+    end
+    run(60);
+
+    // New data for the present lines reaches L2 without a STORE yet
+    foreach (present[index]) newest[present[index]] = model.write(present[index]);
+
+    // Invalidate-all, with loads on the other ports granted in the same cycle
+    command = config_access(0, REG_INVALIDATE, 1, 32'h1);
+    for (int port = 1; port < 4; port++) begin
+      l1d_request request;
+      request = load(port, present[port * 4 + port], fresh_pc());
+      request.min_version = newest[present[port * 4 + port]];
+      reloads.push_back(request);
+    end
+    wait_done(command);
+
+    // Every present line must now miss
+    foreach (present[index]) begin
+      l1d_request request;
+      request = load(index % 4, present[index], fresh_pc(), 1 + index / 4);
+      request.min_version = newest[present[index]];
+      reloads.push_back(request);
+    end
+    wait_all(reloads);
+    foreach (present[index])
+      if (l2.fetched(present[index]) < 2)
+        model.fail($sformatf("sector %h was not fetched again after invalidate-all", present[index]));
+
+    // The held fills are dropped and their loads fetch again
+    foreach (pending[index]) l2.release_sector(pending[index]);
+    wait_idle();
+    foreach (pending[index])
+      if (l2.fetched(pending[index]) < 2)
+        model.fail($sformatf("pending sector %h was not fetched again after invalidate-all", pending[index]));
+
+    // Random traffic with invalidate-all every so often
+    make_pool(3, 3, 8, 6);
+    l2_timing(90, 10, 60, 100);
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(model.random.range(60, 160), 70, 12, 0, 10);
+      void'(config_access(0, REG_INVALIDATE, 1, 32'h1));
+    end
+    random_traffic(100, 70, 12, 0, 10);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // config: registers, errors, 7-cycle slots, prefetch disable
+  // ---------------------------------------------------------------------------
+  task automatic test_config();
+    logic [31:0] value;
+    l1d_request  requests[$];
+    sector_t     warm_sectors[$];
+    sector_t     bank_sectors [4][$];
+    logic [31:0] expected [7];
+    sector_t     base;
+    logic [31:0] pc;
+    int          misses;
+
+    // Reset values
+    expected = '{CTRL_RESET, 0, 0, 0, 0, 0, IDENT_VALUE};
+    for (int index = 0; index < 7; index++) begin
+      l1d_request request;
+      request = config_access(0, index, 0, 0);
+      request.expect_latency = HIT_LATENCY;
+      wait_done(request);
+      if (request.data[31:0] !== expected[index])
+        model.fail($sformatf("register %0d reads %h after reset, expected %h", index, request.data[31:0], expected[index]));
+    end
+
+    // Unknown registers, CONFIG on ports 1 to 3, op 3, all in their slots
+    for (int index = 7; index < 16; index++) begin
+      requests.push_back(config_access(0, index, 0, 0, 1 + index));
+      requests.push_back(config_access(0, index, 1, 32'hFFFF_FFFF, 1 + index));
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (port != 0) begin
+        requests.push_back(config_access(port, REG_CTRL, 0, 0, 30));
+        requests.push_back(config_access(port, REG_IDENT, 1, 32'h0, 31));
+      end
+      requests.push_back(issue(port, OP_RESERVED, make_sector(fresh_tag(), 0, port, 0), 0, 32));
+    end
+    foreach (requests[index]) requests[index].expect_latency = HIT_LATENCY;
+    wait_all(requests);
+
+    // Writes: CTRL keeps its defined bits, read-only registers keep their value
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    read_register(REG_CTRL, value);
+    write_register(REG_CTRL, 32'h0000_0000);
+    write_register(REG_CTRL, 32'h0000_0F30);
+    read_register(REG_CTRL, value);
+    write_register(REG_CTRL, CTRL_RESET);
+    write_register(REG_INVALIDATE, 32'h0);
+    read_register(REG_INVALIDATE, value);
+    for (int index = REG_HITS; index <= REG_IDENT; index++) begin
+      l1d_request request;
+      request = config_access(0, index, 1, 32'h1234_5678);
+      wait_done(request);
+      if (request.data[31:0] !== expected[index])
+        model.fail($sformatf("write to read-only register %0d returned %h", index, request.data[31:0]));
+    end
+
+    // Exact counts once the traffic has settled
+    for (int set = 0; set < 4; set++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int sector = 0; sector < 4; sector++) begin
+          warm_sectors.push_back(make_sector(tag_counter + 1, set, bank, sector));
+          bank_sectors[bank].push_back(make_sector(tag_counter + 1, set, bank, sector));
+        end
+    void'(fresh_tag());
+    warm(warm_sectors, fresh_pc());
+    misses = warm_sectors.size();
+    run(20);
+    check_counts(misses, 0);
+
+    // Port 0 mixes register accesses with hits, the others hit, every
+    // response in its 7-cycle slot
+    requests.delete();
+    for (int cycle = 0; cycle < 300; cycle++)
+      for (int port = 0; port < 4; port++) begin
+        l1d_request request;
+        int bank;
+        bank = (port + cycle) % 4;
+        if (port == 0 && cycle % 3 != 2) begin
+          int index;
+          index = model.random.range(0, 6);
+          if (cycle % 29 == 0) request = config_access(0, REG_CTRL, 1, model.random.next(), 1 + cycle);
+          else request = config_access(0, index, 0, 0, 1 + cycle);
+        end else
+          request = load(port, bank_sectors[bank][model.random.range(0, 15)], fresh_pc(), 1 + cycle);
+        request.expect_latency = HIT_LATENCY;
+        requests.push_back(request);
+      end
+    wait_all(requests);
+    run(20);
+    check_counts(misses, 0);
+
+    // Prefetch enable and confidence threshold
+    write_register(REG_CTRL, CTRL_RESET);
+    while (now - rise_cycle < 300) step();
+    pc   = fresh_pc();
+    base = make_sector(fresh_tag(), 9, 0, 0);
+    footprint_burst(base, 0, 16'hFFFF, pc);
+    evict_line(base, 0);
+    write_register(REG_CTRL, 32'h20);
+    expect_prediction(make_sector(fresh_tag(), 10, 0, 0), 0, 16'hFFFF, pc, 0, "prefetch disabled");
+    write_register(REG_CTRL, 32'h31);
+    expect_prediction(make_sector(fresh_tag(), 11, 0, 0), 0, 16'hFFFF, pc, 0, "threshold above confidence");
+    write_register(REG_CTRL, 32'h21);
+    expect_prediction(make_sector(fresh_tag(), 12, 0, 0), 0, 16'hFFFF, pc, 1, "prefetch enabled");
+    read_register(REG_PREFETCHES, value);
+    if (value == 0) model.fail("PREFETCHES reads 0 after a prediction");
+    read_register(REG_HITS, value);
+    read_register(REG_MISSES, value);
+    read_register(REG_DROPPED, value);
+  endtask
+
+  // HITS equals the DATA responses, MISSES the loads that missed
+  task automatic check_counts(int misses, int prefetches);
+    logic [31:0] value;
+    longint      hits;
+    hits = model.data_responses;
+    read_register(REG_HITS, value);
+    if (value != 32'(hits)) model.fail($sformatf("HITS reads %0d after %0d DATA responses", value, hits));
+    read_register(REG_MISSES, value);
+    if (value != 32'(misses)) model.fail($sformatf("MISSES reads %0d after %0d misses", value, misses));
+    read_register(REG_PREFETCHES, value);
+    if (value != 32'(prefetches)) model.fail($sformatf("PREFETCHES reads %0d, expected %0d", value, prefetches));
+    read_register(REG_DROPPED, value);
+    if (value != 0) model.fail($sformatf("DROPPED reads %0d with no eviction", value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // l2slow: back-pressure, slow fills, hits beside outstanding misses
+  // ---------------------------------------------------------------------------
+  task automatic test_l2slow();
+    sector_t    warm_sectors[$];
+    sector_t    bank_sectors [4][$];
+    l1d_request misses[$];
+    l1d_request hits[$];
+    longint     tags [2];
+    longint     miss_tag;
+    longint     first_accept;
+    longint     last_accept;
+    int         per_bank [4];
+    int         window_length;
+
+    tags[0] = fresh_tag();
+    tags[1] = fresh_tag();
+    for (int tag = 0; tag < 2; tag++)
+      for (int set = 0; set < 4; set++)
+        for (int bank = 0; bank < 4; bank++)
+          for (int sector = 0; sector < 4; sector++) begin
+            warm_sectors.push_back(make_sector(tags[tag], set, bank, sector));
+            bank_sectors[bank].push_back(make_sector(tags[tag], set, bank, sector));
+          end
+    warm(warm_sectors, fresh_pc());
+
+    // Ten misses in every bank, held at the L2, then hits in every bank
+    l2_timing(30, 150, 250, 100);
+    l2.hold_all = 1;
+    miss_tag = fresh_tag();
+    for (int cycle = 0; cycle < 10; cycle++)
+      for (int port = 0; port < 4; port++)
+        misses.push_back(load(port, make_sector(miss_tag, 8 + cycle, (port + cycle) % 4, port), fresh_pc(), 1 + cycle));
+    for (int cycle = 0; cycle < 300; cycle++)
+      for (int port = 0; port < 4; port++) begin
+        int bank;
+        bank = (port + cycle) % 4;
+        hits.push_back(load(port, bank_sectors[bank][model.random.range(0, bank_sectors[bank].size() - 1)], fresh_pc(),
+                            12 + cycle));
+      end
+    wait_all(hits);
+    foreach (misses[index])
+      if (misses[index].done) model.fail("a miss was answered while its fill was held");
+    first_accept = hits[0].accept_edge;
+    last_accept  = hits[0].accept_edge;
+    foreach (hits[index]) begin
+      if (hits[index].accept_edge < first_accept) first_accept = hits[index].accept_edge;
+      if (hits[index].accept_edge > last_accept) last_accept = hits[index].accept_edge;
+    end
+    per_bank = '{0, 0, 0, 0};
+    foreach (hits[index])
+      if (hits[index].response_edge >= first_accept + HIT_LATENCY + 10 && hits[index].response_edge <= last_accept + HIT_LATENCY - 10)
+        per_bank[bank_of(hits[index].addr)]++;
+    window_length = int'(last_accept - first_accept - 19);
+    $display("l2slow: hits per bank %0d %0d %0d %0d in %0d cycles with ten misses outstanding in each", per_bank[0],
+             per_bank[1], per_bank[2], per_bank[3], window_length);
+    for (int bank = 0; bank < 4; bank++)
+      if (per_bank[bank] < window_length)
+        model.fail($sformatf("bank %0d returned %0d hits in %0d cycles with ten misses outstanding", bank, per_bank[bank],
+                             window_length));
+    l2.hold_all = 0;
+    wait_all(misses);
+
+    // Random traffic under heavy back-pressure and slow, sparse fills
+    make_pool(5, 6, 10, 8);
+    l2_timing(20, 60, 200, 50);
+    random_traffic(1500, 60, 10, 0, 8);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset: reset of the cache alone in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic test_reset();
+    int          lengths [3];
+    logic [31:0] value;
+    l1d_request  through_reset[$];
+    sector_t     address;
+    l1d_request  held_load;
+    l1d_request  written;
+    l1d_request  after;
+
+    // Reset in mid-traffic with fills in flight, held requests waiting
+    lengths = '{6, 1, 3};
+    make_pool(4, 4, 0, 6);
+    l2_timing(80, 20, 80, 100);
+    for (int round = 0; round < 3; round++) begin
+      write_register(REG_CTRL, 32'h50);
+      random_traffic(150 + 37 * round, 90, 10, 3, 6);
+      apply_reset(lengths[round]);
+      random_traffic(40, 90, 10, 3, 6);
+      wait_idle();
+      read_register(REG_CTRL, value);
+    end
+
+    // Requests waiting through reset are taken in the through_reset cycle of ready
+    through_reset.push_back(config_access(0, REG_CTRL, 0, 0, 1));
+    through_reset.push_back(store(1, pool_pick(), 1));
+    through_reset.push_back(load(2, pool_pick(), pool_pc(), 1));
+    through_reset.push_back(issue(3, OP_RESERVED, pool_pick(), 0, 1));
+    run(2);
+    apply_reset(5);
+    wait_all(through_reset);
+    foreach (through_reset[index])
+      if (through_reset[index].accept_edge > rise_cycle + 5)
+        model.fail($sformatf("request waiting through reset accepted at edge %0d, rst_n rose in cycle %0d",
+                             through_reset[index].accept_edge, rise_cycle));
+
+    // A fill held back across reset, its beat sent as the reset begins
+    address = make_sector(fresh_tag(), 20, 1, 3);
+    l2.hold[address] = 1;
+    held_load = load(0, address, fresh_pc());
+    while (l2.fetched(address) == 0) step();
+    run(10);
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    run(1);
+    l2.release_sector(address);
+    run(3);
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+    wait_ready();
+    written = store(1, address, 3);
+    wait_done(written);
+    after = load(2, address, fresh_pc());
+    after.min_version = written.store_version;
+    wait_done(after);
+    expect_fetches(address, 2, "load after reset and store");
+
+    // Registers are back at their reset values
+    read_register(REG_CTRL, value);
+    if (value !== CTRL_RESET) model.fail($sformatf("CTRL reads %h after reset", value));
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // r1: loads to one absent line, store then load, load behind a fill
+  // ---------------------------------------------------------------------------
+  task automatic test_r1();
+    l1d_request requests[$];
+    l1d_request written;
+    l1d_request after;
+    sector_t    address;
+    longint     tags [4];
+    int         latency [int];
+
+    // Back-to-back loads to one absent line from one port
+    tags[0] = fresh_tag();
+    for (int sector = 0; sector < 4; sector++) requests.push_back(load(0, make_sector(tags[0], 20, 1, sector), fresh_pc(), 1 + sector));
+    requests.push_back(load(0, make_sector(tags[0], 20, 1, 3), fresh_pc(), 5));
+    wait_all(requests);
+    for (int sector = 0; sector < 4; sector++) expect_fetches(make_sector(tags[0], 20, 1, sector), 1, "back-to-back loads, one port");
+    check_four_ways(tags[0], 20, 1);
+
+    // Back-to-back loads to one absent line from four ports
+    requests.delete();
+    tags[0] = fresh_tag();
+    for (int port = 0; port < 4; port++) requests.push_back(load(port, make_sector(tags[0], 21, 2, port), fresh_pc(), 1));
+    for (int port = 0; port < 4; port++) requests.push_back(load(port, make_sector(tags[0], 21, 2, 1), fresh_pc(), 2));
+    wait_all(requests);
+    for (int sector = 0; sector < 4; sector++) expect_fetches(make_sector(tags[0], 21, 2, sector), 1, "back-to-back loads, four ports");
+    check_four_ways(tags[0], 21, 2);
+
+    // STORE then LOAD of one sector in the next cycle
+    for (int trial = 0; trial < 4; trial++) begin
+      int fetches;
+      address = make_sector(fresh_tag(), 22, trial, 0);
+      after   = load(0, address, fresh_pc());
+      wait_done(after);
+      run(3);
+      fetches = l2.fetched(address);
+      written = store(trial, address, 2);
+      after   = load((trial + 1) % 4, address, fresh_pc(), 3);
+      after.min_version = written.store_version;
+      wait_done(after);
+      expect_fetches(address, fetches + 1, "LOAD one cycle behind a STORE");
+    end
+
+    // LOAD at every distance from the fill beat of its sector
+    l2_timing(100, 1, 1, 100);
+    l2.spread = 0;
+    for (int distance = -4; distance <= 8; distance++) begin
+      longint     beat_cycle;
+      l1d_request miss;
+      address = make_sector(fresh_tag(), 23, 3, 1);
+      l2.hold[address] = 1;
+      miss = load(0, address, fresh_pc());
+      while (l2.fetched(address) == 0) step();
+      run(4);
+      beat_cycle = now + 6;
+      after = load(1, address, fresh_pc(), int'(beat_cycle - now) + distance - 1);
+      while (now < beat_cycle - 1) step();
+      l2.release_sector(address);
+      step();
+      if (l2.last_beat_addr != address || l2.last_beat_edge != beat_cycle)
+        model.fail("the held beat was not sent in the planned cycle");
+      wait_done(after);
+      wait_done(miss);
+      latency[distance] = after.latency();
+      expect_fetches(address, 1, "LOAD near the fill of its sector");
+    end
+    $display("r1: latency of the second load by its distance from the beat: %p", latency);
+    if (latency[8] != HIT_LATENCY)
+      model.fail($sformatf("LOAD nine cycles behind the beat of its sector took %0d edges", latency[8]));
+  endtask
+
+  // A set takes four lines: three more tags beside the line, then no refetch
+  task automatic check_four_ways(longint tag, int set, int bank);
+    longint     others [3];
+    int         previous [16];
+    l1d_request requests[$];
+    for (int index = 0; index < 3; index++) others[index] = fresh_tag();
+    for (int index = 0; index < 3; index++)
+      for (int sector = 0; sector < 4; sector++) begin
+        l1d_request request;
+        request = load(sector, make_sector(others[index], set, bank, sector), fresh_pc());
+        wait_done(request);
+      end
+    for (int sector = 0; sector < 4; sector++) begin
+      previous[sector] = l2.fetched(make_sector(tag, set, bank, sector));
+      for (int index = 0; index < 3; index++) previous[4 + 4 * index + sector] = l2.fetched(make_sector(others[index], set, bank, sector));
+    end
+    for (int sector = 0; sector < 4; sector++) begin
+      requests.push_back(load(sector, make_sector(tag, set, bank, sector), fresh_pc(), 1));
+      for (int index = 0; index < 3; index++) requests.push_back(load(sector, make_sector(others[index], set, bank, sector), fresh_pc(), 2 + index));
+    end
+    wait_all(requests);
+    for (int sector = 0; sector < 4; sector++) begin
+      if (l2.fetched(make_sector(tag, set, bank, sector)) != previous[sector])
+        model.fail($sformatf("line %h was not kept beside three others of its set", make_sector(tag, set, bank, 0)));
+      for (int index = 0; index < 3; index++)
+        if (l2.fetched(make_sector(others[index], set, bank, sector)) != previous[4 + 4 * index + sector])
+          model.fail($sformatf("line %h was not kept in a set of four lines", make_sector(others[index], set, bank, 0)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // r3: five or more lines of one set missing together
+  // ---------------------------------------------------------------------------
+  task automatic test_r3();
+    l1d_request requests[$];
+    longint     tags [8];
+
+    // Four lines missing, a fifth waiting, four more loads joining, then
+    // the four fills back to back
+    for (int variant = 0; variant < 3; variant++) begin
+      requests.delete();
+      for (int index = 0; index < 6; index++) tags[index] = fresh_tag();
+      l2.hold_all = 1;
+      l2.in_order = 1;
+      for (int port = 0; port < 4; port++) requests.push_back(load(port, make_sector(tags[port], 9, 2, 0), fresh_pc(), 1));
+      run(15);
+      requests.push_back(load(0, make_sector(tags[4], 9, 2, 0), fresh_pc()));
+      if (variant == 2) requests.push_back(load(1, make_sector(tags[5], 9, 2, 1), fresh_pc()));
+      run(15);
+      for (int port = 0; port < 4; port++)
+        requests.push_back(load(port, make_sector(tags[port], 9, 2, variant == 1 ? 1 : 0), fresh_pc(), 1));
+      run(40);
+      l2.hold_all = 0;
+      wait_all(requests);
+      foreach (requests[index])
+        if (requests[index].latency() > 400)
+          model.fail($sformatf("load of a full set took %0d edges", requests[index].latency()));
+      l2.in_order = 0;
+    end
+
+    // Eight lines of one set cycling under long L2 latency
+    model.outstanding_bound = 1500;
+    l2_timing(90, 60, 120, 100);
+    for (int index = 0; index < 8; index++) tags[index] = fresh_tag();
+    pool.delete();
+    for (int index = 0; index < 8; index++)
+      for (int sector = 0; sector < 4; sector++) pool.push_back(make_sector(tags[index], 7, 1, sector));
+    pool_pcs.delete();
+    for (int index = 0; index < 4; index++) pool_pcs.push_back(fresh_pc());
+    port_limit = 6;
+    random_traffic(1500, 30, 5, 0, 4);
+    wait_idle();
+    port_limit = 48;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: mixed requests on all ports with random L2 timing
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    make_pool(6, 4, 0, 8);
+    for (int round = 0; round < 8; round++) begin
+      l2_timing(model.random.range(40, 100), model.random.range(2, 20), model.random.range(20, 80), model.random.range(60, 100));
+      l2.in_order = model.random.chance(30);
+      if (model.random.chance(40)) void'(config_access(0, REG_CTRL, 1, model.random.next(), 0));
+      if (model.random.chance(25)) void'(config_access(0, REG_INVALIDATE, 1, 32'h1, 0));
+      random_traffic(600, model.random.range(30, 95), model.random.range(5, 25), 6, model.random.range(1, 30));
+    end
+    wait_idle();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+  initial begin
+    for (int port = 0; port < 4; port++) begin
+      req_valid[port]  = 0;
+      req_op[port]     = '0;
+      req_addr[port]   = '0;
+      req_pc[port]     = '0;
+      req_id[port]     = '0;
+      presented[port]  = null;
+      id_next[port]    = 0;
+      port_count[port] = 0;
+      foreach (id_busy[port][id]) id_busy[port][id] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    model   = new(longint'(seed) + 64'd1000 * longint'(test_name.len()));
+    model.trace = $test$plusargs("trace");
+    tag_counter = 64'h100 + 64'h10000 * longint'(seed);
+  end
+
+  initial begin
+    #(0.001);
+    forever begin
+      #(low_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    #(0.002);
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   cycle_limit = 12000;
+      "l2slow":     cycle_limit = 12000;
+      default:      cycle_limit = 20000;
+    endcase
+
+    // Reset from time zero
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = 0;
+    run(10);
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+    wait_ready();
+
+    case (test_name)
+      "workload":    test_workload();
+      "prefetch":    test_prefetch();
+      "conflicts":   test_conflicts();
+      "stores":      test_stores();
+      "invalidate":  test_invalidate();
+      "config":      test_config();
+      "l2slow":      test_l2slow();
+      "reset":       test_reset();
+      "r1":          test_r1();
+      "r3":          test_r3();
+      "random":      test_random();
+      default:       finish_fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    run(20);
+    if (model.failed) finish_fail(model.failure);
+    $display("test %s: %0d responses, %0d fetches, %0d beats, %0d edges", test_name, model.responses, l2.fetches,
+             l2.beats_sent, now);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
