@@ -23,11 +23,25 @@
     "rtl/l1d_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "l1d_tb",
-    "files": ["tb/l1d_model_pkg.sv", "tb/l1d_tb_l2.sv", "tb/l1d_tb.sv"],
+    "files": [
+      "tb/l1d_model_pkg.sv",
+      "tb/l1d_tb_l2.sv",
+      "tb/l1d_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -46,9 +60,28 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/l1d_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_32x46", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_32x46",
+    "fakeram7_256x32",
+    "l1d_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/l1d_top/settings.tcl", "sdc": ["constraints/l1d_top_func.sdc"]},
-  "goal": {"figure": "bench_hit_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/l1d_top/settings.tcl",
+    "sdc": [
+      "constraints/l1d_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

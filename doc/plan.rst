@@ -1,6 +1,6 @@
-=====================
+======================
 Longbill-L1D datasheet
-=====================
+======================
 
 Longbill-L1D is the 64 KB sectored L1 data cache of one GPU compute unit, on
 ASAP7 at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C. Four load-store ports
@@ -102,7 +102,8 @@ cleared when a new line is allocated in the way and by invalidate-all.
 ---------
 
 The RTL has the units below, one module per file. The active-region table size
-is the parameter ART_ENTRIES of l1d_top (8 to 32).
+is the parameter ART_ENTRIES of l1d_top (8 to 32). It is set to 8, which
+brings the top nearest its estimate of 19,000 cells (section 12).
 
 ================= ========= =====================================================
 Unit              Level     Function
@@ -141,8 +142,8 @@ Stage Edge Place            Work
 P0    0    top, north       request registered in the port buffer, bank decoded
 X1    1    top, centre      bank grant with credit check, request registered for the bank
 B1    2    bank             tag SRAM samples the set from the pins, B0 register takes the rest
-B2    3    bank             tag words registered at the SRAM pins
-B3    4    bank             tag compare, line state, hit way, data SRAM samples its address
+B2    3    bank             tag words and their compare with the request registered
+B3    4    bank             forwarding, line state, hit way, data SRAM samples its address
 B4    5    bank             data registered at the SRAM pins
 B5    6    bank, north      partition output register
 R0    7    top, north band  return mux by byte lane, return register drives the port
@@ -156,7 +157,9 @@ register, so the hit takes 7 cycles and one is held in reserve.
 2.2 Forwarding in the bank
 --------------------------
 
-The tag SRAM is read two edges before the compare completes. A tag word that
+The tag SRAM is read two edges before the compare completes. Its outputs
+are registered at once in B2, together with their compare against the
+request's tag, so B3 starts from registered match bits. A tag word that
 either of the two older operations wrote to the same set is therefore
 forwarded into the compare, the younger one winning. This also covers the
 1R1W SRAM's read of a word in the cycle that it is written, which returns the
@@ -228,10 +231,11 @@ PREFETCH  a prefetch waits for the fills of its sectors
 
 READY entries are offered oldest first, and the offer may change to an older
 entry that becomes ready before it is granted. A BLOCKED entry becomes READY
-when a fill for its set is handled or any entry of its set retires, because
-either can remove the protection of a way. A replay that misses again re-runs
-the miss path in its own entry, keeps its age, and reuses the way that holds
-its tag where that line is present.
+when a fill for its set is handled, when any entry of its set retires, or
+when a load of its set is refused a free way that blocked loads hold, because
+each can remove the protection of a way or show one free. A replay that
+misses again re-runs the miss path in its own entry, keeps its age, and reuses
+the way that holds its tag where that line is present.
 
 Each entry that needs a fetch holds a fetch-pending bit, so at most 16
 fetches wait in a bank. They are sent oldest first while the bank holds a
@@ -295,7 +299,9 @@ bank pipeline, with its region offset and PC. The record meets the bank's
 ``ret_miss`` in the cycle where the bank's response would be, and the ART
 handles all four banks' records there in one cycle. Each record sets its
 sector in a matching entry. A LOAD record with ``ret_miss`` and no matching
-entry is a trigger. Of the triggers in one cycle, the lowest bank's is taken.
+entry is a trigger. Under bank contention the trigger is the first LOAD of the
+region to reach its bank's response time, which need not be the first one the
+ports sent, and its region offset indexes the history table. Of the triggers in one cycle, the lowest bank's is taken.
 Its entry is allocated with the sectors of every record of that cycle in its
 region, so simultaneous triggers and accesses of one region merge. The other
 triggers of that cycle are not recorded. Because the records are handled at
@@ -341,7 +347,10 @@ back. Operations are taken in the priority order lookup, replacement
 training, then eviction records. One replacement training waits in a holding
 register, and a second one that finds it full is dropped. The single port
 starts at most one read-modify-write every two cycles, and lookups use the
-free read edges. An operation reads its set at edge n, registers the four words at edge
+free read edges. Under a burst of triggers with a full ART, replacement
+trainings beyond the holding register are lost without being counted, so some
+footprints are not learned. A footprint that is written is always the one
+gathered for its trigger. An operation reads its set at edge n, registers the four words at edge
 n+1, and a training operation writes at edge n+2. Because the SRAMs are
 single-port, a write has the port at its edge and a read waits. An operation
 whose words are registered at the edge where an older operation writes the
@@ -387,8 +396,11 @@ the south edge in two mirrored pairs, their pins facing a channel of about
 30 um between the two SRAMs of a pair, where the sector's 256 output
 registers are placed. The tag SRAMs stand in the centre column. The
 line-state flip-flops and the B0 to B2 logic fill the north band and the
-centre. All partition pins are on the north edge, facing the top. Free sites
-are kept beside the SRAM pin edges, where hold buffers crowd.
+centre. All partition pins are on the north edge, facing the top, on M5, in
+the order test, response, clock (at the centre), request, fill bus, control,
+eviction and fetch from west to east. Free sites are kept beside the SRAM pin
+edges, where hold buffers crowd: a 3 um strip beside each pin edge is held
+free during global placement by a soft blockage.
 
 7.2 Top level
 -------------
@@ -467,7 +479,86 @@ l2_*     func, capture   500 ps      500 ps       443 ps in and out
 all      shift           3.0 ns      3.0 ns       7.0 ns
 ======== =============== =========== ============ ========================
 
-10.2 Timing limits
+10.2 Partition port budgets
+---------------------------
+
+A path between the top and an l1d_bank partition crosses one partition pin
+in one cycle. Its 915 ps (the 943 ps period less 28 ps of setup uncertainty)
+are split at the pin. The outside part is the port delay in the partition's
+SDC, counted from the mean clock arrival at the partition's registers, and
+the inside part is what is left to the partition. The top's tree delivers the
+clock to each partition pin early by the partition's own insertion of 180 ps,
+so that registers of both levels are clocked together to within a skew
+allowance.
+
+The floorplan fixes the distances. The die is about 700 x 225 um with the
+four partitions (about 163 x 109 um each) in a row along its south edge,
+12 um apart, bank 0 to the west. Every partition pin is on the partition's
+north edge, about 111 um above the die's south edge, in the order that the
+partition's pin placement gives: test and response pins west of the central
+clock pin, then request, fill bus, control, eviction and fetch pins to the
+east. At the top, the X1 registers, the CONFIG registers, the fill bus
+register, the allocator and the prefetcher's record queues sit at the centre
+of the top's logic band (350, 167 um). The L2 request queues sit at the east
+edge and the return registers along the north band (y about 215 um), each
+byte lane above its port's data pins. The worst distance of a group is taken
+over the four partitions, as Manhattan length.
+
+The figures below are at SS with the late derate of 5%. A repeated wire on
+the flow's estimated wire RC, with RVT BUFx12f repeaters every 100 um, costs
+0.8 ps/um (LVT repeaters on M6 give 0.45 ps/um). An SDFHx1 has a
+clock-to-output delay of 90 ps and a setup time of 40 ps. Each crossing
+carries a skew allowance of 40 ps between the levels. Top logic on a
+partition output (the return mux by byte lane, a credit or record queue
+input) is taken as 60 ps.
+
+The inside needs are as follows. A registered input takes a port buffer, up
+to 25 um of wire and a setup time, 100 ps in all. A registered output takes a
+clock-to-output delay, a short wire and a port buffer, 140 ps. The tag-address
+exception (``req_set`` and ``req_valid``, which drive the read address and
+enable of the four tag SRAMs directly) takes a port buffer, about 100 um of
+wire down the centre column, a fan-out to four macros and the register file's
+setup time of 50 ps with its 10% derate, 200 ps in all. ``rst_n`` is a
+synchronous reset that fans out to every register of the partition, about
+345 ps, while its outside part is short because the top's reset register for
+each partition sits beside its pin.
+
+The surplus of each group (915 ps less both needs) is shared evenly, and the
+delay is rounded to 10 ps in favour of the partition for inputs and of the
+top for outputs. The table gives each group's budget.
+
+=========================== ===== ======== ======= ====== ======= ======== ======
+Ports                       Dir   Far end  Length  Need   Need    Delay    Inside
+                                  at top   (um)    out    in      (ps)     (ps)
+=========================== ===== ======== ======= ====== ======= ======== ======
+``req_set``, ``req_valid``  in    centre   333     396    200     550      365
+other ``req_*``,            in    centre   333     396    100     600      315
+``inv_all``
+``fill_data``               in    centre   378     432    100     620      295
+``fetch_credit``            in    east     576     591    100     700      215
+``rst_n``                   in    beside   30      154    345     360      555
+``ret_*``                   out   north    700     700    140     740      175
+``credit``, ``replay_*``,   out   centre   391     453    140     610      305
+``evict_*``
+``fetch_*``                 out   east     576     601    140     690      225
+``scan_in``, ``scan_out``   both  west     --      --     --      600      315
+=========================== ===== ======== ======= ====== ======= ======== ======
+
+Every minimum delay is 0. Inputs are driven by BUFx4_ASAP7_75t_R and outputs
+carry 4 fF, the input of the repeater that the top places at the pin.
+``scan_en`` and ``test_mode`` are held by case analysis in every mode and
+carry no delay. The scan ports have the request budget outside shift mode. In
+shift mode every port has 3.0 ns outside at the 10 ns shift clock, as at the
+top.
+
+The tightest split is ``ret_*``, whose long lanes leave the partition 175 ps
+from its output registers. The top meets its 740 ps with RVT repeaters, and
+LVT repeaters on M6 give it 270 ps of margin. The tag-address exception
+leaves the top 550 ps, 50 ps less than the other request pins, against an
+outside need of 396 ps, and gives the partition 365 ps to reach the tag
+SRAMs.
+
+10.3 Timing limits
 ------------------
 
 Setup uncertainty is 28 ps and hold uncertainty 5 ps. Cells and nets carry a
@@ -476,7 +567,7 @@ transition is 150 ps. SLVT cells are at most 28% of the cells at each level,
 and hold buffers take under 10% of the cell area in a partition and 8% at the
 top.
 
-10.3 ECO room
+10.4 ECO room
 -------------
 
 The B0 revision is a timing ECO on the routed A0 database with hold

@@ -51,7 +51,8 @@ module l1d_art #(
   output logic [15:0]      replace_footprint
 );
 
-  localparam int INDEX_BITS = $clog2(ENTRIES);
+  // ENTRIES is 8 to 32
+  localparam int INDEX_BITS = ENTRIES > 16 ? 5 : ENTRIES > 8 ? 4 : 3;
   localparam int STAGES     = 5;
 
   // ---------------------------------------------------------------------------
@@ -135,16 +136,14 @@ module l1d_art #(
   logic [3:0][3:0] same_next;
   logic [3:0][3:0] record_same;
 
-  always_comb begin
-    for (int left = 0; left < 4; left++) begin
-      for (int right = 0; right < 4; right++) begin
-        if (left < right) begin
-          same_next[left][right] = stage_region[STAGES-1][left] == stage_region[STAGES-1][right];
-        end else if (left > right) begin
-          same_next[left][right] = same_next[right][left];
-        end else begin
-          same_next[left][right] = 1'b1;
-        end
+  for (genvar left = 0; left < 4; left++) begin : g_same_row
+    for (genvar right = 0; right < 4; right++) begin : g_same
+      if (left < right) begin : g_compare
+        assign same_next[left][right] = stage_region[STAGES-1][left] == stage_region[STAGES-1][right];
+      end else if (left > right) begin : g_mirror
+        assign same_next[left][right] = same_next[right][left];
+      end else begin : g_self
+        assign same_next[left][right] = 1'b1;
       end
     end
   end
@@ -202,15 +201,10 @@ module l1d_art #(
   logic [3:0]  pending_match;
   logic [15:0] pending_access;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_access[entry] = 16'd0;
-      for (int bank = 0; bank < 4; bank++) begin
-        record_match[bank][entry] = record_valid[bank] & entry_valid[entry] & (entry_region[entry] == record_region[bank]);
-        if (record_match[bank][entry]) begin
-          entry_access[entry][4*bank +: 4] = record_bit[bank];
-        end
-      end
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match_entry
+    for (genvar bank = 0; bank < 4; bank++) begin : g_match
+      assign record_match[bank][entry] = record_valid[bank] & entry_valid[entry] & (entry_region[entry] == record_region[bank]);
+      assign entry_access[entry][4*bank +: 4] = record_match[bank][entry] ? record_bit[bank] : 4'd0;
     end
   end
 
@@ -241,23 +235,12 @@ module l1d_art #(
 
   assign trigger = record_valid & ~record_store & bank_miss & ~record_hit;
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      lead_select[bank] = trigger[bank];
-      for (int lower = 0; lower < bank; lower++) begin
-        lead_select[bank] = lead_select[bank] & ~trigger[lower];
-      end
-    end
-  end
+  // Lowest triggering bank, one-hot
+  assign lead_select = trigger & (~trigger + 4'd1);
 
-  always_comb begin
-    for (int candidate = 0; candidate < 4; candidate++) begin
-      merged_footprint[candidate] = 16'd0;
-      for (int bank = 0; bank < 4; bank++) begin
-        if (record_valid[bank] && record_same[bank][candidate]) begin
-          merged_footprint[candidate][4*bank +: 4] = record_bit[bank];
-        end
-      end
+  for (genvar candidate = 0; candidate < 4; candidate++) begin : g_merge_row
+    for (genvar bank = 0; bank < 4; bank++) begin : g_merge
+      assign merged_footprint[candidate][4*bank +: 4] = (record_valid[bank] & record_same[bank][candidate]) ? record_bit[bank] : 4'd0;
     end
   end
 

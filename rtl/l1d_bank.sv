@@ -204,11 +204,12 @@ module l1d_bank (
   logic         last_write_same_set;
 
   logic         b2_valid;
-  logic         b2_load;
-  logic         b2_store;
-  logic         b2_prefetch;
-  logic         b2_replay;
-  logic         b2_fill;
+  logic         op_load;
+  logic         op_store;
+  logic         op_prefetch;
+  logic         op_replay;
+  logic         op_fill;
+  logic         op_record;
   logic [1:0]   b2_port;
   logic [7:0]   b2_id;
   logic [33:0]  b2_tag;
@@ -225,41 +226,43 @@ module l1d_bank (
   logic         b1_replay;
   logic [33:0]  request_tag;
   logic [1:0]   request_sector;
+  logic [3:0]   merge;
   logic [3:0][44:0] merged_word;
   logic [33:0]  issue_tag;
   logic [1:0]   issue_port;
   logic [7:0]   issue_id;
   logic [1:0]   issue_sector;
 
-  assign b1_replay = b1_valid && b1_kind == KIND_REPLAY;
+  // A REPLAY counts only for the entry on offer, whose fields are held in
+  // the offer registers until the REPLAY reaches this stage.
+  assign b1_replay = b1_valid && b1_kind == KIND_REPLAY && replay_valid && b1_entry == replay_entry;
   assign request_tag = b1_replay ? issue_tag : b1_tag;
   assign request_sector = b1_replay ? issue_sector : b1_sector;
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      if (last_write_valid && last_write_way[way] && last_write_set == b1_set) begin
-        merged_word[way] = last_write_word;
-      end else begin
-        merged_word[way] = tag_read[way][44:0];
-      end
+      merge[way] = last_write_valid && last_write_way[way] && last_write_set == b1_set;
+      merged_word[way] = merge[way] ? last_write_word : tag_read[way][44:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b2_valid <= 1'b0;
-      b2_load <= 1'b0;
-      b2_store <= 1'b0;
-      b2_prefetch <= 1'b0;
-      b2_replay <= 1'b0;
-      b2_fill <= 1'b0;
+      op_load <= 1'b0;
+      op_store <= 1'b0;
+      op_prefetch <= 1'b0;
+      op_replay <= 1'b0;
+      op_fill <= 1'b0;
+      op_record <= 1'b0;
     end else begin
       b2_valid <= b1_valid;
-      b2_load <= b1_valid && b1_kind == KIND_LOAD;
-      b2_store <= b1_valid && b1_kind == KIND_STORE;
-      b2_prefetch <= b1_valid && b1_kind == KIND_PREFETCH;
-      b2_replay <= b1_replay;
-      b2_fill <= b1_fill;
+      op_load <= b1_valid && b1_kind == KIND_LOAD;
+      op_store <= b1_valid && b1_kind == KIND_STORE;
+      op_prefetch <= b1_valid && b1_kind == KIND_PREFETCH;
+      op_replay <= b1_replay;
+      op_fill <= b1_fill;
+      op_record <= b1_valid && b1_kind == KIND_PREFETCH && b1_pred[10];
     end
   end
 
@@ -280,7 +283,11 @@ module l1d_bank (
     end
     for (int way = 0; way < 4; way++) begin
       b2_tag_word[way] <= merged_word[way];
-      b2_tag_match[way] <= merged_word[way][33:0] == request_tag;
+      if (merge[way]) begin
+        b2_tag_match[way] <= last_write_word[33:0] == request_tag;
+      end else begin
+        b2_tag_match[way] <= tag_read[way][33:0] == request_tag;
+      end
     end
     b2_same_tag <= b2_tag == request_tag;
   end
@@ -304,20 +311,9 @@ module l1d_bank (
   // B3: compare
   // ---------------------------------------------------------------------------
 
-  logic         op_load;
-  logic         op_store;
-  logic         op_prefetch;
-  logic         op_replay;
-  logic         op_fill;
-  logic         op_entry_issued;
   logic         op_demand;
 
-  assign op_load = b2_load;
-  assign op_store = b2_store;
-  assign op_prefetch = b2_prefetch;
-  assign op_replay = b2_replay;
-  assign op_fill = b2_fill;
-  assign op_demand = op_load || (op_replay && op_entry_issued);
+  assign op_demand = op_load || op_replay;
 
   logic [3:0][44:0] tag_word;
   logic [3:0]       present;
@@ -430,6 +426,9 @@ module l1d_bank (
   logic       prefetch_drop;
   logic       fill_write;
   logic       fill_handled;
+  logic       way_reserved;
+  logic       victim_given;
+  logic       victim_withheld;
   logic       allocate;
   logic       fetch;
   logic [3:0] fetch_sectors_new;
@@ -437,15 +436,20 @@ module l1d_bank (
   logic       replay_retire;
   logic       prefetch_retire;
 
+  // A load refused a free victim wakes the blocked loads of the set, because
+  // a STORE can free a way without waking anyone.
+  assign victim_given = victim_found && !way_reserved;
+  assign victim_withheld = op_demand && !line_hit && victim_found && way_reserved;
+
   assign load_hit = op_demand && line_hit && hit_state == STATE_V;
   assign load_wait = op_demand && line_hit && hit_state[1];
   assign load_refetch = op_demand && line_hit && hit_state == STATE_I;
-  assign load_allocate = op_demand && !line_hit && victim_found;
-  assign load_blocked = op_demand && !line_hit && !victim_found;
+  assign load_allocate = op_demand && !line_hit && victim_given;
+  assign load_blocked = op_demand && !line_hit && !victim_given;
 
   assign prefetch_sectors = line_hit ? (b2_sectors & hit_absent) : b2_sectors;
   assign prefetch_line = op_prefetch && line_hit && prefetch_sectors != '0;
-  assign prefetch_allocate = op_prefetch && !line_hit && victim_found && b2_sectors != '0;
+  assign prefetch_allocate = op_prefetch && !line_hit && victim_given && b2_sectors != '0;
   assign prefetch_drop = op_prefetch && !prefetch_line && !prefetch_allocate;
 
   assign fill_write = op_fill && line_hit && hit_state == STATE_P;
@@ -494,9 +498,18 @@ module l1d_bank (
     end
   end
 
-  // Tag write at allocation, seen by the two younger operations through
-  // the forward registers
-  assign tag_write = allocate ? victim : '0;
+  // Tag write at allocation, or of a prefetch's record into a matching line
+  // that has none. Both are seen by the two younger operations through the
+  // forward registers.
+  logic [3:0] record_write;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      record_write[way] = op_record && match[way] && !tag_word[way][44];
+    end
+  end
+
+  assign tag_write = allocate ? victim : record_write;
   assign tag_write_set = b2_set;
   assign tag_write_word = {1'b0, op_prefetch ? b2_pred : 11'd0, b2_tag};
 
@@ -505,7 +518,7 @@ module l1d_bank (
       last_write_valid <= 1'b0;
       victim_pointer <= '0;
     end else begin
-      last_write_valid <= allocate;
+      last_write_valid <= allocate || record_write != '0;
       if (allocate && all_present) begin
         victim_pointer <= rotate_index + 2'd1;
       end
@@ -513,7 +526,7 @@ module l1d_bank (
   end
 
   always_ff @(posedge clk) begin
-    last_write_way <= victim;
+    last_write_way <= target_way;
     last_write_set <= b2_set;
     last_write_word <= tag_write_word[44:0];
     last_write_same_set <= b2_set == b1_set;
@@ -535,7 +548,6 @@ module l1d_bank (
     .clk             (clk),
     .rst_n           (rst_n),
     .issue_valid     (b1_replay),
-    .issue_entry     (b1_entry),
     .lookup_set      (b1_set),
     .lookup_sector   (request_sector),
     .issue_tag       (issue_tag),
@@ -551,8 +563,8 @@ module l1d_bank (
     .op_id           (b2_id),
     .op_sector       (b2_sector),
     .op_sector_select (b2_sector_select),
-    .op_entry_issued (op_entry_issued),
     .protected_ways  (entry_protected),
+    .way_reserved    (way_reserved),
     .set_wait        (load_wait || load_refetch || load_allocate),
     .set_blocked     (load_blocked),
     .set_prefetch    (prefetch_line || prefetch_allocate),
@@ -562,7 +574,7 @@ module l1d_bank (
     .set_sectors     (fetch_sectors_new),
     .fill_handled    (fill_handled),
     .fill_way        (match),
-    .wake_blocked    (fill_handled || replay_retire),
+    .wake_blocked    (fill_handled || replay_retire || victim_withheld),
     .prefetch_retire (prefetch_retire),
     .replay_valid    (replay_valid),
     .replay_port     (replay_port),

@@ -3,9 +3,6 @@
 // Line state flip-flops of one bank
 // -----------------------------------------------------------------------------
 
-// A row holds one set as [way][sector][field], with the fields {prefetched,
-// touched, state[1:0]} and the states I = 0, V = 1, P = 2, D = 3.
-
 module l1d_bank_lines (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -21,6 +18,9 @@ module l1d_bank_lines (
   // Storage and update
   // ---------------------------------------------------------------------------
 
+  // A row holds one set as [way][sector][field], with the fields
+  // {prefetched, touched, state[1:0]} and the states I = 0, V = 1, P = 2,
+  // D = 3.
   logic [31:0][3:0][3:0][3:0] lines;
   logic [31:0][3:0][3:0][3:0] lines_updated;
 

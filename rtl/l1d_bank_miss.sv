@@ -7,9 +7,8 @@ module l1d_bank_miss (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Replay request in B2
+  // REPLAY of the offered entry in B2
   input  logic        issue_valid,
-  input  logic [3:0]  issue_entry,
   input  logic [4:0]  lookup_set,
   input  logic [1:0]  lookup_sector,
   output logic [33:0] issue_tag,
@@ -27,8 +26,8 @@ module l1d_bank_miss (
   input  logic [7:0]  op_id,
   input  logic [1:0]  op_sector,
   input  logic [3:0]  op_sector_select,
-  output logic        op_entry_issued,
   output logic [3:0]  protected_ways,
+  output logic        way_reserved,
 
   // Outcome of B3
   input  logic        set_wait,
@@ -80,8 +79,10 @@ module l1d_bank_miss (
   logic [33:0]  entry_tag [16];
   logic [4:0]   entry_set [16];
   logic [1:0]   entry_sector [16];
+  logic [15:0]  needs_way;
   logic [15:0]  same_set;
   logic [15:0]  same_sector;
+  logic [15:0]  offered;
 
   // ---------------------------------------------------------------------------
   // Age order
@@ -143,10 +144,11 @@ module l1d_bank_miss (
     end
   end
 
+  // A REPLAY in B3 was checked against the offer in B2, so its entry is
+  // ISSUED.
   assign op_entry_select = 16'(1) << op_entry;
-  assign op_entry_issued = state[op_entry] == ISSUED;
   assign claim = op_claim ? lowest_free : '0;
-  assign target = claim | ((op_replay && op_entry_issued) ? op_entry_select : '0);
+  assign target = claim | (op_replay ? op_entry_select : '0);
 
   // Set and sector of every entry are compared one stage early. An entry
   // claimed at the same edge takes them from the operation that claims it.
@@ -174,7 +176,7 @@ module l1d_bank_miss (
   logic [15:0] issue_mark;
   logic [15:0] issue_select;
 
-  assign issue_select = issue_valid ? (16'(1) << issue_entry) : '0;
+  assign issue_select = issue_valid ? offered : '0;
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
@@ -200,12 +202,19 @@ module l1d_bank_miss (
   // starts to wait here needs no forward, because its way then holds a P or
   // D sector. A replay does not protect a way against itself, so that no
   // entry can block on a line that only it protects.
-  logic [3:0] protected_next;
+  logic [15:0] in_lookup_set;
+  logic [3:0]  protected_next;
+
+  always_comb begin
+    for (int entry = 0; entry < 16; entry++) begin
+      in_lookup_set[entry] = entry_set[entry] == lookup_set;
+    end
+  end
 
   always_comb begin
     protected_next = '0;
     for (int entry = 0; entry < 16; entry++) begin
-      if (entry_set[entry] == lookup_set && !target[entry] && !prefetch_retiring[entry] && !issue_select[entry]) begin
+      if (in_lookup_set[entry] && !target[entry] && !prefetch_retiring[entry] && !issue_select[entry]) begin
         protected_next = protected_next | wait_way[entry];
       end
     end
@@ -213,6 +222,31 @@ module l1d_bank_miss (
 
   always_ff @(posedge clk) begin
     protected_ways <= protected_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Victim reservation for the next compare
+  // ---------------------------------------------------------------------------
+
+  // Victims of a set are kept for entries that were blocked there and have
+  // not yet taken a way. The entry updated at this edge counts with its new
+  // value, and the REPLAY now in B2 is never refused when it is one of them.
+  logic reserved_next;
+
+  always_comb begin
+    reserved_next = set_blocked && op_set == lookup_set;
+    for (int entry = 0; entry < 16; entry++) begin
+      if (in_lookup_set[entry] && needs_way[entry] && !target[entry]) begin
+        reserved_next = 1'b1;
+      end
+    end
+    if ((issue_select & needs_way) != '0) begin
+      reserved_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    way_reserved <= reserved_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -227,6 +261,7 @@ module l1d_bank_miss (
         state[entry] <= FREE;
         wait_way[entry] <= '0;
         fetch_pending[entry] <= 1'b0;
+        needs_way[entry] <= 1'b0;
       end else begin
         if (target[entry] && set_free) begin
           state[entry] <= FREE;
@@ -254,6 +289,10 @@ module l1d_bank_miss (
         end else if (queued_take && queued_select[entry]) begin
           fetch_pending[entry] <= 1'b0;
         end
+
+        if (target[entry]) begin
+          needs_way[entry] <= set_blocked;
+        end
       end
     end
   end
@@ -279,24 +318,20 @@ module l1d_bank_miss (
   end
 
   // ---------------------------------------------------------------------------
-  // Replay read
-  // ---------------------------------------------------------------------------
-
-  assign issue_tag = entry_tag[issue_entry];
-  assign issue_port = entry_port[issue_entry];
-  assign issue_id = entry_id[issue_entry];
-  assign issue_sector = entry_sector[issue_entry];
-
-  // ---------------------------------------------------------------------------
   // Replay offer
   // ---------------------------------------------------------------------------
 
-  // The offer is held until its REPLAY reaches B2. The entry of a REPLAY in
-  // B2 is left out of the next choice, as it turns ISSUED at the same edge.
+  // The offer is held until its REPLAY reaches B2, so the fields of that
+  // REPLAY are taken from the offer registers rather than from the table.
+  // The next offer is chosen among the other READY entries, because the one
+  // on offer turns ISSUED at the edge where the next offer is loaded.
   logic [15:0] ready;
   logic [15:0] replay_select;
   logic        replay_hold;
   logic [3:0]  replay_index;
+  logic [33:0] offer_tag;
+  logic [7:0]  offer_id;
+  logic [1:0]  offer_sector;
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
@@ -304,8 +339,8 @@ module l1d_bank_miss (
     end
   end
 
-  assign replay_select = oldest(ready & ~issue_select, older);
-  assign replay_hold = replay_valid && !(issue_valid && issue_entry == replay_entry);
+  assign replay_select = oldest(ready & ~offered, older);
+  assign replay_hold = replay_valid && !issue_valid;
 
   always_comb begin
     replay_index = '0;
@@ -316,21 +351,41 @@ module l1d_bank_miss (
     end
   end
 
+  // The offered entry is also kept one-hot, zero while nothing is offered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
+      offered <= '0;
     end else if (!replay_hold) begin
       replay_valid <= replay_select != '0;
+      offered <= replay_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!replay_hold) begin
       replay_entry <= replay_index;
-      replay_port <= entry_port[replay_index];
-      replay_set <= entry_set[replay_index];
+      replay_port <= '0;
+      replay_set <= '0;
+      offer_tag <= '0;
+      offer_id <= '0;
+      offer_sector <= '0;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (replay_select[entry]) begin
+          replay_port <= entry_port[entry];
+          replay_set <= entry_set[entry];
+          offer_tag <= entry_tag[entry];
+          offer_id <= entry_id[entry];
+          offer_sector <= entry_sector[entry];
+        end
+      end
     end
   end
+
+  assign issue_tag = offer_tag;
+  assign issue_port = replay_port;
+  assign issue_id = offer_id;
+  assign issue_sector = offer_sector;
 
   // ---------------------------------------------------------------------------
   // Fetch queue

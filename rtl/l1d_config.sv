@@ -137,36 +137,36 @@ module l1d_config (
   // Counters
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  hit_event;
-  logic [3:0]  miss_event;
-  logic [3:0]  prefetch_event;
-  logic [3:0]  dropped_event;
-  logic [31:0] hits;
-  logic [31:0] misses;
-  logic [31:0] prefetches;
-  logic [31:0] dropped;
+  // HITS, MISSES, PREFETCHES and DROPPED in that order. Each is kept as two
+  // 16-bit halves with the carry between them registered, to halve the adder
+  // at SS. The pending carry is added when the counter is read.
+  logic [3:0][3:0]  count_event;
+  logic [3:0][15:0] count_low;
+  logic [3:0]       count_carry;
+  logic [3:0][15:0] count_high;
+  logic [3:0][16:0] low_sum;
+
+  always_comb begin
+    for (int counter = 0; counter < 4; counter++) begin
+      low_sum[counter] = {1'b0, count_low[counter]} + 17'(popcount(count_event[counter]));
+    end
+  end
 
   // Events are registered before the adders to keep the bank pins off the
   // carry chains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hit_event      <= 4'd0;
-      miss_event     <= 4'd0;
-      prefetch_event <= 4'd0;
-      dropped_event  <= 4'd0;
-      hits           <= 32'd0;
-      misses         <= 32'd0;
-      prefetches     <= 32'd0;
-      dropped        <= 32'd0;
+      count_event <= '0;
+      count_low   <= '0;
+      count_carry <= 4'd0;
+      count_high  <= '0;
     end else begin
-      hit_event      <= bank_hit;
-      miss_event     <= bank_miss;
-      prefetch_event <= prefetch_grant;
-      dropped_event  <= evict_dropped;
-      hits           <= hits + 32'(popcount(hit_event));
-      misses         <= misses + 32'(popcount(miss_event));
-      prefetches     <= prefetches + 32'(popcount(prefetch_event));
-      dropped        <= dropped + 32'(popcount(dropped_event));
+      count_event <= {evict_dropped, prefetch_grant, bank_miss, bank_hit};
+      for (int counter = 0; counter < 4; counter++) begin
+        count_low[counter]   <= low_sum[counter][15:0];
+        count_carry[counter] <= low_sum[counter][16];
+        count_high[counter]  <= count_high[counter] + 16'(count_carry[counter]);
+      end
     end
   end
 
@@ -174,15 +174,21 @@ module l1d_config (
   // Response registers
   // ---------------------------------------------------------------------------
 
+  logic [1:0]  read_counter;
+  logic [31:0] counter_value;
   logic [31:0] read_value;
+
+  assign read_counter  = 2'(stage_index[DELAY] - REG_HITS);
+  assign counter_value = {count_high[read_counter] + 16'(count_carry[read_counter]),
+                          count_low[read_counter]};
 
   always_comb begin
     case (stage_index[DELAY])
       REG_CTRL:       read_value = {24'd0, stage_ctrl[DELAY][4:1], 3'd0, stage_ctrl[DELAY][0]};
-      REG_HITS:       read_value = hits;
-      REG_MISSES:     read_value = misses;
-      REG_PREFETCHES: read_value = prefetches;
-      REG_DROPPED:    read_value = dropped;
+      REG_HITS,
+      REG_MISSES,
+      REG_PREFETCHES,
+      REG_DROPPED:    read_value = counter_value;
       REG_IDENT:      read_value = IDENT;
       default:        read_value = 32'd0;
     endcase

@@ -23,20 +23,20 @@ module l1d_fill (
 
   localparam logic [2:0] INITIAL_CREDITS = 3'd4;
 
-  logic             beat_valid;
-  logic             beat_clk;
-  logic [42:0]      beat_addr;
-  logic [255:0]     beat_data;
+  logic              beat_valid;
+  logic              beat_clk;
+  logic [42:0]       beat_addr;
+  logic [255:0]      beat_data;
 
-  logic [3:0]       write_slot;
-  logic [3:0]       send_slot;
-  logic [3:0]       free_slot;
-  logic [3:0]       waiting;
-  logic [3:0]       write_enable;
-  logic [3:0]       send_select;
-  logic             send_now;
-  logic             launched;
-  logic [2:0]       credits_left;
+  logic [3:0]        write_slot;
+  logic [3:0]        send_slot;
+  logic [3:0]        free_slot;
+  logic [3:0]        waiting;
+  logic [3:0]        write_enable;
+  logic [3:0]        send_select;
+  logic              send_now;
+  logic              launched;
+  logic [2:0]        credits_left;
 
   logic [3:0]        entry_clk;
   logic [3:0][3:0]   entry_bank;
@@ -45,8 +45,8 @@ module l1d_fill (
   logic [3:0][1:0]   entry_sector;
   logic [3:0][255:0] entry_data;
 
-  logic             bus_clk;
-  logic [255:0]     bus_next;
+  logic              bus_clk;
+  logic [255:0]      bus_next;
 
   // ---------------------------------------------------------------------------
   // Pin registers

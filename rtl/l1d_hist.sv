@@ -234,16 +234,41 @@ module l1d_hist (
   logic [3:0][31:0] sram_write_data;
   logic [3:0][31:0] sram_read_data;
 
-  for (genvar way = 0; way < 4; way++) begin : g_way
-    l1d_sram_hist u_way (
-      .clk        (clk),
-      .enable     (sram_enable[way]),
-      .write      (sram_write),
-      .address    (sram_address),
-      .write_data (sram_write_data[way]),
-      .read_data  (sram_read_data[way])
-    );
-  end
+  l1d_sram_hist u_way0 (
+    .clk        (clk),
+    .enable     (sram_enable[0]),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[0]),
+    .read_data  (sram_read_data[0])
+  );
+
+  l1d_sram_hist u_way1 (
+    .clk        (clk),
+    .enable     (sram_enable[1]),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[1]),
+    .read_data  (sram_read_data[1])
+  );
+
+  l1d_sram_hist u_way2 (
+    .clk        (clk),
+    .enable     (sram_enable[2]),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[2]),
+    .read_data  (sram_read_data[2])
+  );
+
+  l1d_sram_hist u_way3 (
+    .clk        (clk),
+    .enable     (sram_enable[3]),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data[3]),
+    .read_data  (sram_read_data[3])
+  );
 
   // ---------------------------------------------------------------------------
   // Stage 2, words registered with forward

@@ -26,10 +26,11 @@ module l1d_ingress (
 );
 
   logic [1:0]       count;
+  logic [1:0]       count_hold;
+  logic [1:0]       count_pop;
   logic             write_select;
   logic             read_select;
   logic             push;
-  logic [1:0]       count_next;
 
   logic [1:0]       entry_clk;
   logic [1:0][1:0]  entry_op;
@@ -37,38 +38,36 @@ module l1d_ingress (
   logic [1:0][31:0] entry_pc;
   logic [1:0][7:0]  entry_id;
 
-  logic             next_valid;
-  logic [1:0]       next_op;
-  logic [1:0]       next_bank;
-  logic             head_hold;
+  logic [5:0]       class_pins;
+  logic [5:0]       class_other;
+  logic [5:0]       class_hold;
+  logic [5:0]       class_pop;
+
+  // Head class: {bank one-hot, local, load}
+  function automatic logic [5:0] classify(input logic       valid,
+                                          input logic [1:0] op,
+                                          input logic [1:0] bank);
+    return {(valid && !op[1]) ? (4'd1 << bank) : 4'd0, valid && op[1], valid && (op == 2'd0)};
+  endfunction
 
   assign push = req_valid & req_ready;
-
-  always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end else if (pop && !push) begin
-      count_next = count - 2'd1;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Buffer entries
   // ---------------------------------------------------------------------------
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic [1:0]  op;
+    logic [42:0] addr;
+    logic [31:0] pc;
+    logic [7:0]  id;
+
     l1d_clock_gate u_gate (
       .clk         (clk),
       .enable      (push && (write_select == 1'(slot))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[slot])
     );
-
-    logic [1:0]  op;
-    logic [42:0] addr;
-    logic [31:0] pc;
-    logic [7:0]  id;
 
     always_ff @(posedge entry_clk[slot]) begin
       op   <= req_op;
@@ -83,6 +82,20 @@ module l1d_ingress (
     assign entry_id[slot]   = id;
   end
 
+  assign head_op   = entry_op[read_select];
+  assign head_addr = entry_addr[read_select];
+  assign head_pc   = entry_pc[read_select];
+  assign head_id   = entry_id[read_select];
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and ready
+  // ---------------------------------------------------------------------------
+
+  // pop comes late from the allocator, so every next state is prepared for
+  // both of its values and pop only selects.
+  assign count_hold = count + 2'(push);
+  assign count_pop  = count + 2'(push) - 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count        <= 2'd0;
@@ -90,47 +103,30 @@ module l1d_ingress (
       read_select  <= 1'b0;
       req_ready    <= 1'b0;
     end else begin
-      count        <= count_next;
+      count        <= pop ? count_pop : count_hold;
       write_select <= write_select ^ push;
       read_select  <= read_select ^ pop;
-      req_ready    <= (count_next != 2'd2);
+      req_ready    <= pop || (count_hold != 2'd2);
     end
   end
 
-  assign head_op   = entry_op[read_select];
-  assign head_addr = entry_addr[read_select];
-  assign head_pc   = entry_pc[read_select];
-  assign head_id   = entry_id[read_select];
-
   // ---------------------------------------------------------------------------
-  // Head classification
+  // Head class
   // ---------------------------------------------------------------------------
 
   // The class of the next head is registered so that the allocator starts
-  // from flops. It comes from the second entry when a full buffer pops, and
-  // from the pins when the buffer is about to be empty.
-  always_comb begin
-    next_valid = push;
-    next_op    = req_op;
-    next_bank  = req_addr[3:2];
-    if (count == 2'd2) begin
-      next_valid = 1'b1;
-      next_op    = entry_op[~read_select];
-      next_bank  = entry_addr[~read_select][3:2];
-    end
-  end
-
-  assign head_hold = (count != 2'd0) && !pop;
+  // from flops. Without a pop the head stays, or comes from the pins into an
+  // empty buffer. With a pop it comes from the second entry, or from the pins.
+  assign class_pins  = classify(push, req_op, req_addr[3:2]);
+  assign class_other = classify(1'b1, entry_op[~read_select], entry_addr[~read_select][3:2]);
+  assign class_hold  = (count == 2'd0) ? class_pins : {head_bank, head_local, head_load};
+  assign class_pop   = (count == 2'd2) ? class_other : class_pins;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_bank  <= 4'd0;
-      head_local <= 1'b0;
-      head_load  <= 1'b0;
-    end else if (!head_hold) begin
-      head_bank  <= (next_valid && !next_op[1]) ? (4'd1 << next_bank) : 4'd0;
-      head_local <= next_valid && next_op[1];
-      head_load  <= next_valid && (next_op == 2'd0);
+      {head_bank, head_local, head_load} <= 6'd0;
+    end else begin
+      {head_bank, head_local, head_load} <= pop ? class_pop : class_hold;
     end
   end
 

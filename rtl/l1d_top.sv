@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module l1d_top #(
-  parameter int ART_ENTRIES = 16
+  parameter int ART_ENTRIES = 8
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -65,6 +65,7 @@ module l1d_top #(
 
   input  logic          scan_en,
   input  logic          test_mode,
+  // scan_in[3:0] is connected when the flow stitches the top chains
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -85,6 +85,16 @@ module l1d_xbar_alloc (
     return index;
   endfunction
 
+  // Round-robin order that starts after the last grant
+  function automatic logic ahead(input logic [1:0] first, input logic [1:0] second,
+                                 input logic [1:0] last);
+    logic [1:0] first_distance;
+    logic [1:0] second_distance;
+    first_distance  = first - last - 2'd1;
+    second_distance = second - last - 2'd1;
+    return first_distance < second_distance;
+  endfunction
+
   logic [3:0]      replay_recent;
   logic [3:0]      replay_older;
   logic [3:0]      replay_live;
@@ -98,9 +108,13 @@ module l1d_xbar_alloc (
   logic [3:0]      credit_any;
   logic [3:0]      credit_half;
   logic [3:0]      credit_take;
+  logic [3:0]      credit_inflight;
 
   logic [3:0]      bank_open;
-  logic [3:0][3:0] head_want;
+  logic [3:0]      head_credit;
+  logic [3:0]      head_open;
+  logic [3:0][3:0] head_rival;
+  logic [3:0]      head_won;
   logic [3:0][3:0] head_pick;
   logic [3:0][1:0] head_last;
 
@@ -133,34 +147,57 @@ module l1d_xbar_alloc (
   // Prefetches and port heads
   // ---------------------------------------------------------------------------
 
+  // The counter takes a granted credit one cycle late, from credit_inflight,
+  // so the free count seen here is credit_count less credit_inflight.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      credit_any[bank]  = credit_count[bank] != 5'd0;
-      credit_half[bank] = credit_count[bank] >= 5'd8;
+      credit_any[bank]  = credit_inflight[bank] ? (credit_count[bank] >= 5'd2)
+                                                : (credit_count[bank] >= 5'd1);
+      credit_half[bank] = credit_inflight[bank] ? (credit_count[bank] >= 5'd9)
+                                                : (credit_count[bank] >= 5'd8);
     end
   end
 
-  assign pf_grant  = pf_valid & credit_half & ~fill_bank & ~replay_grant;
-  assign bank_open = ~fill_bank & ~replay_grant & ~pf_grant;
+  // A bank with a live replay is closed to prefetches and port heads even if
+  // its replay loses the round robin of its port. This keeps the replay
+  // arbitration off the head grant path, at the cost of an idle bank cycle
+  // when two banks replay for one port.
+  assign pf_grant  = pf_valid & credit_half & ~fill_bank & ~replay_live;
+  assign bank_open = ~fill_bank & ~replay_live & ~(pf_valid & credit_half);
+
+  // The round robin of each bank is evaluated for each port instead: port p
+  // wins when no port ahead of it in the order of p's bank has an eligible
+  // head for that bank. Everything but the replay terms comes from flops.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      head_credit[port] = !head_load[port] || |(head_bank[port] & credit_any);
+      head_open[port]   = |(head_bank[port] & bank_open);
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int other = 0; other < 4; other++) begin
+        head_rival[port][other] = 1'b0;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (other != port && head_bank[port][bank] && head_bank[other][bank]
+              && ahead(2'(other), 2'(port), head_last[bank])) begin
+            head_rival[port][other] = head_credit[other];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int port = 0; port < 4; port++) begin
-        head_want[bank][port] = head_bank[port][bank] && bank_open[bank] && !port_blocked[port]
-                                && (credit_any[bank] || !head_load[port]);
+    for (int port = 0; port < 4; port++) begin
+      head_won[port] = head_credit[port] && head_open[port] && !port_blocked[port]
+                       && !(|(head_rival[port] & ~port_blocked));
+      for (int bank = 0; bank < 4; bank++) begin
+        head_pick[bank][port] = head_won[port] && head_bank[port][bank];
       end
-      head_pick[bank] = rotate_pick(head_want[bank], head_last[bank]);
     end
   end
 
   assign local_grant = head_local & ~port_blocked;
-
-  always_comb begin
-    port_grant = local_grant;
-    for (int bank = 0; bank < 4; bank++) begin
-      port_grant = port_grant | head_pick[bank];
-    end
-  end
+  assign port_grant  = local_grant | head_won;
 
   // ---------------------------------------------------------------------------
   // Arbitration state and credits
@@ -174,14 +211,16 @@ module l1d_xbar_alloc (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_recent <= 4'd0;
-      replay_older  <= 4'd0;
-      replay_last   <= {4{2'd3}};
-      head_last     <= {4{2'd3}};
-      credit_count  <= {4{CREDITS}};
+      replay_recent   <= 4'd0;
+      replay_older    <= 4'd0;
+      replay_last     <= {4{2'd3}};
+      head_last       <= {4{2'd3}};
+      credit_count    <= {4{CREDITS}};
+      credit_inflight <= 4'd0;
     end else begin
-      replay_recent <= replay_grant;
-      replay_older  <= replay_recent;
+      credit_inflight <= credit_take;
+      replay_recent   <= replay_grant;
+      replay_older    <= replay_recent;
       for (int index = 0; index < 4; index++) begin
         if (|replay_pick[index]) begin
           replay_last[index] <= encode(replay_pick[index]);
@@ -189,11 +228,8 @@ module l1d_xbar_alloc (
         if (|head_pick[index]) begin
           head_last[index] <= encode(head_pick[index]);
         end
-        if (bank_credit[index] && !credit_take[index]) begin
-          credit_count[index] <= credit_count[index] + 5'd1;
-        end else if (credit_take[index] && !bank_credit[index]) begin
-          credit_count[index] <= credit_count[index] - 5'd1;
-        end
+        credit_count[index] <= credit_count[index] + 5'(bank_credit[index])
+                               - 5'(credit_inflight[index]);
       end
     end
   end

@@ -41,9 +41,73 @@ model = ["tb/models/fakeregfile_32x46.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# The bank partition, hardened apart; its views follow its own layout
+[[macro]]
+name = "l1d_bank"
+
 # -----------------------------------------------------------------------------
 # Workload for power
 # -----------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Reset crossing
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled by the two-flop synchronizer in l1d_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the synchronizer, and the tester drives rst_n as a timed input"
+
+# -----------------------------------------------------------------------------
+# Ports outside the locked budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports keep the load-store budgets outside shift mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

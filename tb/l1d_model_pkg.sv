@@ -57,14 +57,6 @@ package l1d_model_pkg;
     return int'(address[8:4]);
   endfunction
 
-  function automatic int offset_of(sector_t address);
-    return int'(address[3:0]);
-  endfunction
-
-  function automatic line_t line_of(sector_t address);
-    return address[42:2];
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Sector contents
   // ---------------------------------------------------------------------------
@@ -122,23 +114,23 @@ package l1d_model_pkg;
   // Request record
   // ---------------------------------------------------------------------------
   class l1d_request;
-    int          port;
-    int          op;
-    sector_t     addr;
-    logic [31:0] pc;
-    logic [7:0]  id;
-    longint      earliest;
-    longint      accept_edge;
-    longint      response_edge;
-    int unsigned floor;
-    int unsigned min_version;
-    int unsigned store_version;
-    int          expect_latency;
-    logic [31:0] ctrl_value;
-    bit          accepted;
-    bit          done;
-    bit          lost;
-    int          status;
+    int           port;
+    int           op;
+    sector_t      addr;
+    logic [31:0]  pc;
+    logic [7:0]   id;
+    longint       earliest;
+    longint       accept_edge;
+    longint       response_edge;
+    int unsigned  floor;
+    int unsigned  min_version;
+    int unsigned  store_version;
+    int           expect_latency;
+    logic [31:0]  ctrl_value;
+    bit           accepted;
+    bit           done;
+    bit           lost;
+    int           status;
     logic [255:0] data;
 
     function new(int port_number, int operation, sector_t address, logic [31:0] pc_value);
@@ -211,6 +203,7 @@ package l1d_model_pkg;
 
     // Requests accepted and not yet answered, by port * 256 + id
     l1d_request  outstanding[int];
+    int          port_outstanding [4];
     longint      outstanding_bound;
 
     // Register model and counts since the last reset
@@ -270,6 +263,7 @@ package l1d_model_pkg;
     function void reset();
       foreach (outstanding[key]) outstanding[key].lost = 1;
       outstanding.delete();
+      port_outstanding = '{0, 0, 0, 0};
       ctrl             = CTRL_RESET;
       data_responses   = 0;
       loads_accepted   = 0;
@@ -294,6 +288,7 @@ package l1d_model_pkg;
                           request.op, request.addr, request.pc);
       request.floor       = acked_of(request.addr);
       outstanding[key]    = request;
+      port_outstanding[request.port]++;
       if (request.op == OP_LOAD) loads_accepted++;
       if (request.op == OP_CONFIG && request.port == 0 && request.is_write() && request.register_index() == REG_CTRL)
         ctrl = request.pc & CTRL_BITS;
@@ -319,6 +314,7 @@ package l1d_model_pkg;
       end
       request = outstanding[key];
       outstanding.delete(key);
+      port_outstanding[port]--;
       request.done          = 1;
       request.response_edge = edge_number;
       request.status        = status;

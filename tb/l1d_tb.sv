@@ -160,7 +160,9 @@ module l1d_tb;
     now = edges;
     watch_reset();
     if (checking) begin
+      watch_known();
       if (!in_reset_window()) collect_responses();
+      watch_ready();
       l2.tick(now, reset_low || now <= rise_cycle + 4);
       drive_ports();
       model.end_of_edge(now);
@@ -215,6 +217,39 @@ module l1d_tb;
       for (int port = 0; port < 4; port++)
         if (req_ready[port] !== 1)
           model.fail($sformatf("lsu_req%0d_ready still low four cycles after rst_n rose", port));
+  endfunction
+
+  // Once reset has acted, no valid, ready or credit output is unknown, and
+  // neither is any field that a valid output qualifies. A two-state
+  // simulator shows unknown values as random ones, which only the value
+  // checks can catch, so the run says which case applies.
+  logic unknown_probe = 1'bx;
+
+  function automatic void watch_known();
+    for (int port = 0; port < 4; port++) begin
+      if ($isunknown({req_ready[port], ret_valid[port]}))
+        model.fail($sformatf("lsu_req%0d_ready or lsu_ret%0d_valid unknown", port, port));
+      if (ret_valid[port] === 1 && $isunknown({ret_status[port], ret_id[port], ret_data[port]}))
+        model.fail($sformatf("lsu_ret%0d response fields unknown while valid", port));
+    end
+    if ($isunknown({l2_req_valid, l2_fill_credit, l2_fill_reset}))
+      model.fail("l2_req_valid, l2_fill_credit or l2_fill_reset unknown");
+    if (l2_req_valid === 1 && $isunknown({l2_req_addr, l2_req_sectors, l2_req_prefetch}))
+      model.fail("fetch fields unknown while l2_req_valid is high");
+  endfunction
+
+  // A port with at most one request in the cache has room in its buffer of
+  // two. Ready is registered, so the condition must hold for two cycles.
+  int room_cycles [4] = '{0, 0, 0, 0};
+
+  function automatic void watch_ready();
+    for (int port = 0; port < 4; port++) begin
+      if (reset_low || now <= rise_cycle + 4 || model.port_outstanding[port] > 1) room_cycles[port] = 0;
+      else room_cycles[port]++;
+      if (room_cycles[port] >= 2 && req_ready[port] !== 1)
+        model.fail($sformatf("lsu_req%0d_ready low with %0d requests of the port in the cache", port,
+                             model.port_outstanding[port]));
+    end
   endfunction
 
   task automatic apply_reset(int low_cycles);
@@ -296,15 +331,25 @@ module l1d_tb;
   // ---------------------------------------------------------------------------
   // Request helpers for the tests
   // ---------------------------------------------------------------------------
+  // Odd multipliers spread the counters over every address and PC bit while
+  // keeping them distinct
   function automatic longint unsigned fresh_tag();
     tag_counter++;
-    return tag_counter;
+    return (tag_counter * 64'h2_9E37_79B1) & 64'h3_FFFF_FFFF;
   endfunction
 
   // PCs differ in bits 20:10, so no two share a history entry
   function automatic logic [31:0] fresh_pc();
     pc_counter++;
-    return 32'h4000_0000 | ((pc_counter % 2048) << 10);
+    return {11'((pc_counter * 977) % 2048), 11'((pc_counter * 725) % 2048), 8'((pc_counter * 73) % 256), 2'b00};
+  endfunction
+
+  // A fresh PC with a chosen history set for a given trigger offset
+  function automatic logic [31:0] pc_for_set(int set, int offset);
+    logic [31:0] pc;
+    pc      = fresh_pc();
+    pc[9:2] = 8'(set) ^ {4'(offset), 4'(offset)};
+    return pc;
   endfunction
 
   function automatic l1d_request issue(int port, int op, sector_t address, logic [31:0] pc, int delay);
@@ -342,6 +387,10 @@ module l1d_tb;
     while (!request.done && !request.lost) step();
   endtask
 
+  task automatic wait_accepted(l1d_request request);
+    while (!request.accepted && !request.lost) step();
+  endtask
+
   task automatic wait_all(l1d_request requests[$]);
     foreach (requests[index]) wait_done(requests[index]);
   endtask
@@ -353,9 +402,7 @@ module l1d_tb;
   endfunction
 
   function automatic bit ports_idle();
-    for (int port = 0; port < 4; port++)
-      if (port_queue[port].size() != 0 || presented[port] != null) return 0;
-    return !model.busy();
+    return queues_empty() && !model.busy();
   endfunction
 
   task automatic wait_idle();
@@ -413,7 +460,7 @@ module l1d_tb;
     return pool_pcs[model.random.range(0, pool_pcs.size() - 1)];
   endfunction
 
-  // One cycle of random requests; percentages of loads and stores among issues
+  // One cycle of random requests
   function automatic void random_cycle(int issue_percent, int store_percent, int config_percent, int store_delay_max);
     for (int port = 0; port < 4; port++) begin
       int choice;
@@ -479,40 +526,49 @@ module l1d_tb;
   task automatic evict_line(sector_t base, int bank);
     l1d_request request;
     for (int count = 0; count < 7; count++) begin
-      request = load(0, make_sector(fresh_tag(), set_of(base), bank, 0), fresh_pc());
+      request = load(0, make_sector(fresh_tag(), set_of(base), bank, 0), evict_pc());
       wait_done(request);
     end
     run(60);
   endtask
 
-  // A lone trigger, then the prefetch fetches of its region are compared
-  // with the footprint less the trigger's sector
-  task automatic expect_prediction(sector_t base, int trigger, logic [15:0] footprint, logic [31:0] pc, bit expected,
-                                   string what);
+  // Loads that evict lines train history entries of their own. While a test
+  // fills one history set, their PCs are moved one set away from it, which
+  // no trigger offset can reach.
+  int kept_set = -1;
+
+  function automatic logic [31:0] evict_pc();
+    logic [31:0] pc;
+    pc = fresh_pc();
+    if (kept_set >= 0) pc[9:2] = 8'(kept_set) ^ 8'h01;
+    return pc;
+  endfunction
+
+  // A lone trigger, then the prefetch fetches of its region must name
+  // exactly the expected sectors. The footprint's reads follow if asked.
+  task automatic expect_prediction(sector_t base, int trigger, logic [15:0] footprint, logic [31:0] pc,
+                                   logic [15:0] expected, bit touch, string what);
     longint      start;
-    logic [15:0] wanted;
     logic [15:0] seen;
     l1d_request  request;
     int          previous [16];
-    start  = now;
-    wanted = footprint & ~(16'h1 << trigger);
+    start   = now;
     request = load(0, region_sector(base, trigger), pc, 1);
     wait_done(request);
     run(150);
     seen = l2.prefetched_in_region(base, start);
-    if (expected && seen != wanted)
-      model.fail($sformatf("%s: prefetch fetches named sectors %h of the region, expected %h", what, seen, wanted));
-    if (!expected && seen != 0)
-      model.fail($sformatf("%s: prefetch fetches named sectors %h, expected none", what, seen));
-    for (int offset = 0; offset < 16; offset++) previous[offset] = l2.fetched(region_sector(base, offset));
-    footprint_reads(base, trigger, footprint, pc, 1);
-    wait_idle();
-    if (expected)
+    $display("%s: prefetch fetches named %h, expected %h", what, seen, expected);
+    if (seen != expected)
+      model.fail($sformatf("%s: prefetch fetches named sectors %h of the region, expected %h", what, seen, expected));
+    if (touch) begin
+      for (int offset = 0; offset < 16; offset++) previous[offset] = l2.fetched(region_sector(base, offset));
+      footprint_reads(base, trigger, footprint, pc, 1);
+      wait_idle();
       for (int offset = 0; offset < 16; offset++)
-        if (wanted[offset] && l2.fetched(region_sector(base, offset)) != previous[offset])
+        if (expected[offset] && l2.fetched(region_sector(base, offset)) != previous[offset])
           model.fail($sformatf("%s: prefetched sector %h fetched again by a demand load", what,
                                region_sector(base, offset)));
-    $display("%s: prefetch fetches covered %h of %h", what, seen, wanted);
+    end
   endtask
 
   // ===========================================================================
@@ -607,6 +663,7 @@ module l1d_tb;
   // ---------------------------------------------------------------------------
   task automatic test_prefetch();
     sector_t     base;
+    sector_t     held [4];
     logic [31:0] pc;
     logic [31:0] value;
     logic [15:0] pattern;
@@ -624,23 +681,244 @@ module l1d_tb;
     if (l2.prefetch_fetches_since(start) != 0)
       model.fail("prefetch fetches before any footprint was trained");
     evict_line(base, 0);
-    expect_prediction(make_sector(fresh_tag(), 5, 0, 0), 0, 16'hFFFF, pc, 1, "trained by eviction");
+    base = make_sector(fresh_tag(), 5, 0, 0);
+    expect_prediction(base, 0, 16'hFFFF, pc, 16'hFFFE, 1, "trained by eviction");
+
+    // Confidence up: a prefetched line whose sectors were read is evicted
+    evict_line(base, 1);
+    write_register(REG_CTRL, 32'h31);
+    expect_prediction(make_sector(fresh_tag(), 7, 0, 0), 0, 16'hFFFF, pc, 16'hFFFE, 1, "confidence raised to 3");
+
+    // Confidence down: three prefetched lines evicted unread, then the
+    // footprint trained again, which keeps the confidence
+    write_register(REG_CTRL, CTRL_RESET);
+    base = make_sector(fresh_tag(), 6, 0, 0);
+    expect_prediction(base, 0, 16'hFFFF, pc, 16'hFFFE, 0, "prefetch left unread");
+    for (int bank = 1; bank < 4; bank++) evict_line(base, bank);
+    base = make_sector(fresh_tag(), 4, 0, 0);
+    footprint_burst(base, 0, 16'hFFFF, pc);
+    evict_line(base, 0);
+    expect_prediction(make_sector(fresh_tag(), 2, 0, 0), 0, 16'hFFFF, pc, 16'h0000, 1, "confidence lowered");
+    write_register(REG_CTRL, 32'h01);
+    expect_prediction(make_sector(fresh_tag(), 1, 0, 0), 0, 16'hFFFF, pc, 16'hFFFE, 1, "threshold 0");
+
+    // A prefetch to a set of bank 2 whose four ways are pending is dropped
+    for (int way = 0; way < 4; way++) begin
+      held[way] = make_sector(fresh_tag(), 0, 2, 0);
+      l2.hold[held[way]] = 1;
+      void'(load(way, held[way], fresh_pc()));
+    end
+    for (int way = 0; way < 4; way++) while (l2.fetched(held[way]) == 0) step();
+    expect_prediction(make_sector(fresh_tag(), 0, 0, 0), 0, 16'hFFFF, pc, 16'hF0FE, 0, "bank 2 set full of pending lines");
+    for (int way = 0; way < 4; way++) l2.release_sector(held[way]);
+    wait_idle();
+    write_register(REG_CTRL, CTRL_RESET);
+
+    history_aliasing();
+    history_ways();
+    history_rewrite();
 
     // More regions than the active-region table holds: replaced entries train
     pc      = fresh_pc();
     pattern = 16'b1000_0100_0110_0001;
-    start   = now;
     for (int region = 0; region < 48; region++) begin
       footprint_burst(make_sector(fresh_tag(), 8 + region % 24, 0, 0), 5, pattern, pc, 0);
       run(12);
     end
     wait_idle();
     run(60);
-    expect_prediction(make_sector(fresh_tag(), 6, 0, 0), 5, pattern, pc, 1, "trained by replacement");
+    expect_prediction(make_sector(fresh_tag(), 6, 0, 0), 5, pattern, pc, 16'h8441, 1, "trained by replacement");
 
     read_register(REG_PREFETCHES, value);
     if (value == 0) model.fail("PREFETCHES reads 0 after prefetches were fetched");
     $display("prefetch: PREFETCHES reads %0d", value);
+
+    training_under_load();
+  endtask
+
+  // Trains a footprint through the eviction of the trigger's line
+  task automatic train(int trigger, logic [15:0] footprint, logic [31:0] pc, int set);
+    sector_t base;
+    base = make_sector(fresh_tag(), set, 0, 0);
+    footprint_burst(base, trigger, footprint, pc);
+    evict_line(base, trigger / 4);
+  endtask
+
+  // The history set is PC[9:2] XOR {offset, offset}, so two PCs of one tag
+  // whose triggers lie in different banks can share an entry
+  task automatic history_aliasing();
+    int          offsets [3][2];
+    logic [31:0] trained;
+    logic [31:0] alias_pc;
+    logic [15:0] footprint;
+    offsets = '{'{0, 5}, '{9, 14}, '{7, 3}};
+    for (int pair = 0; pair < 3; pair++) begin
+      trained   = fresh_pc();
+      alias_pc  = trained;
+      alias_pc[9:2] = trained[9:2] ^ {4'(offsets[pair][1]), 4'(offsets[pair][1])} ^ {4'(offsets[pair][0]), 4'(offsets[pair][0])};
+      footprint = 16'(model.random.next()) | (16'h1 << offsets[pair][1]) | (16'h1 << offsets[pair][0]);
+      train(offsets[pair][1], footprint, trained, 20 + pair);
+      expect_prediction(make_sector(fresh_tag(), 23 + pair, 0, 0), offsets[pair][0], footprint, alias_pc,
+                        footprint & ~(16'h1 << offsets[pair][0]), 0, $sformatf("history set shared by offsets %0d and %0d",
+                        offsets[pair][1], offsets[pair][0]));
+      write_register(REG_INVALIDATE, 32'h1);
+    end
+  endtask
+
+  // Four PCs fill the four ways of one history set, each way then takes a
+  // new footprint for its own PC, and a fifth PC replaces exactly one of
+  // them. Invalidate-all between the steps ends every active region, so no
+  // other training reaches the set.
+  task automatic history_ways();
+    logic [31:0] pcs [5];
+    logic [15:0] footprints [5];
+    int          kept;
+    bit          hit;
+    kept_set = 8'h9C;
+    for (int index = 0; index < 5; index++) begin
+      pcs[index]        = pc_for_set(kept_set, 2);
+      pcs[index][20]    = index % 2;
+      footprints[index] = 16'(model.random.next()) | 16'h0004 | (16'h1 << (8 + index));
+    end
+    for (int index = 0; index < 4; index++) begin
+      write_register(REG_INVALIDATE, 32'h1);
+      train(2, footprints[index], pcs[index], 4 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      predicts(hit, pcs[index], 2, footprints[index], 8 + index);
+      if (!hit) model.fail($sformatf("history way check: PC %h of four in one set lost its footprint %h", pcs[index],
+                                     footprints[index]));
+    end
+    // With prefetch disabled, no predicted line is evicted and the
+    // confidence stays at 2
+    write_register(REG_CTRL, 32'h20);
+    for (int index = 0; index < 4; index++) begin
+      footprints[index] = ~footprints[index] | 16'h0004;
+      write_register(REG_INVALIDATE, 32'h1);
+      train(2, footprints[index], pcs[index], 4 + index);
+    end
+    write_register(REG_CTRL, CTRL_RESET);
+    for (int index = 0; index < 4; index++) begin
+      predicts(hit, pcs[index], 2, footprints[index], 8 + index);
+      if (!hit) model.fail($sformatf("history way check: PC %h of four in one set did not take its new footprint %h",
+                                     pcs[index], footprints[index]));
+    end
+    write_register(REG_INVALIDATE, 32'h1);
+    train(2, footprints[4], pcs[4], 12);
+    predicts(hit, pcs[4], 2, footprints[4], 13);
+    if (!hit) model.fail($sformatf("history way check: a fifth PC %h of one set was not trained", pcs[4]));
+    kept = 0;
+    for (int index = 0; index < 4; index++) begin
+      predicts(hit, pcs[index], 2, footprints[index], 14 + index);
+      kept += hit;
+    end
+    $display("prefetch: %0d of the first four PCs of one history set kept beside a fifth", kept);
+    if (kept != 3) model.fail($sformatf("%0d of four PCs of one history set kept beside a fifth, expected three", kept));
+    write_register(REG_INVALIDATE, 32'h1);
+    kept_set = -1;
+  endtask
+
+  // A lone trigger in a fresh region after invalidate-all. The result is 1
+  // when its prefetches name the footprint less the trigger and 0 when there
+  // are none. Anything else fails.
+  task automatic predicts(output bit result, input logic [31:0] pc, input int trigger, input logic [15:0] footprint,
+                          input int set);
+    sector_t     base;
+    longint      start;
+    logic [15:0] seen;
+    l1d_request  request;
+    write_register(REG_INVALIDATE, 32'h1);
+    base    = make_sector(fresh_tag(), set, 0, 0);
+    start   = now;
+    request = load(0, region_sector(base, trigger), pc, 1);
+    wait_done(request);
+    run(150);
+    seen   = l2.prefetched_in_region(base, start);
+    result = seen == (footprint & ~(16'h1 << trigger));
+    if (seen != 0 && !result)
+      model.fail($sformatf("PC %h prefetched %h, trained with %h", pc, seen, footprint));
+  endtask
+
+  // A new footprint for a trained PC replaces the old one and keeps the
+  // confidence that prefetched and read lines raised
+  task automatic history_rewrite();
+    logic [31:0] pc;
+    sector_t     base;
+    pc = fresh_pc();
+    train(6, 16'hFFFF, pc, 24);
+    base = make_sector(fresh_tag(), 25, 0, 0);
+    expect_prediction(base, 6, 16'hFFFF, pc, 16'hFFBF, 1, "rewrite: first footprint");
+    evict_line(base, 3);
+    train(6, 16'h0FF0, pc, 26);
+    write_register(REG_CTRL, 32'h31);
+    expect_prediction(make_sector(fresh_tag(), 27, 0, 0), 6, 16'h0FF0, pc, 16'h0FB0, 1, "rewrite: new footprint, confidence kept");
+    write_register(REG_CTRL, CTRL_RESET);
+    write_register(REG_INVALIDATE, 32'h1);
+  endtask
+
+  // Many regions with footprints of their own, trained while other lines
+  // are evicted and triggers arrive every cycle. At least 63 triggers follow
+  // each region, more than the largest table holds, so every entry has been
+  // replaced and trained before its PC is checked.
+  //
+  // Under bank contention another load of the region can reach its response
+  // time first and become the trigger, which trains the history set of its
+  // own offset, and a burst of replacements can lose trainings. Either leaves
+  // a PC without a prediction at its planned offset, so only a share of the
+  // PCs is required. No other region triggers in a lower bank in the same
+  // cycle here, so every access of a region is gathered, and a prediction
+  // that does come must name the whole footprint less the trigger's sector.
+  task automatic training_under_load();
+    logic [31:0] pcs [48];
+    logic [15:0] footprints [48];
+    int          triggers [48];
+    sector_t     bases [48];
+    longint      starts [48];
+    logic [15:0] seen;
+    logic [15:0] expected;
+    int          predicted;
+    l1d_request  request;
+    logic [31:0] background_pc;
+
+    background_pc = fresh_pc();
+    for (int region = 0; region < 48; region++) begin
+      pcs[region]        = fresh_pc();
+      triggers[region]   = model.random.range(0, 15);
+      footprints[region] = 16'(model.random.next()) | (16'h1 << triggers[region]);
+      footprint_burst(make_sector(fresh_tag(), region % 24, 0, 0), triggers[region], footprints[region], pcs[region], 0);
+      void'(load(3, make_sector(fresh_tag(), 24 + region % 8, 3, region % 4), background_pc, 1));
+      run(12);
+    end
+    wait_idle();
+
+    // One trigger a cycle, each replacing an entry
+    for (int count = 0; count < 16; count++)
+      void'(load(0, make_sector(fresh_tag(), count, count % 4, count % 4), fresh_pc(), count));
+    wait_idle();
+    run(100);
+
+    // Each PC alone in a fresh region
+    for (int region = 0; region < 48; region++) begin
+      bases[region]  = make_sector(fresh_tag(), region % 24, 0, 0);
+      starts[region] = now;
+      request = load(0, region_sector(bases[region], triggers[region]), pcs[region], 1);
+      run(40);
+    end
+    wait_idle();
+    run(100);
+    predicted = 0;
+    for (int region = 0; region < 48; region++) begin
+      seen     = l2.prefetched_in_region(bases[region], starts[region]);
+      expected = footprints[region] & ~(16'h1 << triggers[region]);
+      if (seen == expected && expected != 0) predicted++;
+      else if (seen != 0)
+        model.fail($sformatf("training under load: PC %h prefetched %h, its footprint is %h with trigger %0d", pcs[region],
+                             seen, footprints[region], triggers[region]));
+    end
+    $display("prefetch: %0d of 48 footprints trained under load predicted", predicted);
+    $display("FIGURE prefetch_under_load_pct %0d", (100 * predicted + 24) / 48);
+    if (predicted == 0) model.fail("training under load: none of 48 footprints was predicted");
+    write_register(REG_INVALIDATE, 32'h1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -668,8 +946,6 @@ module l1d_tb;
     for (int bank = 0; bank < 4; bank++) begin
       longint first_response;
       longint last_response;
-      longint first_accept;
-      longint last_accept;
       int     in_window;
       int     per_port [4];
       int     window_length;
@@ -708,21 +984,24 @@ module l1d_tb;
       sector_t address;
       int      mask;
       bit      fresh;
-      bit      with_store;
-      mask       = patterns[trial % 5];
-      fresh      = trial % 2;
-      with_store = (trial % 4 == 3) && mask != 4'b1111;
-      address    = fresh ? make_sector(fresh_tag(), 24 + trial % 4, trial % 4, trial % 4)
-                         : bank_sectors[trial % 4][model.random.range(0, bank_sectors[trial % 4].size() - 1)];
+      bit      stored;
+      mask    = patterns[trial % 5];
+      fresh   = trial % 2;
+      stored  = 0;
+      address = fresh ? make_sector(fresh_tag(), 24 + trial % 4, trial % 4, trial % 4)
+                      : bank_sectors[trial % 4][model.random.range(0, bank_sectors[trial % 4].size() - 1)];
       for (int port = 0; port < 4; port++)
         if (mask[port]) void'(load(port, address, fresh_pc(), 1));
-        else if (with_store) begin
+        else if (trial % 4 == 3 && !stored) begin
           void'(store(port, address, 1));
-          with_store = 0;
+          stored = 1;
         end
       wait_idle();
-      if (fresh && !((trial % 4 == 3) && mask != 4'b1111)) expect_fetches(address, 1, "one sector from several ports");
+      if (fresh && !stored) expect_fetches(address, 1, "one sector from several ports");
     end
+
+    // Eviction records of four banks at once overflow their queues
+    eviction_burst();
 
     // Random conflicts: half the requests on bank 0
     make_pool(3, 2, 0, 6);
@@ -740,6 +1019,29 @@ module l1d_tb;
       step();
     end
     wait_idle();
+  endtask
+
+  // Sixteen misses in every bank, each replacing a line that was read
+  task automatic eviction_burst();
+    sector_t     lines[$];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    longint      tags [6];
+    for (int tag = 0; tag < 6; tag++) tags[tag] = fresh_tag();
+    for (int tag = 0; tag < 4; tag++)
+      for (int set = 16; set < 24; set++)
+        for (int bank = 0; bank < 4; bank++) lines.push_back(make_sector(tags[tag], set, bank, 0));
+    warm(lines, fresh_pc());
+    read_register(REG_DROPPED, dropped_before);
+    for (int cycle = 0; cycle < 16; cycle++)
+      for (int port = 0; port < 4; port++)
+        void'(load(port, make_sector(tags[4 + cycle / 8], 16 + cycle % 8, (port + cycle) % 4, 1), fresh_pc(), 1 + cycle));
+    wait_idle();
+    read_register(REG_DROPPED, dropped_after);
+    $display("conflicts: DROPPED went from %0d to %0d over 64 evictions", dropped_before, dropped_after);
+    if (dropped_after == dropped_before || dropped_after > dropped_before + 64)
+      model.fail($sformatf("DROPPED went from %0d to %0d over a burst of 64 eviction records", dropped_before,
+                           dropped_after));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -770,6 +1072,8 @@ module l1d_tb;
     end
 
     // The fill's beat and the STORE close together, in either order
+    l2_timing(100, 1, 1, 100);
+    l2.spread = 0;
     for (int offset = -8; offset <= 8; offset++) begin
       sector_t    address;
       l1d_request first;
@@ -792,6 +1096,7 @@ module l1d_tb;
       wait_done(after);
       wait_done(first);
     end
+    l2.spread = 6;
 
     // STORE then LOAD of one sector in consecutive cycles, on two ports and on one
     for (int trial = 0; trial < 8; trial++) begin
@@ -831,6 +1136,8 @@ module l1d_tb;
     l1d_request  requests[$];
     l1d_request  reloads[$];
     l1d_request  command;
+    sector_t     base;
+    logic [31:0] pc;
     longint      tag_present;
     longint      tag_pending;
 
@@ -897,6 +1204,27 @@ module l1d_tb;
     end
     random_traffic(100, 70, 12, 0, 10);
     wait_idle();
+
+    // Invalidate-all ends the active regions without training them
+    pc   = fresh_pc();
+    base = make_sector(fresh_tag(), 20, 0, 0);
+    footprint_burst(base, 0, 16'hFFFF, pc);
+    write_register(REG_INVALIDATE, 32'h1);
+    run(60);
+    expect_prediction(make_sector(fresh_tag(), 21, 0, 0), 0, 16'hFFFF, pc, 16'h0000, 1, "region ended by invalidate-all");
+
+    // Invalidate-all at every distance from a trigger's lookup, then the
+    // trained footprint is still predicted
+    pc = fresh_pc();
+    train(0, 16'hFFFF, pc, 22);
+    for (int delay = 0; delay < 36; delay++) begin
+      void'(load(1, make_sector(fresh_tag(), 23, 0, 0), pc));
+      void'(config_access(0, REG_INVALIDATE, 1, 32'h1, delay % 12));
+      wait_idle();
+      run(40);
+      write_register(REG_INVALIDATE, 32'h1);
+    end
+    expect_prediction(make_sector(fresh_tag(), 24, 0, 0), 0, 16'hFFFF, pc, 16'hFFFE, 1, "prediction after invalidate-all met lookups");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -910,6 +1238,7 @@ module l1d_tb;
     logic [31:0] expected [7];
     sector_t     base;
     logic [31:0] pc;
+    longint      warm_tag;
     int          misses;
 
     // Reset values
@@ -956,17 +1285,18 @@ module l1d_tb;
     end
 
     // Exact counts once the traffic has settled
+    warm_tag = fresh_tag();
     for (int set = 0; set < 4; set++)
       for (int bank = 0; bank < 4; bank++)
         for (int sector = 0; sector < 4; sector++) begin
-          warm_sectors.push_back(make_sector(tag_counter + 1, set, bank, sector));
-          bank_sectors[bank].push_back(make_sector(tag_counter + 1, set, bank, sector));
+          warm_sectors.push_back(make_sector(warm_tag, set, bank, sector));
+          bank_sectors[bank].push_back(make_sector(warm_tag, set, bank, sector));
         end
-    void'(fresh_tag());
     warm(warm_sectors, fresh_pc());
     misses = warm_sectors.size();
     run(20);
     check_counts(misses, 0);
+    write_register(REG_INVALIDATE, 32'hFFFF_FFFE);
 
     // Port 0 mixes register accesses with hits, the others hit, every
     // response in its 7-cycle slot
@@ -998,11 +1328,11 @@ module l1d_tb;
     footprint_burst(base, 0, 16'hFFFF, pc);
     evict_line(base, 0);
     write_register(REG_CTRL, 32'h20);
-    expect_prediction(make_sector(fresh_tag(), 10, 0, 0), 0, 16'hFFFF, pc, 0, "prefetch disabled");
+    expect_prediction(make_sector(fresh_tag(), 10, 0, 0), 0, 16'hFFFF, pc, 16'h0000, 1, "prefetch disabled");
     write_register(REG_CTRL, 32'h31);
-    expect_prediction(make_sector(fresh_tag(), 11, 0, 0), 0, 16'hFFFF, pc, 0, "threshold above confidence");
+    expect_prediction(make_sector(fresh_tag(), 11, 0, 0), 0, 16'hFFFF, pc, 16'h0000, 1, "threshold above confidence");
     write_register(REG_CTRL, 32'h21);
-    expect_prediction(make_sector(fresh_tag(), 12, 0, 0), 0, 16'hFFFF, pc, 1, "prefetch enabled");
+    expect_prediction(make_sector(fresh_tag(), 12, 0, 0), 0, 16'hFFFF, pc, 16'hFFFE, 1, "prefetch enabled");
     read_register(REG_PREFETCHES, value);
     if (value == 0) model.fail("PREFETCHES reads 0 after a prediction");
     read_register(REG_HITS, value);
@@ -1120,20 +1450,31 @@ module l1d_tb;
       read_register(REG_CTRL, value);
     end
 
-    // Requests waiting through reset are taken in the through_reset cycle of ready
-    through_reset.push_back(config_access(0, REG_CTRL, 0, 0, 1));
-    through_reset.push_back(store(1, pool_pick(), 1));
-    through_reset.push_back(load(2, pool_pick(), pool_pc(), 1));
-    through_reset.push_back(issue(3, OP_RESERVED, pool_pick(), 0, 1));
-    run(2);
-    apply_reset(5);
+    // Requests presented during reset are taken in the first cycle of ready
+    wait_idle();
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    run(4);
+    through_reset.push_back(config_access(0, REG_CTRL, 0, 0));
+    through_reset.push_back(store(1, pool_pick(), 0));
+    through_reset.push_back(load(2, pool_pick(), pool_pc()));
+    through_reset.push_back(issue(3, OP_RESERVED, pool_pick(), 0, 0));
+    run(3);
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
     wait_all(through_reset);
     foreach (through_reset[index])
-      if (through_reset[index].accept_edge > rise_cycle + 5)
-        model.fail($sformatf("request waiting through reset accepted at edge %0d, rst_n rose in cycle %0d",
+      if (through_reset[index].lost || through_reset[index].accept_edge > rise_cycle + 5)
+        model.fail($sformatf("request presented in reset accepted at edge %0d, rst_n rose in cycle %0d",
                              through_reset[index].accept_edge, rise_cycle));
 
-    // A fill held back across reset, its beat sent as the reset begins
+    // A fill held back across reset, its beat sent in the cycle in which
+    // the cache enters reset
+    wait_idle();
+    l2_timing(100, 1, 1, 100);
+    l2.spread = 0;
     address = make_sector(fresh_tag(), 20, 1, 3);
     l2.hold[address] = 1;
     held_load = load(0, address, fresh_pc());
@@ -1145,6 +1486,8 @@ module l1d_tb;
     run(1);
     l2.release_sector(address);
     run(3);
+    if (l2.last_beat_addr != address || l2.last_beat_edge != fall_cycle + 2)
+      model.fail("bench: the held beat did not go out as the cache entered reset");
     rst_n      = 1;
     reset_low  = 0;
     rise_cycle = now;
@@ -1293,6 +1636,10 @@ module l1d_tb;
       l2.in_order = 0;
     end
 
+    // A blocked load against new lines that arrive every cycle, the stream
+    // starting at several distances from the release of a held fill
+    for (int start = -4; start <= 12; start += 4) blocked_against_stream(start);
+
     // Eight lines of one set cycling under long L2 latency
     model.outstanding_bound = 1500;
     l2_timing(90, 60, 120, 100);
@@ -1308,19 +1655,63 @@ module l1d_tb;
     port_limit = 48;
   endtask
 
+  // Four loads wait on held fills and protect the four ways of a set, and a
+  // fifth is blocked. One fill is released, so one waiter retires while port
+  // loads bring new lines to the set, one a cycle from the given edge
+  // relative to the release. The freed way must go to the blocked load.
+  localparam int BLOCKED_BOUND = 150;
+
+  task automatic blocked_against_stream(int start);
+    sector_t    held [4];
+    l1d_request waiters[$];
+    l1d_request stream[$];
+    l1d_request blocked;
+    longint     release_edge;
+
+    for (int way = 0; way < 4; way++) begin
+      held[way] = make_sector(fresh_tag(), 13, 1, way);
+      l2.hold[held[way]] = 1;
+      waiters.push_back(load(way, held[way], fresh_pc()));
+    end
+    for (int way = 0; way < 4; way++) while (l2.fetched(held[way]) == 0) step();
+    blocked = load(0, make_sector(fresh_tag(), 13, 1, 2), fresh_pc());
+    wait_accepted(blocked);
+    run(20);
+
+    // Stream on ports 1 to 3, one load a cycle
+    for (int index = 0; index < 36; index++)
+      stream.push_back(load(1 + index % 3, make_sector(fresh_tag(), 13, 1, index % 4), fresh_pc(), start + 2 + index));
+    run(4);
+    release_edge = now;
+    l2.release_sector(held[0]);
+    while (!blocked.done && now - release_edge <= BLOCKED_BOUND) step();
+    if (!blocked.done)
+      model.fail($sformatf("blocked load not answered within %0d edges after a way of its set was freed, stream from edge %0d",
+                           BLOCKED_BOUND, start));
+    else $display("r3: blocked load answered %0d edges after the release, stream from edge %0d",
+                  blocked.response_edge - release_edge, start);
+    for (int way = 1; way < 4; way++) l2.release_sector(held[way]);
+    wait_all(waiters);
+    wait_all(stream);
+  endtask
+
   // ---------------------------------------------------------------------------
   // random: mixed requests on all ports with random L2 timing
   // ---------------------------------------------------------------------------
   task automatic test_random();
     make_pool(6, 4, 0, 8);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       l2_timing(model.random.range(40, 100), model.random.range(2, 20), model.random.range(20, 80), model.random.range(60, 100));
-      l2.in_order = model.random.chance(30);
+      l2.in_order      = model.random.chance(30);
+      l2.stray_percent = model.random.chance(50) ? model.random.range(1, 20) : 0;
       if (model.random.chance(40)) void'(config_access(0, REG_CTRL, 1, model.random.next(), 0));
-      if (model.random.chance(25)) void'(config_access(0, REG_INVALIDATE, 1, 32'h1, 0));
-      random_traffic(600, model.random.range(30, 95), model.random.range(5, 25), 6, model.random.range(1, 30));
+      if (model.random.chance(25)) void'(config_access(0, REG_INVALIDATE, 1, model.random.next(), 0));
+      random_traffic(1000, model.random.range(30, 95), model.random.range(5, 25), 6, model.random.range(1, 30));
+      if (round == 7) apply_reset(model.random.range(1, 6));
     end
+    l2.stray_percent = 0;
     wait_idle();
+    $display("random: %0d beats that answered no fetch", l2.strays_sent);
   endtask
 
   // ===========================================================================
@@ -1359,9 +1750,10 @@ module l1d_tb;
   initial begin
     #(0.002);
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    if ($isunknown(unknown_probe)) $display("outputs are checked for unknown values");
+    else $display("two-state simulation: unknown outputs show as values, judged by the value checks alone");
     case (test_name)
-      "workload":   cycle_limit = 12000;
-      "l2slow":     cycle_limit = 12000;
+      "random":     cycle_limit = 30000;
       default:      cycle_limit = 20000;
     endcase
 

@@ -31,36 +31,39 @@ module l1d_tb_l2 (
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
-  int ready_percent = 100;
-  int beat_percent  = 100;
-  int latency_min   = 12;
-  int latency_max   = 30;
-  int spread        = 6;
-  bit in_order      = 0;
-  bit hold_all      = 0;
-  bit hold[sector_t];
+  int              ready_percent = 100;
+  int              beat_percent  = 100;
+  int              latency_min   = 12;
+  int              latency_max   = 30;
+  int              spread        = 6;
+  bit              in_order      = 0;
+  bit              hold_all      = 0;
+  int              stray_percent = 0;
+  longint unsigned stray_tag     = 64'h3_FFFF_0000;
+  bit              hold[sector_t];
 
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
-  int     credits      = 0;
-  beat_t  beats[$];
-  bit     pending[sector_t];
-  int     fetch_count[sector_t];
-  fetch_t fetch_log[$];
-  longint fetches      = 0;
-  longint beats_sent   = 0;
-  longint last_beat_edge = -1;
-  sector_t last_beat_addr = '0;
+  int          credits             = 0;
+  beat_t       beats[$];
+  bit          pending[sector_t];
+  int          fetch_count[sector_t];
+  fetch_t      fetch_log[$];
+  longint      fetches             = 0;
+  longint      beats_sent          = 0;
+  longint      strays_sent         = 0;
+  longint      last_beat_edge      = -1;
+  sector_t     last_beat_addr      = '0;
 
-  bit          offered        = 0;
-  logic [40:0] offered_addr   = '0;
-  logic [3:0]  offered_sectors = '0;
-  logic        offered_prefetch = 0;
+  bit          offered             = 0;
+  logic [40:0] offered_addr        = '0;
+  logic [3:0]  offered_sectors     = '0;
+  logic        offered_prefetch    = 0;
 
-  bit fill_reset_seen = 0;
-  int credit_window   = 0;
-  int credits_after_reset = 0;
+  bit          fill_reset_seen     = 0;
+  int          credit_window       = 0;
+  int          credits_after_reset = 0;
 
   initial begin
     l2_req_ready  = 0;
@@ -94,10 +97,6 @@ module l1d_tb_l2 (
     return count;
   endfunction
 
-  function automatic bit idle();
-    return beats.size() == 0;
-  endfunction
-
   function automatic void release_sector(sector_t address);
     if (hold.exists(address)) hold.delete(address);
   endfunction
@@ -128,6 +127,13 @@ module l1d_tb_l2 (
         beats.delete(pick);
         credits--;
         beats_sent++;
+      end else if (model.random.chance(stray_percent)) begin
+        // Stray beat, which the cache drops while returning its credit
+        l2_fill_valid = 1;
+        l2_fill_addr  = make_sector(stray_tag, model.random.range(0, 31), model.random.range(0, 3), model.random.range(0, 3));
+        for (int word = 0; word < 8; word++) l2_fill_data[32*word +: 32] = model.random.next();
+        credits--;
+        strays_sent++;
       end
     end
 

@@ -1,0 +1,205 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Longbill-L1D implementation flow and checks
+# -----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_DIR := flow
+include $(FLOW_DIR)/settings.mk
+
+LEVEL       ?= l1d_bank
+BUILD       ?= build
+LEVEL_BUILD := $(BUILD)/$(LEVEL)
+B           := $(LEVEL_BUILD)
+
+DESIGN_JSON_l1d_bank := designs/l1d_bank.json
+DESIGN_JSON_l1d_top  := design.json
+DESIGN_JSON ?= $(DESIGN_JSON_$(LEVEL))
+
+MODE ?= func
+SDC  ?= constraints/$(LEVEL)_$(MODE).sdc
+
+# Level scripts; a test case may point these elsewhere
+LEVEL_DIR  ?= $(FLOW_DIR)/$(LEVEL)
+SETTINGS   ?= $(FLOW_DIR)/$(LEVEL)/settings.tcl
+PDN_SCRIPT ?= $(FLOW_DIR)/scripts/pdn.tcl
+
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export LEVEL LEVEL_BUILD FLOW_DIR LEVEL_DIR SETTINGS SDC THREADS KIT_LEF KIT_LIB FLOW_HOME PLATFORM_DIR
+export SYNTH_LIBS = $(call LIB_SS,$(SYNTH_VT))
+export SYNTH_DFF_LIB = $(filter %SEQ_$(firstword $(SYNTH_VT))VT_SS_nldm_220123.lib,$(SYNTH_LIBS))
+export PLACE_LIBS = $(call LIB_SS,$(PLACE_VT))
+export PLACE_LEFS = $(foreach vt,$(PLACE_VT),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
+
+.PHONY: all synth floorplan pdn global_place place check-stage check-floorplan \
+        early ci-flow ci-flow-bad check-floorplan-bad model clean-level FORCE
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Kit views are not part of a stamp; they stay fixed for the life of a checkout.
+common_scripts = $(FLOW_DIR)/settings.mk $(FLOW_DIR)/scripts/kit.tcl $(SETTINGS)
+or_scripts     = $(common_scripts) $(FLOW_DIR)/scripts/libraries.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(B)/1_synth.v
+
+$(B)/synth.sha: FORCE
+	$(call stamp,$(rtl_files) $(common_scripts) $(FLOW_DIR)/scripts/synth.tcl,$(LEVEL) $(SYNTH_VT))
+
+$(B)/1_synth.v: $(B)/synth.sha
+	@mkdir -p $(B)/logs
+	@echo "synth: $(LEVEL)"
+	@start=$$(date +%s); \
+	if ! TMPDIR=/tmp RTL_FILES="$(rtl_files)" $(YOSYS) -c $(FLOW_DIR)/scripts/synth.tcl > $(B)/logs/1_synth.log 2>&1; then \
+	  tail -n 20 $(B)/logs/1_synth.log; exit 1; fi; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(B)/logs/1_synth.time
+	@test -f $(B)/synth_stat.first.txt || cp $(B)/synth_stat.txt $(B)/synth_stat.first.txt
+	@grep -E "Number of cells|Chip area" $(B)/synth_stat.txt | tail -2
+
+# -----------------------------------------------------------------------------
+# Physical stages
+# -----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own.
+define or_stage
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "$(notdir $(basename $(1))): $(LEVEL)"
+	@start=$$(date +%s); \
+	if ! $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(B)/logs/$(2).log 2>&1; then \
+	  tail -n 20 $(B)/logs/$(2).log; exit 1; fi; \
+	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" > $(B)/logs/$(2).time
+endef
+
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+global_place: $(B)/4_1_global_place.odb
+place: $(B)/4_place.odb
+
+$(B)/floorplan.sha: $(B)/1_synth.v FORCE
+	$(call stamp,$(B)/1_synth.v $(SDC) $(or_scripts) $(FLOW_DIR)/scripts/floorplan.tcl $(wildcard $(LEVEL_DIR)/*.tcl),$(PLACE_VT))
+
+$(B)/2_floorplan.odb: $(B)/floorplan.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/floorplan.tcl,2_floorplan)
+
+$(B)/pdn.sha: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$(B)/floorplan.sha $(FLOW_DIR)/scripts/pdn.tcl $(PDN_SCRIPT),)
+
+$(B)/3_pdn.odb: $(B)/pdn.sha
+	$(call or_stage,$(PDN_SCRIPT),3_pdn)
+
+$(B)/global_place.sha: $(B)/3_pdn.odb FORCE
+	$(call stamp,$(B)/pdn.sha $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_swap.tcl,)
+
+$(B)/4_1_global_place.odb: $(B)/global_place.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/global_place.tcl,4_1_global_place)
+
+$(B)/place.sha: $(B)/4_1_global_place.odb FORCE
+	$(call stamp,$(B)/global_place.sha $(FLOW_DIR)/scripts/place.tcl,)
+
+$(B)/4_place.odb: $(B)/place.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/place.tcl,4_place)
+	@cat $(B)/reports/4_place_timing.txt
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# Stage checks: names in the SDC that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies
+CHECK_DB ?= $(B)/4_1_global_place.odb
+
+# Cells are legal only from detailed placement on
+CHECK_LEGAL ?= $(if $(filter %/4_place.odb,$(CHECK_DB)),1,0)
+
+check-stage: $(CHECK_DB)
+	@mkdir -p $(B)/logs
+	@CHECK_DB=$(CHECK_DB) CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  $(FLOW_DIR)/scripts/check_stage.tcl > $(B)/logs/check_$(notdir $(basename $(CHECK_DB))).log 2>&1; \
+	  status=$$?; grep -E "^CHECK|Error" $(B)/logs/check_$(notdir $(basename $(CHECK_DB))).log; exit $$status
+
+# Floorplan targets held against a placed database and the level's settings
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(B)/logs
+	@CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  tests/flow/floorplan_targets.tcl 2>&1 | tee $(B)/logs/floorplan_targets.log | grep -E "^(ok|CHECK)|Error"
+
+# Constraints and taps by the sign-off tool: the placed partition, and the
+# top's netlist until the top is placed
+EARLY_INPUT_l1d_bank := $(BUILD)/l1d_bank/4_place.odb
+EARLY_INPUT_l1d_top  := $(BUILD)/l1d_top/1_synth.v
+EARLY_INPUT ?= $(EARLY_INPUT_$(LEVEL))
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(EARLY_INPUT) --out $(B)/signoff_early
+
+# -----------------------------------------------------------------------------
+# CI: l1d_bank through global placement, and each check seen to fail
+# -----------------------------------------------------------------------------
+
+# The floorplan database is checked before the long placement step, so that a
+# bad macro, supply or constraint stops the run early.
+ci-flow:
+	$(MAKE) LEVEL=l1d_bank pdn
+	$(MAKE) LEVEL=l1d_bank check-stage CHECK_DB=$(BUILD)/l1d_bank/3_pdn.odb
+	$(MAKE) LEVEL=l1d_bank global_place
+	$(MAKE) LEVEL=l1d_bank check-stage CHECK_DB=$(BUILD)/l1d_bank/4_1_global_place.odb
+	$(MAKE) LEVEL=l1d_bank check-floorplan CHECK_DB=$(BUILD)/l1d_bank/4_1_global_place.odb
+
+# Each bad case runs ci-flow in a build folder of its own, seeded with the
+# good netlist, and must fail with the message given.
+BAD_BUILD := $(BUILD)/flow_dev/bad
+
+define expect_failure
+	@rm -rf $(BAD_BUILD)/$(1) && mkdir -p $(BAD_BUILD)/$(1)/l1d_bank
+	@cp $(BUILD)/l1d_bank/1_synth.v $(BUILD)/l1d_bank/synth.sha $(BAD_BUILD)/$(1)/l1d_bank/
+	@touch $(BAD_BUILD)/$(1)/l1d_bank/1_synth.v
+	@echo "bad case: $(1)"
+	@if $(MAKE) --no-print-directory BUILD=$(BAD_BUILD)/$(1) $(2) > $(BAD_BUILD)/$(1).log 2>&1; then \
+	  echo "FAIL: $(1) passed"; exit 1; fi
+	@if ! grep -q "$(3)" $(BAD_BUILD)/$(1).log; then \
+	  echo "FAIL: $(1) failed without '$(3)'"; tail -n 20 $(BAD_BUILD)/$(1).log; exit 1; fi
+	@grep -m 3 "$(3)" $(BAD_BUILD)/$(1).log
+	@echo "ok: $(1) failed as expected"
+endef
+
+ci-flow-bad: $(BUILD)/l1d_bank/1_synth.v
+	$(call expect_failure,sdc_unmatched,SDC=tests/cases/l1d_bank_unmatched.sdc ci-flow,CHECK FAIL sdc)
+	$(call expect_failure,unconstrained,SDC=tests/cases/l1d_bank_unconstrained.sdc ci-flow,CHECK FAIL unconstrained)
+	$(call expect_failure,macro_overlap,LEVEL_DIR=tests/cases/l1d_bank_overlap ci-flow,CHECK FAIL macro)
+	$(call expect_failure,supply_open,PDN_SCRIPT=tests/cases/l1d_bank_supply_open.tcl ci-flow,CHECK FAIL supply)
+
+check-floorplan-bad: $(BUILD)/l1d_bank/4_1_global_place.odb
+	$(call expect_failure,floorplan_targets,LEVEL=l1d_bank SETTINGS=tests/cases/l1d_bank_bad_settings.tcl check-floorplan CHECK_DB=$(BUILD)/l1d_bank/4_1_global_place.odb,CHECK FAIL)
+
+# -----------------------------------------------------------------------------
+# Models and housekeeping
+# -----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+clean-level:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# l1d_top_capture.sdc
+# l1d_top, at-speed capture mode
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  5  [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late  1.05
+set_timing_derate -net_delay  -early 0.95
+set_timing_derate -net_delay  -late  1.05
+
+# The history SRAMs have a typical view only, so their delays carry 10% each way.
+set sram_cells [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late  1.10 $sram_cells
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Capture: no shift, test_mode holds every clock gate open and bypasses the
+# reset synchronizer
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# Electrical
+# -----------------------------------------------------------------------------
+
+set_max_transition 150 [current_design]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {lsu_* scan_out[*]}]
+set_load 8 [get_ports l2_*]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# Delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Load-store unit
+set lsu_inputs [get_ports lsu_* -filter "direction == input"]
+set_input_delay  {*}$outside -max 380 $lsu_inputs
+set_input_delay  {*}$outside -min 0   $lsu_inputs
+set lsu_outputs [get_ports lsu_* -filter "direction == output"]
+set_output_delay {*}$outside -max 430 $lsu_outputs
+set_output_delay {*}$outside -min 0   $lsu_outputs
+
+# L2 request and fill links
+set l2_inputs [get_ports l2_* -filter "direction == input"]
+set_input_delay  {*}$outside -max 500 $l2_inputs
+set_input_delay  {*}$outside -min 0   $l2_inputs
+set l2_outputs [get_ports l2_* -filter "direction == output"]
+set_output_delay {*}$outside -max 500 $l2_outputs
+set_output_delay {*}$outside -min 0   $l2_outputs
+
+# Scan ports keep the load-store budgets outside shift mode
+set_input_delay  {*}$outside -max 380 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 430 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# -----------------------------------------------------------------------------
+# Reset
+# -----------------------------------------------------------------------------
+
+# With the synchronizer bypassed the tester's rst_n acts at the next edge, so
+# it is an ordinary timed input that leaves the reset network most of a cycle.
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0   [get_ports rst_n]

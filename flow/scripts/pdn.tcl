@@ -1,0 +1,56 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl
+# Power grid with supply pins on the top strap layer
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $out/2_floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 cuts at pdngen's default pitch break the via spacing rule, so they are
+# spread to the pitch that the deck accepts.
+if {$supply_pin_layer eq "M7"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# -----------------------------------------------------------------------------
+# Macro grids
+# -----------------------------------------------------------------------------
+
+# SRAM supply pins are M4 bars across the macro, reached from the M5 straps.
+define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macro_upright -layers {M4 M5}
+
+define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
+  -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macro_turned -layers {M4 M5}
+
+pdngen
+
+write_db $out/3_pdn.odb

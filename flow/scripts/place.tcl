@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# place.tcl
+# Legalization and timing repair after global placement
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $out/4_1_global_place.odb
+read_sdc $::env(SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $repair_dont_use
+
+# -----------------------------------------------------------------------------
+# Electrical repair and legalization
+# -----------------------------------------------------------------------------
+
+# Repair passes by a net that case analysis holds, and scan_en switches in
+# shift mode, so its tree to every SE pin is built with the case lifted. The
+# flow times functional mode, where scan_en is 0.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+detailed_placement
+check_placement -verbose
+
+# Repair buffers join the supply nets
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out/reports/4_place_timing.txt
+report_worst_slack -max                                     > $report
+report_tns                                                 >> $report
+report_design_area                                         >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {fanout cap slew}    > $out/reports/4_place_paths.txt
+report_check_types -max_slew -max_capacitance -violators    > $out/reports/4_place_electrical.txt
+
+# Cells by threshold voltage; SLVT is held to 28% of the cells of a level
+set counts {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr counts $flavour
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set file [open $out/reports/4_place_vt.txt w]
+dict for {flavour count} $counts {
+  puts $file [format "%-3s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $file
+
+write_db $out/4_place.odb

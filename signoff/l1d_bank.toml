@@ -1,0 +1,165 @@
+# -----------------------------------------------------------------------------
+# l1d_bank.toml
+# Sign-off configuration of the l1d_bank partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/l1d_bank.limits.toml"
+design = "designs/l1d_bank.json"
+
+[files]
+synth = "build/l1d_bank/1_synth.v"
+odb = "build/l1d_bank/4_place.odb"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_bank_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/l1d_bank_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_bank_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# The history SRAMs belong to the top, which the bench simulates around the bank.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[power]
+workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Port budgets, derived from the top's
+# -----------------------------------------------------------------------------
+
+# The clock pin is driven like the others, by the top's last tree buffer.
+[[timing.port]]
+name = "clk"
+modes = ["func", "capture"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Tag SRAM read address and enable go from the pins straight to the macros.
+[[timing.port]]
+name = "req_set*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "req_valid"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "inv_all"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fetch_credit"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.740]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "credit"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "replay_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "evict_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fetch_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.690]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
