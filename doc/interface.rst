@@ -145,7 +145,9 @@ where the top leaves reset. The cache sends its four credit pulses in the
 first four cycles in which it is low, the first in the cycle where it falls.
 While it is high the L2 sets its credit count to zero, sends no beat, and
 discards every fetch that it accepted from this cache and has not answered in
-full. ``l2_req_valid`` is low while ``l2_fill_reset`` is high, so the L2
+full. The L2 must act on it in the cycle in which it first sees it high, and
+the cache holds it high for at least three cycles, because ``rst_n`` stays low
+for at least three. ``l2_req_valid`` is low while ``l2_fill_reset`` is high, so the L2
 discards only fetches made before the reset. The cache ignores
 ``l2_fill_valid`` while ``l2_fill_reset`` is high. So after a reset of the
 cache alone, no beat answers a fetch made before the reset.
@@ -259,7 +261,9 @@ given below. Where the order is free, any of the stated outcomes is correct.
    * - Five or more lines of one set missing together
      - A line with a pending sector or a waiting load is never replaced. A miss
        that finds all four ways protected waits and is replayed each time a
-       line of its set loses its protection. No load waits for ever.
+       line of its set loses its protection, and a freed way goes to it before
+       any newer miss. It is answered once loads that fetch further sectors of
+       the set's present lines stop.
    * - Prefetch against a demand LOAD of the same sector
      - Whichever reaches the bank first fetches. A LOAD that comes second
        waits for that fill. A prefetch that comes second skips the sector.
@@ -379,8 +383,8 @@ have been. PREFETCH and FILL requests are never answered.
 A miss entry whose load can make progress raises ``replay_valid`` with its
 port, entry and set. The offer stays up until the top sends a REPLAY for an
 offered entry, and may change to an older entry meanwhile. The top ignores ``replay_valid`` of a bank in the two cycles after
-the edge at which it launched that bank's REPLAY, because the bank's outputs
-change only in the second cycle. Ready entries are offered oldest first.
+the edge at which it launched that bank's REPLAY, because the bank's replay
+outputs change at the second edge after the launching edge. Ready entries are offered oldest first.
 
 4.5 Fetches
 -----------

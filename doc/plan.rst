@@ -362,6 +362,10 @@ history SRAMs.
 5 Reset and configuration
 =========================
 
+l1d_config drives ``inv_all`` from a register loaded at the X1 edge that
+grants the CONFIG, so the banks see it in the same cycle as the requests
+granted with it.
+
 rst_n is asynchronous and active low. l1d_reset_sync makes a synchronous reset
 for the top, and a register for each partition drives its rst_n. In
 test_mode the synchronizer is bypassed. The request ports raise ready only
