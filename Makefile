@@ -37,8 +37,15 @@ export PLACE_LIBS = $(call LIB_SS,$(PLACE_VT))
 export PLACE_LEFS = $(foreach vt,$(PLACE_VT),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
 
-.PHONY: all synth floorplan pdn global_place place check-stage check-floorplan \
-        early ci-flow ci-flow-bad check-floorplan-bad model clean-level FORCE
+# Hardened partitions of a level, and the folder of their abstract views
+PARTITIONS_l1d_top := l1d_bank
+PARTITIONS   := $(PARTITIONS_$(LEVEL))
+export BUILD_ROOT := $(BUILD)
+partition_views = $(foreach name,$(PARTITIONS),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_ss.lib)
+
+.PHONY: ci all synth floorplan pdn global_place place abstract partition-views picture \
+        check-stage check-floorplan early ci-flow ci-flow-bad check-floorplan-bad model \
+        clean-level FORCE
 
 all: place
 
@@ -64,8 +71,8 @@ or_scripts     = $(common_scripts) $(FLOW_DIR)/scripts/libraries.tcl
 
 synth: $(B)/1_synth.v
 
-$(B)/synth.sha: FORCE
-	$(call stamp,$(rtl_files) $(common_scripts) $(FLOW_DIR)/scripts/synth.tcl,$(LEVEL) $(SYNTH_VT))
+$(B)/synth.sha: partition-views FORCE
+	$(call stamp,$(rtl_files) $(common_scripts) $(FLOW_DIR)/scripts/synth.tcl $(partition_views),$(LEVEL) $(SYNTH_VT))
 
 $(B)/1_synth.v: $(B)/synth.sha
 	@mkdir -p $(B)/logs
@@ -120,6 +127,62 @@ $(B)/place.sha: $(B)/4_1_global_place.odb FORCE
 $(B)/4_place.odb: $(B)/place.sha
 	$(call or_stage,$(FLOW_DIR)/scripts/place.tcl,4_place)
 	@cat $(B)/reports/4_place_timing.txt
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+
+# The abstract LEF and a timing model for each corner, from the placed
+# partition. Each corner gets a session of its own with only its Liberty
+# loaded, and the SDC drops the input driving cell, which the model would
+# otherwise count into every arc.
+VIEWS := $(B)/views
+CORNERS := ss tt ff
+
+abstract: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+$(VIEWS)/$(LEVEL)_views.sdc: $(SDC) $(B)/4_place.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC) > $@
+	@! grep -q set_driving_cell $@
+
+define view_rule
+$(VIEWS)/$(LEVEL)_$(1).lib: $(B)/4_place.odb $(VIEWS)/$(LEVEL)_views.sdc $(or_scripts) $(FLOW_DIR)/scripts/abstract.tcl
+	@mkdir -p $(B)/logs
+	@echo "abstract $(1): $(LEVEL)"
+	@start=$$$$(date +%s); \
+	if ! PLACE_LIBS="$(call LIB_CORNER,$(PLACE_VT),$(shell echo $(1) | tr a-z A-Z))" VIEW_CORNER=$(1) \
+	  VIEW_LEF=$(2) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(LEVEL)_views.sdc \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/scripts/abstract.tcl \
+	  > $(B)/logs/5_abstract_$(1).log 2>&1; then tail -n 20 $(B)/logs/5_abstract_$(1).log; exit 1; fi; \
+	echo "abstract $(1) $$$$(( $$$$(date +%s) - start )) s" > $(B)/logs/5_abstract_$(1).time
+endef
+$(eval $(call view_rule,ss,1))
+$(eval $(call view_rule,tt,0))
+$(eval $(call view_rule,ff,0))
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_ss.lib
+	@test -f $@
+
+# A partition's views are brought up to date by a make run of its own level,
+# which must not inherit this level's scripts and constraints.
+partition-views:
+	@$(foreach name,$(PARTITIONS),env -u LEVEL_BUILD -u LEVEL_DIR -u SETTINGS -u SDC \
+	  $(MAKE) --no-print-directory LEVEL=$(name) abstract &&) true
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+PICTURE_DB ?= $(B)/4_place.odb
+
+picture: $(B)/reports/$(LEVEL)_place.png
+
+$(B)/reports/$(LEVEL)_place.png: $(PICTURE_DB) $(FLOW_DIR)/scripts/picture.tcl
+	@mkdir -p $(@D) $(B)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  $(FLOW_DIR)/scripts/picture.tcl > $(B)/logs/picture.log 2>&1 || { tail -n 20 $(B)/logs/picture.log; exit 1; }
+	@test -s $@
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -193,6 +256,15 @@ check-floorplan-bad: $(BUILD)/l1d_bank/4_1_global_place.odb
 	$(call expect_failure,floorplan_targets,LEVEL=l1d_bank SETTINGS=tests/cases/l1d_bank_bad_settings.tcl check-floorplan CHECK_DB=$(BUILD)/l1d_bank/4_1_global_place.odb,CHECK FAIL)
 
 # -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Bench and mutants at both levels, l1d_bank through placement with its checks,
+# l1d_top synthesis, early sign-off of each level and every bad case
+ci:
+	tests/ci/run.sh
+
+# -----------------------------------------------------------------------------
 # Models and housekeeping
 # -----------------------------------------------------------------------------
 
@@ -203,3 +275,5 @@ clean-level:
 	rm -rf $(B)
 
 FORCE:
+
+include flow/backend.mk

@@ -82,3 +82,7 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 # because the synchronizer, not the timer, deals with the arrival.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The input delay gives that bound its start. Without one the timer leaves
+# the port, and the synchronizer's first flop, unconstrained.
+set_input_delay {*}$outside 0 [get_ports rst_n]

@@ -22,6 +22,8 @@ KIT_LIB      := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VT := R
 PLACE_VT := R L SL
 
-# Slow corner of each Vt family, by family suffix
-lib_family = $(wildcard $(KIT_LIB)/asap7sc7p5t_$(1)_$(2)VT_SS_nldm_*.lib*)
-LIB_SS = $(foreach vt,$(1),$(foreach family,AO INVBUF OA SIMPLE SEQ,$(call lib_family,$(family),$(vt))))
+# Each Vt family at a corner (SS, TT or FF). The kit has two releases of some
+# families at FF, and the older one is taken, as at the other corners.
+lib_family = $(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(1)_$(2)VT_$(3)_nldm_*.lib*))
+LIB_CORNER = $(foreach vt,$(1),$(foreach family,AO INVBUF OA SIMPLE SEQ,$(call lib_family,$(family),$(vt),$(2))))
+LIB_SS = $(call LIB_CORNER,$(1),SS)

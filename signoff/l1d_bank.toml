@@ -8,7 +8,8 @@ design = "designs/l1d_bank.json"
 
 [files]
 synth = "build/l1d_bank/1_synth.v"
-odb = "build/l1d_bank/4_place.odb"
+odb = "build/l1d_bank/6_final.odb"
+gds = "build/l1d_bank/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -45,6 +46,19 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# The chains are stitched after placement, so the synthesized netlist has
+# the scan ports unconnected (scan_out tied low) and is compared with the
+# layout in functional mode only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "four scan chains are stitched by placement after detailed placement"
 
 # -----------------------------------------------------------------------------
 # Port budgets, derived from the top's

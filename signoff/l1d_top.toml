@@ -8,6 +8,7 @@ design = "design.json"
 
 [files]
 synth = "build/l1d_top/1_synth.v"
+odb = "build/l1d_top/4_place.odb"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -41,9 +42,13 @@ model = ["tb/models/fakeregfile_32x46.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# The bank partition, hardened apart; its views follow its own layout
+# The bank partition, hardened apart. Its abstract and timing models come from
+# the placed partition, one corner a session.
 [[macro]]
 name = "l1d_bank"
+lef = "build/l1d_bank/views/l1d_bank.lef"
+gds = "build/l1d_bank/6_final.gds"
+lib = { slow = "build/l1d_bank/views/l1d_bank_ss.lib", typical = "build/l1d_bank/views/l1d_bank_tt.lib", fast = "build/l1d_bank/views/l1d_bank_ff.lib" }
 
 # -----------------------------------------------------------------------------
 # Workload for power

@@ -20,13 +20,21 @@ set partition_macros {fakeram_256x128 fakeregfile_32x46}
 # Floorplan
 # -----------------------------------------------------------------------------
 
-set utilization   0.53
-set aspect_ratio  [expr {225.0 / 700.0}]
+# Four partitions of 167.72 um and three channels of about 10 um across, and
+# a top region of about 107 um above the partitions' 113.4 um
+set die_size      {704.8 225.0}
 set core_margin   2.16
-set macro_halo    1.08
+set channel_limit 12.0
+
+# Rows are cut this far around every partition and SRAM
+set macro_halo    2.16
+
+# Strip beside each SRAM pin edge kept free for hold buffers
 set hold_strip    3.0
-set pin_layer     M5
-set route_layers  {M2 M7}
+
+set pin_layer      M5
+set side_pin_layer M4
+set route_layers   {M2 M7}
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -38,7 +46,9 @@ set supply_pin_layer M7
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density 0.60
-set tie_spacing   10.0
-set setup_margin  0
-set repair_tns    100
+set place_density  0.60
+set buffer_outputs 1
+set output_buffer  BUFx4f_ASAP7_75t_R
+set tie_spacing    10.0
+set setup_margin   0
+set repair_tns     100

@@ -32,9 +32,66 @@ foreach line [split $messages \n] {
   }
 }
 
+# An output port driven by a partition pin that has no arc in the partition's
+# view is not judged, since its path does not exist yet at this stage (scan
+# outputs before the chains are stitched). It is listed, not failed. The
+# driver is traced back through the port buffer and any repair buffers.
+proc arcless_partition_output {block name} {
+  global black_boxes
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+    return ""
+  }
+  set net [$port getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $black_boxes} {
+      set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+      if {[llength [get_timing_edges -to $pin]]} {
+        return ""
+      }
+      return [get_full_name $pin]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Unconstrained endpoints, unclocked registers, loops and the rest
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  fail unconstrained "[lindex $error 0] [lrange $error 1 5]"
+  set names [lrange $error 1 end]
+  if {[regexp {unconstrained endpoint} [lindex $error 0]]} {
+    set judged {}
+    foreach name $names {
+      set driver [arcless_partition_output $block $name]
+      if {$driver ne ""} {
+        puts "CHECK NOTE unconstrained: $name is driven by $driver, which has no arc"
+      } else {
+        lappend judged $name
+      }
+    }
+    set names $judged
+    if {![llength $names]} continue
+  }
+  fail unconstrained "[lindex $error 0] [lrange $names 0 4]"
 }
 
 # -----------------------------------------------------------------------------

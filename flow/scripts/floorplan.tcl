@@ -12,6 +12,9 @@ foreach lef $::env(PLACE_LEFS) {
 foreach name $macro_masters {
   read_lef $::env(KIT_LEF)/$name.lef
 }
+foreach name $black_boxes {
+  read_lef $::env(BUILD_ROOT)/$name/views/$name.lef
+}
 
 read_verilog $out/1_synth.v
 link_design $top
@@ -49,21 +52,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One tap every tap distance along each row, and one at each end
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area  [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set rows       [expr {$core_area / $core_width / $row_height}]
-set core_area  [expr {$core_area + $rows * ($core_width / $tap_distance + 2) * $tap_area / $utilization}]
+# A level of fixed size gives its die, and the core is the whole rows and
+# sites inside the margins.
+if {[info exists die_size]} {
+  set core_width  [expr {floor(([lindex $die_size 0] - 2 * $core_margin) / $site_width) * $site_width}]
+  set core_height [expr {floor(([lindex $die_size 1] - 2 * $core_margin) / $row_height) * $row_height}]
+} else {
+  # One tap every tap distance along each row, and one at each end
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+  set core_area  [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+  set rows       [expr {$core_area / $core_width / $row_height}]
+  set core_area  [expr {$core_area + $rows * ($core_width / $tap_distance + 2) * $tap_area / $utilization}]
 
-set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+  set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -16,3 +16,6 @@ foreach lib $::env(PLACE_LIBS) {
 foreach name $macro_masters {
   read_liberty $::env(KIT_LIB)/$name.lib
 }
+foreach name $black_boxes {
+  read_liberty $::env(BUILD_ROOT)/$name/views/${name}_ss.lib
+}

@@ -39,6 +39,18 @@ if {$supply_pin_layer eq "M7"} {
 }
 
 # -----------------------------------------------------------------------------
+# Partition grids
+# -----------------------------------------------------------------------------
+
+# A hardened partition has its supply pins on M6 under the M7 straps that
+# cross it, and needs only the vias between them.
+foreach name $black_boxes {
+  define_pdn_grid -name partition_$name -voltage_domains CORE -macro \
+    -cells $name -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# -----------------------------------------------------------------------------
 # Macro grids
 # -----------------------------------------------------------------------------
 

@@ -14,13 +14,20 @@ set_dont_use $repair_dont_use
 # Electrical repair and legalization
 # -----------------------------------------------------------------------------
 
-# Repair passes by a net that case analysis holds, and scan_en switches in
-# shift mode, so its tree to every SE pin is built with the case lifted. The
-# flow times functional mode, where scan_en is 0.
+# Repair leaves a net that reaches an output port over the slew limit, so a
+# level whose outputs run far to their pins gives each port a buffer first.
+if {[info exists buffer_outputs] && $buffer_outputs} {
+  buffer_ports -outputs -buffer_cell $output_buffer
+}
+
+# Repair passes by a net that case analysis holds, and scan_en and test_mode
+# switch in the test modes, so their trees are built with the case lifted.
+# The flow times functional mode, where both are 0.
+set test_ports [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis $test_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 detailed_placement
 optimize_mirroring
 
@@ -30,6 +37,13 @@ optimize_mirroring
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+
+# Timing repair moves and resizes drivers, which can leave a long wire over
+# the slew limit, so electrical repair runs once more.
+estimate_parasitics -placement
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 check_placement -verbose
 
@@ -62,5 +76,10 @@ dict for {flavour count} $counts {
   puts $file [format "%-3s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 close $file
+
+# Paths that a level reports by name
+if {[file exists $::env(LEVEL_DIR)/reports.tcl]} {
+  source $::env(LEVEL_DIR)/reports.tcl
+}
 
 write_db $out/4_place.odb

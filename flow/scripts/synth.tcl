@@ -24,19 +24,24 @@ foreach name $partition_macros {
   read_liberty -lib $::env(KIT_LIB)/$name.lib
 }
 
-# Hardened partitions come in as black boxes, from their ports alone
+# Hardened partitions come in as black boxes, by the slow timing model of
+# their placed layout
+foreach name $black_boxes {
+  read_liberty -lib $::env(BUILD_ROOT)/$name/views/${name}_ss.lib
+}
 set black_box_args [concat {*}[lmap module $black_boxes { list --blackboxed-module $module }]]
 read_slang --threads $::env(THREADS) --top $top {*}$black_box_args {*}$::env(RTL_FILES)
-hierarchy -check -top $top
 
 # A black box keeps the local parameters of its module, which a netlist
-# reader takes for overrides, so they are dropped from its instances.
+# reader takes for overrides and its timing model lacks, so they are dropped
+# from its instances before the hierarchy is checked.
 foreach module $black_boxes {
   set dump [tee -q -s result.string dump t:$module]
   foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
     setparam -unset $name t:$module
   }
 }
+hierarchy -check -top $top
 
 # -----------------------------------------------------------------------------
 # Generic synthesis

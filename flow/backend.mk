@@ -1,0 +1,125 @@
+# -----------------------------------------------------------------------------
+# backend.mk
+# Scan, clock tree, routing and GDS of a partition
+# -----------------------------------------------------------------------------
+
+.PHONY: scan cts route finish gds backend scan-sim scan-sim-bad
+
+scan: $(B)/5_1_scan.odb
+cts: $(B)/5_2_cts.odb
+route: $(B)/5_4_route.odb
+finish: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+backend: gds
+
+back_scripts = $(or_scripts) $(FLOW_DIR)/scripts/corners.tcl
+
+# Detailed routing runs on more threads than the other stages
+ROUTE_THREADS ?= 8
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+$(B)/scan.sha: $(B)/4_place.odb FORCE
+	$(call stamp,$(B)/place.sha $(FLOW_DIR)/scripts/scan_stitch.tcl,)
+
+$(B)/5_1_scan.odb: $(B)/scan.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/scan_stitch.tcl,5_1_scan)
+	@cat $(B)/reports/5_1_scan_chains.txt
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+$(B)/cts.sha: $(B)/5_1_scan.odb FORCE
+	$(call stamp,$(B)/scan.sha $(back_scripts) $(FLOW_DIR)/scripts/cts.tcl,)
+
+$(B)/5_2_cts.odb: $(B)/cts.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/cts.tcl,5_2_cts)
+	@cat $(B)/reports/5_2_cts_clock.txt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(B)/global_route.sha: $(B)/5_2_cts.odb FORCE
+	$(call stamp,$(B)/cts.sha $(FLOW_DIR)/scripts/global_route.tcl,)
+
+$(B)/5_3_global_route.odb: $(B)/global_route.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/global_route.tcl,5_3_global_route)
+	@cat $(B)/reports/5_3_global_route.txt
+
+$(B)/route.sha: $(B)/5_3_global_route.odb FORCE
+	$(call stamp,$(B)/global_route.sha $(FLOW_DIR)/scripts/detail_route.tcl,$(ROUTE_THREADS))
+
+$(B)/5_4_route.odb: $(B)/route.sha
+	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) detail-route-stage
+
+.PHONY: detail-route-stage
+detail-route-stage:
+	$(call or_stage,$(FLOW_DIR)/scripts/detail_route.tcl,5_4_route)
+	@grep -E "violations|Total wire length" $(B)/logs/5_4_route.log | tail -3
+
+# -----------------------------------------------------------------------------
+# Fill and final views
+# -----------------------------------------------------------------------------
+
+$(B)/finish.sha: $(B)/5_4_route.odb FORCE
+	$(call stamp,$(B)/route.sha $(FLOW_DIR)/scripts/finish.tcl,)
+
+$(B)/6_final.odb: $(B)/finish.sha
+	$(call or_stage,$(FLOW_DIR)/scripts/finish.tcl,6_final)
+	@cat $(B)/reports/6_final_timing.txt
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The fake SRAMs have no layout and stay empty instances, which sign-off
+# takes as black boxes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+design_macros = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
+gds_lefs  = $(TECH_LEF) $(PLACE_LEFS) $(foreach name,$(design_macros),$(KIT_LEF)/$(name).lef)
+gds_cells = $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/gds.sha: $(B)/6_final.odb FORCE
+	$(call stamp,$(B)/finish.sha $(FLOW_DIR)/scripts/stream_gds.py,$(design_macros))
+
+$(B)/6_final.gds: $(B)/gds.sha
+	@echo "stream_gds: $(LEVEL)"
+	@start=$$(date +%s); \
+	if ! $(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/stream_gds.py --def $(B)/6_final.def --top $(LEVEL) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(gds_lefs) --gds $(gds_cells) \
+	  --allow-empty '$(subst $(eval) ,|,$(design_macros))' --out $@ > $(B)/logs/6_gds.log 2>&1; then \
+	  tail -n 20 $(B)/logs/6_gds.log; exit 1; fi; \
+	echo "stream_gds $$(( $$(date +%s) - start )) s" > $(B)/logs/6_gds.time
+	@tail -n 1 $(B)/logs/6_gds.log
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+
+SCAN_SIM := $(BUILD)/backend_dev/scan_sim
+SCAN_NETLIST ?= $(BUILD)/l1d_bank/6_final.v
+
+$(BUILD)/l1d_bank/6_final.v: $(BUILD)/l1d_bank/6_final.odb
+	@test -f $@
+
+scan-sim: $(SCAN_NETLIST)
+	$(PYTHON) tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) \
+	  --chains $(BUILD)/l1d_bank/reports/5_1_scan_chains.txt --work $(SCAN_SIM)/good
+
+# One chain link is cut in a run-time copy of the netlist, and the run must
+# report a lost bit on that chain.
+scan-sim-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SIM)
+	$(PYTHON) tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_SIM)/broken.v > $(SCAN_SIM)/broken.txt
+	@cat $(SCAN_SIM)/broken.txt
+	@if $(PYTHON) tests/scan/run_scan_sim.py --netlist $(SCAN_SIM)/broken.v \
+	  --chains $(BUILD)/l1d_bank/reports/5_1_scan_chains.txt --work $(SCAN_SIM)/bad > $(SCAN_SIM)/bad.log 2>&1; then \
+	  echo "FAIL: the broken chain passed"; exit 1; fi
+	@if ! grep -q "SCAN FAIL chain $$(cut -d' ' -f2 $(SCAN_SIM)/broken.txt)" $(SCAN_SIM)/bad.log; then \
+	  echo "FAIL: the broken chain failed for another reason"; tail -n 20 $(SCAN_SIM)/bad.log; exit 1; fi
+	@grep -m 3 "SCAN FAIL" $(SCAN_SIM)/bad.log
+	@echo "ok: the broken chain failed as expected"

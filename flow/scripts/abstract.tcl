@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl
+# Partition LEF and one corner's timing model
+# -----------------------------------------------------------------------------
+
+# The session holds the kit Liberty of one corner only. With several corners
+# loaded, every model would get the slow corner's clock-to-output.
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $out/4_place.odb
+read_sdc $::env(VIEW_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set views  $::env(VIEW_DIR)
+set corner [string tolower $::env(VIEW_CORNER)]
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+
+# -----------------------------------------------------------------------------
+# Abstract LEF
+# -----------------------------------------------------------------------------
+
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef.raw
+
+  # The tool obstructs a layer only inside the core and only where the placed
+  # block has shapes, so every layer that the partition routes on is closed
+  # over the whole block as well.
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set outline [format "%.3f %.3f %.3f %.3f" 0 0 \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+
+  set file [open $views/$top.lef.raw]
+  set text [read $file]
+  close $file
+
+  set shapes ""
+  foreach layer $obstruction_layers {
+    append shapes "    LAYER $layer ;\n      RECT $outline ;\n"
+  }
+  if {[regexp {\n  OBS\n} $text]} {
+    regsub {\n  OBS\n} $text "\n  OBS\n$shapes" text
+  } else {
+    regsub "\nEND $top\n" $text "\n  OBS\n$shapes  END\nEND $top\n" text
+  }
+
+  set file [open $views/$top.lef w]
+  puts -nonewline $file $text
+  close $file
+  file delete $views/$top.lef.raw
+}

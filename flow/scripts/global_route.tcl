@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing and repair on routed parasitics
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $out/5_2_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_stage_rc
+set_dont_use $repair_dont_use
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Signals use M2 to M6 and the clock M4 to M6. M1 holds only pins and rails.
+lassign $route_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Without -allow_congestion the router stops on any overflow left after its
+# congestion iterations, so a finished run has none.
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file $out/reports/5_3_congestion.rpt \
+  -verbose
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# As after the tree, scan_en stays free so that shift paths keep hold repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+
+# Extracted wires after detailed routing came out heavier than these
+# estimates (15 ps of setup, 35 ps of slew and 5 ps of hold on one run), so
+# repair here works to margins that cover the difference.
+set slew_margin  20
+set route_margin 15
+set hold_margin  15
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin [expr {$setup_margin + $route_margin}] -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules, so this reports and repairs
+# nothing. It stays to catch a kit update.
+check_antennas -report_file $out/reports/5_3_antennas.txt
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+set report $out/reports/5_3_global_route.txt
+report_worst_slack -max  > $report
+report_tns -max         >> $report
+report_worst_slack -min >> $report
+report_tns -min         >> $report
+report_design_area      >> $report
+report_checks -path_delay max -scenes slow -fields {fanout cap slew}  > $out/reports/5_3_global_route_paths.txt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} >> $out/reports/5_3_global_route_paths.txt
+
+write_db $out/5_3_global_route.odb
