@@ -184,6 +184,7 @@ module l1d_tb;
   // Reset of the cache and its visible behaviour
   // ---------------------------------------------------------------------------
   function automatic bit in_reset_window();
+    if (test_mode) return now >= fall_cycle + 1 && (reset_low || now <= rise_cycle);
     return now >= fall_cycle + 3 && (reset_low || now <= rise_cycle + 2);
   endfunction
 
@@ -329,7 +330,7 @@ module l1d_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Request helpers for the tests
+  // Request tasks
   // ---------------------------------------------------------------------------
   // Odd multipliers spread the counters over every address and PC bit while
   // keeping them distinct
@@ -492,7 +493,7 @@ module l1d_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Footprint helpers
+  // Footprint tasks
   // ---------------------------------------------------------------------------
 
   // The other sectors of a footprint, read by the four ports at full rate
@@ -528,6 +529,19 @@ module l1d_tb;
     for (int count = 0; count < 7; count++) begin
       request = load(0, make_sector(fresh_tag(), set_of(base), bank, 0), evict_pc());
       wait_done(request);
+    end
+    run(60);
+  endtask
+
+  // The same for several banks at once, one load a bank in each step, so
+  // that the eviction records of one bank stay far apart
+  task automatic evict_lines(sector_t base, logic [3:0] banks);
+    l1d_request requests[$];
+    for (int count = 0; count < 7; count++) begin
+      requests.delete();
+      for (int bank = 0; bank < 4; bank++)
+        if (banks[bank]) requests.push_back(load(bank, make_sector(fresh_tag(), set_of(base), bank, 0), evict_pc()));
+      wait_all(requests);
     end
     run(60);
   endtask
@@ -666,7 +680,10 @@ module l1d_tb;
     sector_t     held [4];
     logic [31:0] pc;
     logic [31:0] value;
-    logic [15:0] pattern;
+    logic [31:0] pcs[$];
+    int          triggers[$];
+    logic [15:0] footprints[$];
+    int          predicted;
     longint      start;
 
     // History sweep after reset
@@ -717,17 +734,41 @@ module l1d_tb;
     history_aliasing();
     history_ways();
     history_rewrite();
+    record_without_prefetch(0, 28);
+    record_without_prefetch(12, 29);
+    records_in_burst();
 
-    // More regions than the active-region table holds: replaced entries train
-    pc      = fresh_pc();
-    pattern = 16'b1000_0100_0110_0001;
-    for (int region = 0; region < 48; region++) begin
-      footprint_burst(make_sector(fresh_tag(), 8 + region % 24, 0, 0), 5, pattern, pc, 0);
-      run(12);
+    // More regions than the active-region table holds, each with a PC of its
+    // own and without contention, so every generation trains exactly. The
+    // first 24 regions have sets to themselves and end by replacement. The
+    // next 48 alternate between two sets, so each one's lines are evicted
+    // about when its entry would be replaced, and most end by an eviction
+    // record. Every PC has a history set of its own, so none replaces
+    // another, and each is checked through an alias that triggers in another
+    // bank and reaches the same history entry.
+    write_register(REG_INVALIDATE, 32'h1);
+    pcs.delete();
+    triggers.delete();
+    footprints.delete();
+    for (int region = 0; region < 72; region++) begin
+      triggers.push_back(model.random.range(0, 15));
+      pcs.push_back(pc_for_set(8'h20 + region, triggers[region]));
+      footprints.push_back(16'(model.random.next()) | (16'h1 << triggers[region]));
+      footprint_burst(make_sector(fresh_tag(), region < 24 ? 10 + region % 22 : 8 + region % 2, 0, 0), triggers[region],
+                      footprints[region], pcs[region]);
     end
-    wait_idle();
     run(60);
-    expect_prediction(make_sector(fresh_tag(), 6, 0, 0), 5, pattern, pc, 16'h8441, 1, "trained by replacement");
+    foreach (pcs[region]) begin
+      int offset;
+      offset = (triggers[region] + 4 * (1 + region % 3)) % 16;
+      pcs[region][9:2] = pcs[region][9:2] ^ {4'(triggers[region]), 4'(triggers[region])} ^ {4'(offset), 4'(offset)};
+      triggers[region] = offset;
+    end
+    lone_triggers(pcs, triggers, footprints, "trained by replacement and eviction", predicted);
+    $display("prefetch: %0d of 72 footprints trained by replacement and eviction predicted", predicted);
+    if (predicted != 72)
+      model.fail($sformatf("trained by replacement and eviction: %0d of 72 footprints predicted without contention",
+                           predicted));
 
     read_register(REG_PREFETCHES, value);
     if (value == 0) model.fail("PREFETCHES reads 0 after prefetches were fetched");
@@ -789,6 +830,23 @@ module l1d_tb;
       if (!hit) model.fail($sformatf("history way check: PC %h of four in one set lost its footprint %h", pcs[index],
                                      footprints[index]));
     end
+
+    // Every way's confidence goes up by one, as a prefetched sector of
+    // bank 2 is read and its line evicted
+    for (int index = 0; index < 4; index++) begin
+      sector_t base;
+      write_register(REG_INVALIDATE, 32'h1);
+      base = make_sector(fresh_tag(), 8 + index, 0, 0);
+      expect_prediction(base, 2, footprints[index], pcs[index], footprints[index] & ~16'h0004, 1,
+                        $sformatf("history way check: PC %0d before its confidence is raised", index));
+      evict_lines(base, 4'b0100);
+    end
+    write_register(REG_CTRL, 32'h31);
+    for (int index = 0; index < 4; index++) begin
+      predicts(hit, pcs[index], 2, footprints[index], 8 + index);
+      if (!hit) model.fail($sformatf("history way check: confidence of PC %h not raised to 3", pcs[index]));
+    end
+
     // With prefetch disabled, no predicted line is evicted and the
     // confidence stays at 2
     write_register(REG_CTRL, 32'h20);
@@ -856,6 +914,67 @@ module l1d_tb;
     write_register(REG_INVALIDATE, 32'h1);
   endtask
 
+  // A line that a prefetch finds with every wanted sector present takes the
+  // prediction record but no prefetched sector, so its eviction must leave
+  // the confidence alone. The region is trained through the eviction of
+  // the trigger's line, the trigger comes again with its lines in the other
+  // banks still present, and then those lines are evicted. The confidence
+  // of 2 must still meet the threshold of 2.
+  task automatic record_without_prefetch(int trigger, int set);
+    logic [31:0] pc;
+    sector_t     base;
+    logic [3:0]  others;
+    logic [15:0] own_bank;
+    pc       = fresh_pc();
+    base     = make_sector(fresh_tag(), set, 0, 0);
+    others   = ~(4'h1 << (trigger / 4));
+    own_bank = 16'hF << (4 * (trigger / 4));
+    footprint_burst(base, trigger, 16'hFFFF, pc);
+    evict_line(base, trigger / 4);
+    expect_prediction(base, trigger, 16'hFFFF, pc, own_bank & ~(16'h1 << trigger), 1,
+                      $sformatf("record without prefetched sectors, trigger %0d", trigger));
+    evict_lines(base, others);
+    expect_prediction(make_sector(fresh_tag(), set + 2, 0, 0), trigger, 16'hFFFF, pc, ~(16'h1 << trigger), 0,
+                      $sformatf("confidence kept after lines without prefetched sectors left, trigger %0d", trigger));
+    write_register(REG_INVALIDATE, 32'h1);
+  endtask
+
+  // Two predicted regions share a set, and both are prefetched and read in
+  // full. Four new regions then evict their eight lines within a few cycles,
+  // two records a bank, so records wait in every FIFO while the others are
+  // handled. Each record raises its PC's confidence by one from 2, so both
+  // PCs must be at exactly 6.
+  task automatic records_in_burst();
+    logic [31:0] pcs [2];
+    sector_t     base;
+    for (int index = 0; index < 2; index++) begin
+      pcs[index] = fresh_pc();
+      base = make_sector(fresh_tag(), 26 + index, 0, 0);
+      footprint_burst(base, 0, 16'hFFFF, pcs[index]);
+      evict_line(base, 0);
+    end
+    write_register(REG_INVALIDATE, 32'h1);
+    for (int index = 0; index < 2; index++)
+      expect_prediction(make_sector(fresh_tag(), 30, 0, 0), 0, 16'hFFFF, pcs[index], 16'hFFFE, 1,
+                        $sformatf("records in a burst: region %0d before its lines are evicted", index));
+    for (int region = 0; region < 4; region++) begin
+      base = make_sector(fresh_tag(), 30, 0, 0);
+      for (int bank = 0; bank < 4; bank++) void'(load(bank, region_sector(base, 4 * bank), fresh_pc(), region));
+    end
+    wait_idle();
+    run(100);
+    write_register(REG_CTRL, 32'h71);
+    for (int index = 0; index < 2; index++)
+      expect_prediction(make_sector(fresh_tag(), 31, 0, 0), 0, 16'hFFFF, pcs[index], 16'h0000, 0,
+                        $sformatf("records in a burst: confidence of region %0d below 7", index));
+    write_register(REG_CTRL, 32'h61);
+    for (int index = 0; index < 2; index++)
+      expect_prediction(make_sector(fresh_tag(), 31, 0, 0), 0, 16'hFFFF, pcs[index], 16'hFFFE, 0,
+                        $sformatf("records in a burst: confidence of region %0d raised to 6", index));
+    write_register(REG_CTRL, CTRL_RESET);
+    write_register(REG_INVALIDATE, 32'h1);
+  endtask
+
   // Many regions with footprints of their own, trained while other lines
   // are evicted and triggers arrive every cycle. At least 63 triggers follow
   // each region, more than the largest table holds, so every entry has been
@@ -869,22 +988,19 @@ module l1d_tb;
   // cycle here, so every access of a region is gathered, and a prediction
   // that does come must name the whole footprint less the trigger's sector.
   task automatic training_under_load();
-    logic [31:0] pcs [48];
-    logic [15:0] footprints [48];
-    int          triggers [48];
-    sector_t     bases [48];
-    longint      starts [48];
-    logic [15:0] seen;
-    logic [15:0] expected;
+    logic [31:0] pcs[$];
+    int          triggers[$];
+    logic [15:0] footprints[$];
     int          predicted;
-    l1d_request  request;
     logic [31:0] background_pc;
 
+    // No line of an earlier subtest is left to adjust these entries
+    write_register(REG_INVALIDATE, 32'h1);
     background_pc = fresh_pc();
     for (int region = 0; region < 48; region++) begin
-      pcs[region]        = fresh_pc();
-      triggers[region]   = model.random.range(0, 15);
-      footprints[region] = 16'(model.random.next()) | (16'h1 << triggers[region]);
+      triggers.push_back(model.random.range(0, 15));
+      pcs.push_back(pc_for_set(8'hA0 + region, triggers[region]));
+      footprints.push_back(16'(model.random.next()) | (16'h1 << triggers[region]));
       footprint_burst(make_sector(fresh_tag(), region % 24, 0, 0), triggers[region], footprints[region], pcs[region], 0);
       void'(load(3, make_sector(fresh_tag(), 24 + region % 8, 3, region % 4), background_pc, 1));
       run(12);
@@ -897,28 +1013,42 @@ module l1d_tb;
     wait_idle();
     run(100);
 
-    // Each PC alone in a fresh region
-    for (int region = 0; region < 48; region++) begin
-      bases[region]  = make_sector(fresh_tag(), region % 24, 0, 0);
-      starts[region] = now;
-      request = load(0, region_sector(bases[region], triggers[region]), pcs[region], 1);
+    lone_triggers(pcs, triggers, footprints, "training under load", predicted);
+    $display("prefetch: %0d of 48 footprints trained under load predicted", predicted);
+    $display("FIGURE prefetch_under_load_pct %0d", (100 * predicted + 24) / 48);
+    if (predicted == 0) model.fail("training under load: none of 48 footprints was predicted");
+    write_register(REG_INVALIDATE, 32'h1);
+  endtask
+
+  // Each PC alone in a fresh region, at its trigger offset. Its prefetches
+  // must name its footprint less the trigger's sector, or nothing. The
+  // count of PCs predicted is returned.
+  task automatic lone_triggers(logic [31:0] pcs[$], int triggers[$], logic [15:0] footprints[$], string what,
+                               output int predicted);
+    sector_t     bases[$];
+    longint      starts[$];
+    logic [15:0] seen;
+    logic [15:0] expected;
+    l1d_request  request;
+
+    foreach (pcs[index]) begin
+      bases.push_back(make_sector(fresh_tag(), index % 24, 0, 0));
+      starts.push_back(now);
+      request = load(0, region_sector(bases[index], triggers[index]), pcs[index], 1);
       run(40);
     end
     wait_idle();
     run(100);
     predicted = 0;
-    for (int region = 0; region < 48; region++) begin
-      seen     = l2.prefetched_in_region(bases[region], starts[region]);
-      expected = footprints[region] & ~(16'h1 << triggers[region]);
+    foreach (pcs[index]) begin
+      seen     = l2.prefetched_in_region(bases[index], starts[index]);
+      expected = footprints[index] & ~(16'h1 << triggers[index]);
       if (seen == expected && expected != 0) predicted++;
-      else if (seen != 0)
-        model.fail($sformatf("training under load: PC %h prefetched %h, its footprint is %h with trigger %0d", pcs[region],
-                             seen, footprints[region], triggers[region]));
+      else if (model.trace) $display("%s: PC %h at offset %0d not predicted", what, pcs[index], triggers[index]);
+      if (seen != expected && seen != 0)
+        model.fail($sformatf("%s: PC %h prefetched %h, its footprint is %h with trigger %0d", what, pcs[index], seen,
+                             footprints[index], triggers[index]));
     end
-    $display("prefetch: %0d of 48 footprints trained under load predicted", predicted);
-    $display("FIGURE prefetch_under_load_pct %0d", (100 * predicted + 24) / 48);
-    if (predicted == 0) model.fail("training under load: none of 48 footprints was predicted");
-    write_register(REG_INVALIDATE, 32'h1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1503,6 +1633,25 @@ module l1d_tb;
     read_register(REG_CTRL, value);
     if (value !== CTRL_RESET) model.fail($sformatf("CTRL reads %h after reset", value));
     wait_idle();
+
+    // In test mode the synchronizer is bypassed and rst_n acts at the next
+    // edge, so the outputs are in reset one cycle after it falls
+    test_mode = 1;
+    run(3);
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    step();
+    if (req_ready[0] !== 0 || req_ready[1] !== 0 || req_ready[2] !== 0 || req_ready[3] !== 0 || l2_fill_reset !== 1)
+      model.fail("test mode: the cache was not in reset one cycle after rst_n fell");
+    run(3);
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+    wait_ready();
+    test_mode = 0;
+    random_traffic(60, 90, 10, 3, 6);
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1612,6 +1761,16 @@ module l1d_tb;
   task automatic test_r3();
     l1d_request requests[$];
     longint     tags [8];
+
+    // Miss entries that were never used must protect no way. Right after
+    // the first reset, four lines fill set 31 of every bank and a fifth
+    // needs a victim there, which takes only the lowest entries. A start
+    // state of all ones names set 31 and every way in the unused ones.
+    for (int line = 0; line < 5; line++) begin
+      for (int bank = 0; bank < 4; bank++) requests.push_back(load(bank, make_sector(fresh_tag(), 31, bank, 0), fresh_pc()));
+      if (line == 3) wait_all(requests);
+    end
+    wait_all(requests);
 
     // Four lines missing, a fifth waiting, four more loads joining, then
     // the four fills back to back
@@ -1754,6 +1913,7 @@ module l1d_tb;
     else $display("two-state simulation: unknown outputs show as values, judged by the value checks alone");
     case (test_name)
       "random":     cycle_limit = 30000;
+      "prefetch":   cycle_limit = 45000;
       default:      cycle_limit = 20000;
     endcase
 
