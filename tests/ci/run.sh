@@ -6,6 +6,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# make ci exports the default level's variables; each step names its own level.
+unset LEVEL LEVEL_BUILD LEVEL_DIR SETTINGS SDC DESIGN_JSON MAKEFLAGS MFLAGS MAKELEVEL
+
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"

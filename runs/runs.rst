@@ -1,0 +1,62 @@
+==================
+Longbill-L1D runs
+==================
+
+Each run that decided something is listed below, with the stage that it
+reached and its figures at SS with OCV and uncertainty. Timing before the
+clock tree uses ideal clocks and parasitics estimated from placement. A short
+record of each run follows the table, in a file of its own.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+   * - bank-place-1
+     - l1d_bank
+     - detailed placement
+     - -3.6
+     - -20.6
+     - not timed
+     - not routed
+     - not run
+     - die 167.56 x 113.40 um, 55.8% placed
+     - 702e93c (RTL), ff9d317 (flow)
+   * - bank-place-2
+     - l1d_bank
+     - detailed placement
+     - -2.6
+     - -13.6
+     - not timed
+     - not routed
+     - not run
+     - die 167.72 x 113.40 um, 56% placed
+     - 49f6e35
+   * - top-place-1
+     - l1d_top
+     - detailed placement
+     - -1.4
+     - -2.4
+     - not timed
+     - not routed
+     - not run
+     - die 704.75 x 224.91 um, 54% placed
+     - 49f6e35
+   * - bank-route-1
+     - l1d_bank
+     - GDS and full sign-off
+     - -11.0
+     - see record
+     - +3.4 (FF)
+     - 0
+     - 0
+     - die 167.72 x 113.40 um, 58.1%
+     - see record
