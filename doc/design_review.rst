@@ -66,8 +66,8 @@ pipeline model run by ``make model``.
      - The stage table gave 8 cycles, leaving no reserve against the limit.
      - The set index drives the tag SRAM address from the partition pins; the
        hit takes 7 cycles.
-     - test=workload (FIGURE hit_latency_cycles); placed timing of req_set to
-       the tag SRAMs
+     - test=workload (FIGURE hit_latency_cycles, 7); run top-place-1 (X1 to
+       req_set +417 ps) and the partition's inside budget of 365 ps
    * - R7
      - medium
      - A CONFIG or ERROR response lands in a return slot of another load of the
@@ -86,7 +86,7 @@ pipeline model run by ``make model``.
      - Request pins at the east end give a 950 to 1,010 ps X1 path.
      - Request pins grouped at the centre of the north edge; bank decode and
        credit check in P0.
-     - placed timing of the P0 to X1 paths at the top's first placement
+     - run top-place-1 (worst P0 to X1 path +165 ps)
    * - R10
      - medium
      - The B0 rules may need about 560 hold buffers and several hundred

@@ -53,10 +53,10 @@ record of each run follows the table, in a file of its own.
    * - bank-route-1
      - l1d_bank
      - GDS and full sign-off
-     - -11.0
-     - see record
-     - +3.4 (FF)
+     - -31.4
+     - -1,517
+     - +5.9 (FF)
      - 0
-     - 0
-     - die 167.72 x 113.40 um, 58.1%
-     - see record
+     - 0 (router and deck)
+     - die 167.72 x 113.40 um, 58.0%
+     - the commit that adds this record

@@ -47,6 +47,13 @@ model = ["tb/models/fakeram7_256x32.v"]
 [power]
 workload = "test=workload"
 
+# ret_status carries two codes (DATA, STORE_ACK) in two bits, so bit 1 is
+# always 0.
+[[allow]]
+what = "constant_output"
+names = ["ret_status[1]"]
+reason = "the status field has two codes, DATA and STORE_ACK, and bit 1 is reserved"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

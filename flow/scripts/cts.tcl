@@ -45,7 +45,10 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Each SRAM clock pin joins the leaf net whose buffer is nearest to it
+# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
+# nearest leaf buffer on that buffer's input net. A clock pin of a register
+# file loads 25 fF, which on a shared leaf slowed its flops' clock edge past
+# the slew limit.
 proc leaf_nets {block root} {
   set pattern "^clknet_leaf_\[0-9\]+_[regsub -all {[][\\.$^*+?(){}|]} $root {\\&}](_regs)?\$"
   set leaves {}
@@ -57,15 +60,16 @@ proc leaf_nets {block root} {
   return $leaves
 }
 
-proc driver_point {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  return {}
+  return NULL
 }
 
+set sram_buffers 0
 foreach {iterm root} $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -73,7 +77,7 @@ foreach {iterm root} $sram_clocks {
   set best {}
   set best_distance {}
   foreach net [leaf_nets $block $root] {
-    lassign [driver_point $net] net_x net_y
+    lassign [[driver_of $net] getLocation] net_x net_y
     set step [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$best_distance eq {} || $step < $best_distance} {
       set best $net
@@ -83,8 +87,18 @@ foreach {iterm root} $sram_clocks {
   if {$best eq {}} {
     error "cts: no leaf of $root for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set leaf_buffer [driver_of $best]
+  set source [[$leaf_buffer findITerm A] getNet]
+  set name "sram_clock_buffer_[incr sram_buffers]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from [$source getName]"
 }
 
 # -----------------------------------------------------------------------------

@@ -42,10 +42,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 
 # Extracted wires after detailed routing came out heavier than these
-# estimates (15 ps of setup, 35 ps of slew and 5 ps of hold on one run), so
+# estimates (up to 25 ps of setup, 35 ps of slew and 5 ps of hold), so
 # repair here works to margins that cover the difference.
-set slew_margin  20
-set route_margin 15
+set slew_margin  30
+set route_margin 25
 set hold_margin  15
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
