@@ -277,3 +277,4 @@ clean-level:
 FORCE:
 
 include flow/backend.mk
+include flow/checks.mk

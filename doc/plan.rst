@@ -94,9 +94,10 @@ Code  State    Meaning
 
 A line is present in a way when any of its sectors is not I. A present line
 is protected, and is never chosen as a victim, while any of its sectors is P
-or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names its way. Touched is set by a LOAD or REPLAY that
-hits. Prefetched is set for each sector that a PREFETCH fetches. Both are
-cleared when a new line is allocated in the way and by invalidate-all.
+or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names its
+way. Touched is set by a LOAD or REPLAY that hits. Prefetched is set for each
+sector that a PREFETCH fetches. Both are cleared when a new line is allocated
+in the way and by invalidate-all.
 
 1.4 Units
 ---------

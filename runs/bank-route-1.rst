@@ -54,3 +54,8 @@ which the plan budgets apart from the partition's 180 ps.
 The misses stand in signoff/pending. The next pass returns the repair
 margins to their first values, adds a repair step after detailed routing,
 registers ``rst_n`` at the pin, and adds M6 straps over the tag SRAMs.
+
+``make check-shares`` on the delivered database read 5.77% SLVT cells
+(1,606 of 27,850, limit 28%), 2,348 hold buffers with 4.07% of the cell area
+(limit under 10%) and 58.0% utilization, and ``make check-shares-bad`` saw
+each of the three fail against limits of 0.

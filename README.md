@@ -70,7 +70,8 @@ the record bank-route-1 to runs/.
 | Insertion across levels | 590 ps | not measured, top has no clock tree | none |
 | IR drop, partition share | 1% | 3.43% | bank-route-1 |
 | IR drop, top share | 2% | not run | none |
-| SLVT share | at most 28% | 1.0% bank, 0.0% top (placed) | bank-place-2, top-place-1 |
+| SLVT share | at most 28% | 5.8% bank (routed), 0.04% top (placed) | `make check-shares` on bank-route-1, top-place-1 |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 4.1% bank (2,348 buffers), 0% top (placed, no hold repair yet) | `make check-shares` on bank-route-1, top-place-1 |
 | Partition utilization at start | 53% | 52.4% at floorplan | bank-place-2 |
 | Routing layers, partition | M1 to M6 | no net above M6 | bank-route-1 |
 | DRC, LVS, routing, l1d_bank | clean | pass, 0 router violations | bank-route-1 |
@@ -97,8 +98,10 @@ Open, each listed in signoff/pending with its figure:
   insertion and skew across levels, the top's IR drop and the partitions'
   power at the top's supply pins are not measured.
 - The project's own scripts for flat timing, the four-state reset
-  simulation, insertion and skew, the SLVT and hold-buffer shares and the B0
-  counts are not written. The bench's X check on outputs cannot fire under
+  simulation, insertion and skew and the B0 counts are not written. The
+  SLVT, hold-buffer and utilization check (`make check-shares`, failing as it
+  should under `make check-shares-bad`) finds hold buffers by their name
+  prefix only, and is not in CI. The bench's X check on outputs cannot fire under
   Verilator, which is two-state.
 - RTL freeze is not declared.
 
