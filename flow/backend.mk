@@ -69,11 +69,14 @@ detail-route-stage:
 # routed database (eco.tcl), timed on its own extraction, which a session of
 # its own writes first (extract.tcl). The stage's database then goes to fill.
 ECO_l1d_top := 1
+# Detailed routing of the ECO is tried this many times; each DRT-1231 names
+# one more instance whose nets are routed anew (eco_route.tcl)
+ECO_ROUTE_TRIES := 1 2 3 4 5 6
 ECO         := $(ECO_$(LEVEL))
 export FINISH_INPUT := $(if $(filter 1,$(ECO)),5_5_eco,5_4_route)
 
 $(B)/eco.sha: $(B)/5_4_route.odb FORCE
-	$(call stamp,$(B)/route.sha $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(LEVEL_DIR)/eco_settings.tcl),$(ROUTE_THREADS))
+	$(call stamp,$(B)/route.sha $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(LEVEL_DIR)/eco_settings.tcl),$(ROUTE_THREADS))
 
 $(B)/5_5_eco.odb: $(B)/eco.sha
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) eco-stage
@@ -86,7 +89,18 @@ eco-stage:
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/scripts/extract.tcl \
 	  > $(B)/logs/5_5_extract.log 2>&1 || (tail -n 20 $(B)/logs/5_5_extract.log; exit 1)
 	$(call or_stage,$(FLOW_DIR)/scripts/eco.tcl,5_5_eco)
-	@cat $(B)/reports/5_5_eco.txt | grep -E "^(Hold|before|after|[0-9]+ buffers)"
+	@rm -f $(B)/5_5_eco.odb; : > $(B)/5_5_eco_destroy.txt; ok=0; \
+	for try in $(ECO_ROUTE_TRIES); do \
+	  log=$(B)/logs/5_5_eco_route_$$try.log; echo "eco_route: $(LEVEL), try $$try"; \
+	  if ECO_DESTROY=$(B)/5_5_eco_destroy.txt $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	       $(FLOW_DIR)/scripts/eco_route.tcl > $$log 2>&1; then ok=1; break; fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ]; then tail -n 20 $$log; exit 1; fi; \
+	  echo "eco_route: $$pin has no access point; its instance's nets are routed anew"; \
+	  echo "$${pin%/*}" >> $(B)/5_5_eco_destroy.txt; \
+	done; \
+	if [ $$ok != 1 ]; then echo "eco_route: still DRT-1231 after $(words $(ECO_ROUTE_TRIES)) tries"; exit 1; fi
+	@cat $(B)/reports/5_5_eco.txt | grep -E "^(Hold|before|after|[0-9]+ buffers|cut nets|unrouted)"
 
 # -----------------------------------------------------------------------------
 # Fill and final views

@@ -129,9 +129,12 @@ foreach inst $kept {
 global_connect
 
 # -----------------------------------------------------------------------------
-# Routing of the cut nets
+# Cut nets
 # -----------------------------------------------------------------------------
 
+# The cut nets lose their wires and get new guides here; eco_route.tcl routes
+# them in a session of its own, which the stage can repeat when the router
+# finds a pin without an access point (DRT-1231).
 if {$count} {
   set touched [lsort -unique $touched]
   foreach name $touched {
@@ -141,19 +144,7 @@ if {$count} {
     }
   }
   global_route -end_incremental
-  lassign $route_layers bottom_layer top_layer
-  set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-  detailed_route -output_drc $out/reports/5_5_eco_drc.rpt -verbose 1
 }
-write_db $out/5_5_eco.odb
-
-# The figures after the edit, on this session's extraction, written after the
-# database
-if {$count} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out/5_5_eco_after.spef
-  read_parasitics $out/5_5_eco_after.spef
-}
-puts $report "after:  hold [worst min] ps, setup [worst max] ps"
+puts $report "cut nets: [llength [lsort -unique $touched]]"
 close $report
+write_db $out/5_5_eco_edit.odb

@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl
+# Detailed routing of the hold ECO's cut nets
+# -----------------------------------------------------------------------------
+
+# Reads the edited database of eco.tcl and routes what it left open. An ECO's
+# detailed routing can stop with DRT-1231 on a pin that the edit did not
+# touch (top-route-3: u_config.count_high[62]_reg/SE, beside no new buffer).
+# The stage then names that pin's instance in ECO_DESTROY, one a line, and
+# runs this script again: the instance's signal nets lose their wires here
+# and are routed anew on their guides.
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $out/5_5_eco_edit.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report [open $out/reports/5_5_eco.txt a]
+
+set unrouted 0
+if {[info exists ::env(ECO_DESTROY)] && [file exists $::env(ECO_DESTROY)]} {
+  set handle [open $::env(ECO_DESTROY)]
+  set names [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+  foreach name $names {
+    if {$name eq ""} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\\" ""] $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco route: no instance $name in the edited database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts $report "unrouted for DRT-1231: nets of $name"
+  }
+}
+
+set added [llength [get_cells -quiet eco_hold_*]]
+if {$added || $unrouted} {
+  lassign $route_layers bottom_layer top_layer
+  set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+  detailed_route -output_drc $out/reports/5_5_eco_drc.rpt -verbose 1
+}
+write_db $out/5_5_eco.odb
+
+# The figures after the edit, on this session's extraction, written after the
+# database
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+proc worst {kind} { format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $kind]] }
+if {$added || $unrouted} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/5_5_eco_after.spef
+  read_parasitics $out/5_5_eco_after.spef
+} else {
+  read_parasitics $out/5_5_eco_before.spef
+}
+puts $report "after:  hold [worst min] ps, setup [worst max] ps"
+close $report
