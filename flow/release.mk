@@ -26,24 +26,30 @@ define signoff_step
 	  | tee -a $(SIGNOFF_SUMMARY)
 endef
 
+# Each level is made by a make of its own, which must not inherit the level
+# variables that this make exports (LEVEL_DIR, SETTINGS and SDC would give the
+# top the partition's scripts and constraints).
+LEVEL_MAKE := env -u LEVEL -u LEVEL_BUILD -u LEVEL_DIR -u SETTINGS -u SDC $(MAKE) --no-print-directory
+
 signoff-levels:
-	$(MAKE) --no-print-directory LEVEL=l1d_bank gds abstract
-	$(MAKE) --no-print-directory LEVEL=l1d_top gds
+	$(LEVEL_MAKE) LEVEL=l1d_bank gds abstract
+	$(LEVEL_MAKE) LEVEL=l1d_top gds
+	@grep -qF "module '\\l1d_top'" $(BUILD)/l1d_top/synth_stat.txt || { echo "signoff: the top level was not synthesized as l1d_top"; exit 1; }
 
 signoff: signoff-levels
 	@mkdir -p $(SIGNOFF_OUT)/logs
 	@echo "make signoff at $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%FT%TZ)" > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,signoff-l1d_bank,signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_bank)
 	$(call signoff_step,signoff-l1d_top,signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top)
-	$(call signoff_step,scan-sim-l1d_bank,$(MAKE) --no-print-directory LEVEL=l1d_bank scan-sim)
-	$(call signoff_step,scan-sim-l1d_top,$(MAKE) --no-print-directory LEVEL=l1d_top scan-sim)
-	$(call signoff_step,shares-l1d_bank,$(MAKE) --no-print-directory LEVEL=l1d_bank check-shares)
-	$(call signoff_step,shares-l1d_top,$(MAKE) --no-print-directory LEVEL=l1d_top check-shares)
-	$(call signoff_step,b0-l1d_bank,$(MAKE) --no-print-directory LEVEL=l1d_bank check-b0)
-	$(call signoff_step,b0-l1d_top,$(MAKE) --no-print-directory LEVEL=l1d_top check-b0)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory check-flat BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
-	$(call signoff_step,clock-insertion,$(MAKE) --no-print-directory check-insertion BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
-	$(call signoff_step,four-state-reset,$(MAKE) --no-print-directory reset-sim)
+	$(call signoff_step,scan-sim-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank scan-sim)
+	$(call signoff_step,scan-sim-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top scan-sim)
+	$(call signoff_step,shares-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-shares)
+	$(call signoff_step,shares-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top check-shares)
+	$(call signoff_step,b0-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-b0)
+	$(call signoff_step,b0-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top check-b0)
+	$(call signoff_step,flat-timing,$(LEVEL_MAKE) check-flat BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
+	$(call signoff_step,clock-insertion,$(LEVEL_MAKE) check-insertion BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
+	$(call signoff_step,four-state-reset,$(LEVEL_MAKE) reset-sim)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL " $(SIGNOFF_SUMMARY)
 
