@@ -205,13 +205,31 @@ if {[$block getName] ne $level} {
   stop "$database holds [$block getName], not $level"
 }
 
-# A database without the tree's nets is timed with ideal clocks, as the flow
-# does before clock tree synthesis.
+# A database without a clock tree is timed with ideal clocks, as the flow
+# does before clock tree synthesis. A tree is there when the stock builder's
+# nets are (clknet_*), or when a buffer or inverter drives the clock pin of a
+# register or clock gate: the top's own tree names its nets otherwise
+# (clock_leaf_net_*), and a first version of this test, which looked for
+# clknet_* alone, timed top-route-3 with ideal clocks.
 set tree 0
 foreach net [$block getNets] {
   if {[string match clknet_* [$net getName]]} {
     set tree 1
     break
+  }
+}
+if {!$tree} {
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+    foreach other [[$clock_pin getNet] getITerms] {
+      if {[$other isOutputSignal] &&
+          [regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} {
+        set tree 1
+        break
+      }
+    }
+    if {$tree} { break }
   }
 }
 
