@@ -134,6 +134,48 @@ partition views, so that the SDC change above did not restart the level)::
               slew: pins over 150 ps remain, worst 597 ps at _31930_/A1
     6_final.gds  the four partitions merged, 0 errors
 
-Not run on top-route-3 in this session: the sign-off command, check-flat,
-check-insertion, check-b0 and scan-sim. The session ended its landing
-window with the final stage; the figures above are the flow's own.
+Sign-off and the project's own scripts on top-route-3
+=====================================================
+
+Run in the following session on a copy of the build folder, from a checkout
+of the commit that adds this record (0991762), with ``signoff run
+signoff/l1d_top.toml -j 6 --record``::
+
+    SIGNOFF FAIL l1d_top (not signed off): 24 passed; failed: macros,
+    levels; open: slack, clocks, electrical
+
+    setup/capture/SS   -520.0 ps, rst_n to u_config.count_high[47]_reg/D,
+                       2,173 of 18,414 endpoints
+    setup/func/SS      -517.5 ps, u_bank0/ret_valid to
+                       u_return.g_port[3].u_gate.u_icg_copy_1/ENA,
+                       1,916 of 18,415 endpoints
+    output_setup/SS    -338.1 ps, u_bank3/scan_out[3] to scan_out[19],
+                       12 of 1,141 endpoints (func and capture)
+    hold/func/FF       -104.7 ps, scan_in[5] to u_bank0/scan_in[1],
+                       1,013 of 18,413 endpoints (the routed database
+                       without the hold ECO)
+    port_skew/SS       55.9 ps against 47.2 ps (capture), 52.5 ps (func)
+    slew               2,437 pins over 150 ps at SS, worst 597.4 ps
+                       (_31930_/A1)
+    port_buffers       16 input ports reach logic without a buffer
+                       (lsu_req0_op[1], lsu_req1_addr[2] and more)
+    macros             the pending row of the stale partition LEF has
+                       nothing under it any more (row removed)
+    levels             l1d_bank: no sign-off run of the partition's own
+                       in that copy's build folder (its run was made in
+                       the original folder)
+    IR drop            0.61%; power 47.7 mW
+
+The project's scripts on the same databases (same copy)::
+
+    make scan-sim LEVEL=l1d_top   SCAN PASS: 20 chains through the top,
+                                  the partitions' chains included,
+                                  0 bits wrong
+    make check-b0 LEVEL=l1d_top   CHECK FAIL: 4,304 of 44,748 instances,
+                                  9.62%, against 5%; hold at FF in func
+                                  -109.7 ps on 1,059 endpoints
+
+The first check-b0 run read 0 hold endpoints with ideal clocks: the script
+looked for the stock tree's net names only. It now finds the top's own
+tree too (commit "B0 count: a clock tree is also one that drives register
+clock pins through buffers"); the figure above is from the fixed script.
