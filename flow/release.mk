@@ -13,7 +13,8 @@
 # (from a clean checkout, everything), then runs the sign-off command on each
 # level and the project's own scripts. Every step runs even when one before
 # it fails; the summary lists each step's result, and make fails if any step
-# did. It is not part of CI: it takes about two hours on 8 threads.
+# did. Each sign-off run writes its figures to runs/signoff.csv (--record).
+# It is not part of CI: it takes about four hours on 8 threads.
 SIGNOFF_OUT     ?= $(BUILD)/signoff
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
@@ -39,8 +40,8 @@ signoff-levels:
 signoff: signoff-levels
 	@mkdir -p $(SIGNOFF_OUT)/logs
 	@echo "make signoff at $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%FT%TZ)" > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,signoff-l1d_bank,signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_bank)
-	$(call signoff_step,signoff-l1d_top,signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top)
+	$(call signoff_step,signoff-l1d_bank,signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_bank --record)
+	$(call signoff_step,signoff-l1d_top,signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top --record)
 	$(call signoff_step,scan-sim-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank scan-sim)
 	$(call signoff_step,scan-sim-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top scan-sim)
 	$(call signoff_step,shares-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-shares)
