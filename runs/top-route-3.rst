@@ -179,3 +179,24 @@ The first check-b0 run read 0 hold endpoints with ideal clocks: the script
 looked for the stock tree's net names only. It now finds the top's own
 tree too (commit "B0 count: a clock tree is also one that drives register
 clock pins through buffers"); the figure above is from the fixed script.
+
+::
+
+    make check-flat       CHECK FAIL: setup -524.0 ps at SS in func (4,126
+                          endpoints), -596.7 ps in capture (4,386); shift
+                          setup met (+5,660 ps); hold -37.2 ps at SS (102
+                          endpoints) and -96.6 ps at FF (1,069) in every
+                          mode. Inside the partitions, setup down to
+                          -332.0 ps (u_bank3) and hold down to -96.6 ps
+                          (u_bank2) at FF: their paths from and to the top
+                          see the top's tree.
+    make check-insertion  CHECK FAIL: insertion 508.9 to 730.3 ps against
+                          590 ps (22,566 sinks over), skew 221.3 ps across
+                          levels against 100 ps; inside each partition
+                          63.2 to 63.4 ps (limit 80 ps). Partition means
+                          656.6 to 684.4 ps, top mean 566.2 ps: the
+                          partitions' pins are reached about 90 ps later
+                          than the 177 ps of insertion inside them needs.
+
+Both read the partition's sign-off parasitics of bank-route-3 and the top's
+from this sign-off run.
