@@ -27,6 +27,8 @@ set eco_margin  10.0
 set eco_deepest -15.0
 set eco_step    15.0
 set eco_chain   1
+set eco_slew_repair 0
+set eco_slew_margin 10
 # A level's ECO settings, which only this stage reads, may widen the window
 # (eco_deepest) and allow a chain of up to eco_chain buffers, one for each
 # eco_step ps of the miss below the margin.
@@ -115,11 +117,67 @@ foreach candidate $candidates {
 }
 puts $report "$count buffers inserted"
 
+# Slew repair on the extracted wires. The top has no repair on global-route
+# parasitics, and its routed wires came out longer than placement had
+# estimated: top-route-3 signed off with 2,437 pins over 150 ps at SS. With
+# eco_slew_repair set, repair_design mends those nets here. The cells that it
+# adds or resizes are legalized with the hold buffers, the rest stay locked,
+# and every net of a new or resized cell is routed again with the cut ones.
+# (Holding the old cells with do-not-touch instead stops repair_design with
+# RSZ-3006 on a load pin that it cannot buffer.)
+set repaired {}
+if {$eco_slew_repair} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  # On the extracted wires repair_design has no estimate for a net that a
+  # new buffer would make (EST-0027), so it mostly resizes: on a copy of
+  # top-route-3 it resized 293 cells and added 4 buffers, and the pins over
+  # 150 ps at SS went from 2,325 to 1,646. Global-route estimates are not
+  # there to use: the routed database's session has no global routes
+  # (EST-0005).
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set new_cells 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr new_cells
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      $inst setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    lappend repaired $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  puts $report "slew repair: $new_cells cells added, $resized resized"
+}
+
 # A site free on each side of a new buffer keeps its neighbours' pins
 # reachable: a buffer legalized against a flop left its SI pin without an
 # access point (DRT-1231).
-if {$count} {
-  set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+set added $repaired
+foreach inst [$block getInsts] {
+  if {[string match eco_hold_* [$inst getName]]} { lappend added $inst }
+}
+if {[llength $added]} {
+  # The timing graph's names of the new and resized cells (names with
+  # escaped brackets do not match as get_cells patterns)
+  set wanted {}
+  foreach inst $added { dict set wanted $inst 1 }
+  set cells {}
+  foreach cell [get_cells *] {
+    if {[dict exists $wanted [sta::sta_to_db_inst $cell]]} { lappend cells $cell }
+  }
+  set_placement_padding -instances $cells -left 1 -right 1
   detailed_placement
   check_placement -verbose
 }
@@ -135,7 +193,7 @@ global_connect
 # The cut nets lose their wires and get new guides here; eco_route.tcl routes
 # them in a session of its own, which the stage can repeat when the router
 # finds a pin without an access point (DRT-1231).
-if {$count} {
+if {[llength $added]} {
   set touched [lsort -unique $touched]
   foreach name $touched {
     set net [$block findNet $name]
@@ -148,3 +206,9 @@ if {$count} {
 puts $report "cut nets: [llength [lsort -unique $touched]]"
 close $report
 write_db $out/5_5_eco_edit.odb
+
+# The number of new cells tells eco_route.tcl whether there is anything to
+# route
+set handle [open $out/5_5_eco_added.txt w]
+puts $handle [llength $added]
+close $handle
