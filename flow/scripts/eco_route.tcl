@@ -45,7 +45,9 @@ if {[info exists ::env(ECO_DESTROY)] && [file exists $::env(ECO_DESTROY)]} {
   }
 }
 
-set added [llength [get_cells -quiet eco_hold_*]]
+set handle [open $out/5_5_eco_added.txt]
+set added [string trim [read $handle]]
+close $handle
 if {$added || $unrouted} {
   lassign $route_layers bottom_layer top_layer
   set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
