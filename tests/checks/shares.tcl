@@ -68,7 +68,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Standard cells are all cells but macros, fill, taps and end caps, so tie
 # cells count.
 # Hold buffers are found by name, since repair_timing calls each one hold
-# followed by a number.
+# followed by a number, and the hold ECO eco_hold_ followed by a number
+# (the first version counted only the former, and read top-route-4's 3,687
+# without its ECO's 1,097).
 set cell_count  0
 set slvt_count  0
 set cell_area   0.0
@@ -97,7 +99,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_count
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
