@@ -80,9 +80,10 @@ pipeline model run by ``make model``.
      - RVT trunk repeaters give about 625 ps of insertion to the far sinks.
      - Large clock inverters or SLVT repeaters on the trunk; budget 25, 280,
        180 and 105 ps.
-     - ``make check-insertion`` on top-route-1: fails, 637.8 to 1,202.9 ps
-       flat at SS and 565.1 ps of skew across levels (62.6 ps inside a
-       partition); the finding stays open
+     - ``make check-insertion`` on top-route-4: fails, 539.6 to 716.6 ps
+       flat at SS and 177.0 ps of skew across levels (63.4 ps inside a
+       partition; top-route-1: 637.8 to 1,202.9 ps, 565.1 ps); the finding
+       stays open
    * - R9
      - medium
      - Request pins at the east end give a 950 to 1,010 ps X1 path.
@@ -96,9 +97,10 @@ pipeline model run by ``make model``.
      - Free sites at the SRAM pin edges; B0 violations counted on the first
        routed A0 database.
      - ``make check-b0``: 256 of 28,871 instances (0.89%) on bank-route-3
-       (280 of 27,703 on bank-route-2); the top fails on top-route-1, 6,166
-       of 49,050 instances (12.57%), from the hold misses of its clock tree;
-       the finding stays open at the top
+       and bank-route-4 (280 of 27,703 on bank-route-2); the top fails on
+       top-route-4, 3,742 of 45,585 instances (8.21%; top-route-1: 12.57%),
+       from hold misses and 12,073 pins over 100 ps at SS; the finding
+       stays open at the top
    * - S1
      - high
      - A STORE invalidates its sector while its data is still on the way to

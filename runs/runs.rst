@@ -102,11 +102,31 @@ record of each run follows the table, in a file of its own.
      - the commit that adds this record
    * - top-route-3
      - l1d_top
-     - GDS (hold ECO stopped, DRT-1231); not signed off
-     - -239.2
+     - GDS (hold ECO stopped, DRT-1231); sign-off FAIL, 24 passed (run in the next session)
+     - -239.2 (sign-off -520.0)
      - -21,594
-     - -50.9 (FF)
+     - -50.9 (sign-off -104.7, FF)
      - 0
      - 0 (router)
      - 54.73% utilization, 44,748 cells
      - c8e7ebb to the commit that adds its record
+   * - bank-route-4
+     - l1d_bank
+     - GDS and full sign-off (make signoff from an empty build folder): SIGNOFF PASS, 27 passed
+     - +9.9
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - views identical to bank-route-3's (MD5)
+     - bc879d7 (built), 387344d (signed off); record runs/top-route-4.rst
+   * - top-route-4
+     - l1d_top
+     - GDS and full sign-off (make signoff from an empty build folder): SIGNOFF OPEN, 26 passed
+     - -262.3 (sign-off -555.0)
+     - -25,071
+     - -26.6 (sign-off -80.8, FF)
+     - 0
+     - 0 (router and deck)
+     - 54.77% utilization, 45,585 cells
+     - 29ad990 (built), 387344d (signed off)

@@ -17,16 +17,16 @@ l1d_bank,wire_length_um,273112
 l1d_top,bench_hit_bytes_per_cycle,128
 l1d_top,bench_hit_latency_cycles,7
 l1d_top,bench_prefetch_under_load_pct,63
-l1d_top,cell_area_um2,6773.4
+l1d_top,cell_area_um2,6827.64
 l1d_top,core_area_um2,154509
 l1d_top,die_area_um2,158506
 l1d_top,excepted_endpoints,4
 l1d_top,exceptions,8
-l1d_top,hold_slack_ns,-0.104659
+l1d_top,hold_slack_ns,-0.080752
 l1d_top,max_delays_ns,0.943
 l1d_top,period_ns,0.943
-l1d_top,power_mw,47.6799
-l1d_top,setup_slack_ns,-0.520038
+l1d_top,power_mw,371.029
+l1d_top,setup_slack_ns,-0.555003
 l1d_top,synth_cells,26793
-l1d_top,timed_endpoints,58666
-l1d_top,wire_length_um,1.10228e+06
+l1d_top,timed_endpoints,58780
+l1d_top,wire_length_um,1.1076e+06

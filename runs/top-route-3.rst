@@ -164,7 +164,13 @@ signoff/l1d_top.toml -j 6 --record``::
     levels             l1d_bank: no sign-off run of the partition's own
                        in that copy's build folder (its run was made in
                        the original folder)
-    IR drop            0.61%; power 47.7 mW
+    IR drop            0.61%; power 47.7 mW, about the top's cells alone:
+                       top-route-4, signed off beside its partition's run,
+                       read 371.0 mW, which less four times the
+                       partition's 80.9 mW is 47.6 mW, and 1.11% of drop.
+                       That copy held no sign-off folder of the partition;
+                       that this left the partitions' power out is
+                       inferred, not traced
 
 The project's scripts on the same databases (same copy)::
 

@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-3): the four data SRAMs stand in two
 mirrored pairs with the sector's output registers in the channels between
 them, the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-3) is in `doc/images/l1d_top_route.png` and both placements in
+top (top-route-4) is in `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
 and scaled to 700 pixels with ImageMagick.
@@ -58,16 +58,20 @@ checkout. A stage is redone when the content of its inputs changes.
 
 Figures come from the runs named; runs/runs.rst has the records. Only
 `SIGNOFF PASS` is signed off. The partition is signed off: `signoff run
-signoff/l1d_bank.toml` reads SIGNOFF PASS on bank-route-3. The top's last
-sign-off run fails (top-route-2). top-route-3, the top rebuilt with the
-project's own clock tree and the history SRAMs in one row, reached GDS with
-setup -239.2 ps and hold -50.9 ps in the flow's own session on its extracted
-SPEF; it was not signed off. bank-route-3 was built from the flow as of the
-commit that adds its record (its tree stage and after rebuilt at c8e7ebb with
-identical views), top-route-2 from the commit after that record, and
-top-route-3 from commits c8e7ebb to the one that adds its record (see
-runs/top-route-3.rst for the scan_out budget that differed); "ci" is the
-bench, coverage and mutant runs of `make ci`.
+signoff/l1d_bank.toml` reads SIGNOFF PASS on bank-route-3 and again on
+bank-route-4. The top is not: its latest sign-off, top-route-4, reads
+SIGNOFF OPEN (26 passed; slack, clocks and electrical open, each miss under
+its row of signoff/pending).
+
+bank-route-4 and top-route-4 are the first `make signoff` from an empty
+build folder (runs/top-route-4.rst): the levels were built at commits
+bc879d7 (partition) and 29ad990 (top), and the sign-off runs and scripts ran
+at 387344d; the commits between change no input of a stage. The flow has
+changed since (the ECO stage's slew repair, commit 5638f39 and after), and
+no full run has used those changes. bank-route-3 was built from the flow as
+of the commit that adds its record, top-route-3 from commits c8e7ebb to
+0991762 and signed off in the following session from a copy of its build
+folder; "ci" is the bench, coverage and mutant runs of `make ci`.
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -77,30 +81,30 @@ test, and CI runs coverage with the bench and the mutants at both levels.
 |---|---|---|---|
 | Hit throughput | at least 128 B/cycle | 128 B/cycle | ci, test=workload |
 | Hit latency | at most 8 cycles | 7 cycles | ci, test=workload |
-| Bench | every run passes | 14 of 14 items at both levels | bank-route-3, top-route-2 |
-| Mutants, all modules / control | 85% / 70% | 86.7% / 70% (bank) | bank-route-3; top-route-1 passes its bars |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (bank); passed (top) | bank-route-3, top-route-1 |
+| Bench | every run passes | 14 of 14 items at both levels | bank-route-4, top-route-4 |
+| Mutants, all modules / control | 85% / 70% | 86.7% / 70% bank, 96.7% / 85% top | bank-route-4, top-route-4 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | bank-route-4, top-route-4 |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-3 |
 | Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-3 |
-| Setup / hold, l1d_top | at least 0 | flow session -239.2 / -50.9 ps (top-route-2 sign-off: -594.8 ps capture SS / -411.2 ps FF) | top-route-3 |
+| Setup / hold, l1d_top | at least 0 | sign-off: setup -555.0 ps at SS (capture), -526.8 ps (func); hold -68.8 ps at SS, -80.8 ps at FF (flow session: -262.3 / -26.6 ps) | top-route-4 |
 | Maximum transition, l1d_bank | 150 ps | no pin over | bank-route-3 |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 637.8 to 1,202.9 ps flat at SS, 565.1 ps across levels; 62.5 to 62.6 ps inside each partition | `make check-insertion` on top-route-1 |
-| Top tree (flow session) | | 475.4 to 590.1 ps, mean 527.9 ps, skew 114.7 ps (top-route-2: 514 to 971, mean 635, skew 457) | top-route-3 |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 539.6 to 716.6 ps flat at SS, 177.0 ps across levels; 63.4 ps inside each partition | `make check-insertion` on top-route-4 |
+| Top tree (flow session) | | 504.1 to 629.1 ps, mean 552.2 ps, skew 125.0 ps after routing; 511.6 to 562.5 ps after the tree | top-route-4 |
 | IR drop, partition share | 1% | 0.52% | bank-route-3 |
-| IR drop, top share | 2% | 1.11% on VDD and VSS, with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-2 |
-| SLVT share | at most 28% | 4.49% bank, 5.64% top | `make check-shares`, bank-route-3, top-route-3 |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 5.77% bank, 3.89% top | `make check-shares`, bank-route-3, top-route-3 |
+| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-4 |
+| SLVT share | at most 28% | 4.49% bank, 3.80% top | `make check-shares`, bank-route-4, top-route-4 |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 5.77% bank, 5.11% top (4,784 buffers, the ECO's 1,097 with them) | `make check-shares`, bank-route-4, top-route-4 |
 | Partition utilization | 53% at start | 52.4% at floorplan, 58.4% routed | bank-place-2, bank-route-3 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no net above M6 in the partition; the top's clock tree above its leaves on M5 to M7 | bank-route-3, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
-| DRC, LVS, l1d_top | clean | pass, 0 router violations (top-route-1: 77 markers on double-width trunk wires, 15 router violations) | top-route-2 |
-| Equivalence, gate simulation | pass | pass at both levels | bank-route-3, top-route-2 |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top | `make scan-sim`, bank-route-3, top-route-2 |
+| DRC, LVS, l1d_top | clean | pass, 0 router violations (top-route-1: 77 markers on double-width trunk wires, 15 router violations) | top-route-4 |
+| Equivalence, gate simulation | pass | pass at both levels | bank-route-4, top-route-4 |
+| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top | `make scan-sim`, bank-route-4, top-route-4 |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's netlist | `make reset-sim`; `make reset-sim-gates` on bank-route-3 |
-| Flat timing (both levels) | setup at SS, hold at SS and FF | fails: setup -583.0 ps at SS, hold -403.5 ps at SS and -382.2 ps at FF; shift-mode setup met | `make check-flat` on top-route-1 |
-| B0 counts (R10) | at most 5% of instances | 0.89% bank (256 of 28,871); top fails, 12.57% (6,166 of 49,050) | `make check-b0`, bank-route-3, top-route-1 |
-| Die | about 700 x 225 um | 704.75 x 224.91 um | top-route-1 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF | fails: setup -535.8 ps at SS (func), -602.4 ps (capture); hold -29.1 ps at SS and -45.0 ps at FF; shift-mode setup met | `make check-flat` on top-route-4 |
+| B0 counts (R10) | at most 5% of instances | 0.89% bank (256 of 28,871); top fails, 8.21% (3,742 of 45,585) | `make check-b0`, bank-route-4, top-route-4 |
+| Die | about 700 x 225 um | 704.75 x 224.91 um | top-route-4 |
 
 ## Open items
 
@@ -108,33 +112,36 @@ Closed: the specification, interface and review table; the protocol models;
 the full-size RTL of both levels, frozen; the bench, coverage and mutant
 bars in CI; constraints by mode at both levels; both levels through scan,
 clock tree, routing and GDS, the top merging the partitions' GDS; the
-partition, signed off (SIGNOFF PASS, bank-route-3); the project's own scripts for flat
-timing, insertion and skew, B0 counts, shares, scan shift and four-state
-reset, each seen to fail once on a bad input; the `make signoff` and
-`make handoff` targets (handoff tried on the partition).
+partition, signed off (SIGNOFF PASS, bank-route-3 and bank-route-4); the
+top, through the sign-off command with every miss under signoff/pending
+(SIGNOFF OPEN, top-route-4); the project's own scripts for flat timing,
+insertion and skew, B0 counts, shares, scan shift and four-state reset,
+each seen to fail once on a bad input, all run by `make signoff`; `make
+signoff` end to end from an empty build folder (top-route-4); the hold ECO
+stage, which now routes again past DRT-1231; the `make handoff` target
+(tried on the partition).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- l1d_top timing. top-route-3 (own clock tree, history SRAMs in one row):
-  flow session on its extracted SPEF, setup -239.2 ps (TNS -21,594 ps),
-  hold -50.9 ps (TNS -21,076 ps), pins over 150 ps of slew (worst 597 ps);
-  tree 475.4 to 590.1 ps, skew 114.7 ps. Global routing still put nets at
-  several times their placement estimate (setup -229.7 ps at global route
-  against -7.3 ps after the tree); the worst setup paths end on the enables
-  of clock-gate copies, clocked a leaf stage before their registers. Not
-  signed off; the last sign-off (top-route-2) read setup -594.8 ps, hold
-  -411.2 ps, port skew 247.6 ps, clock slew 369 ps at TT, 2,664 slew pins,
-  and the stale partition LEF (fixed: top-route-3 ran from its floorplan).
+- l1d_top timing, top-route-4 sign-off: setup -555.0 ps at SS in capture
+  and -526.8 ps in func (about 1,900 to 2,200 endpoints), the worst on
+  clock-gate copy enables and partition outputs; hold -68.8 ps at SS and
+  -80.8 ps at FF on the scan_in ports into the partitions (469 endpoints at
+  FF); port skew 73.4 ps against 47.2 ps; 2,408 pins over 150 ps of slew at
+  SS; 22 input ports without a buffer. Global routing put nets at several
+  times their placement estimate (setup -253.2 ps at global route against
+  +1.3 ps after the tree), and the tree spread from 50.9 to 125.0 ps.
 - Output setup of the partitions' scan outputs in func and capture: the
   limits hold scan_out to 430 ps outside there, which u_bank3's chain end
-  missed by 252.1 ps in top-route-2.
-- Hold ECO stage (ECO_l1d_top): on top-route-3 it buffered 370 endpoints
-  and its detailed routing stopped with DRT-1231 on a pin that it did not
-  touch; the final views come from the routed database.
-- Flat timing and insertion (R8) were last measured on top-route-1, the
-  top's B0 count (12.57%, fails 5%) too; scan-sim last on top-route-2.
-- `make signoff` has not been run end to end from a clean checkout; its
-  steps ran one by one.
+  misses by 361.1 ps (top-route-4): the test pins are on the west edge.
+- R8: every register is over 590 ps of insertion (539.6 to 716.6 ps), and
+  the partitions are clocked about 60 to 80 ps after the top, against the
+  tree stage's own model of them.
+- B0 count of the top: 8.21% against 5% (top-route-4).
+- The ECO stage's slew repair (commit 5638f39) has run only on a copy of
+  top-route-3's routed database (2,325 to 1,646 slew pins); the ECO
+  session's hold figure differs from sign-off's (-26.6 against -80.8 ps)
+  and the difference is not traced.
 - The B0 re-close (revision B0) has not started.
 
 Known weaknesses: the top's drop analysis in sign-off draws each
