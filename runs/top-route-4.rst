@@ -23,9 +23,11 @@ Attempts
    was built from synthesis to GDS.
 3. The checkout was brought to 387344d while the top's ECO ran (the commits
    in between change only the pending list, the records, the B0 script and
-   release.mk, none of them an input of a stage); make signoff was then
-   started once more so that its sign-off runs pass ``--record``: both
-   levels were up to date, and the sign-off steps ran at 387344d.
+   release.mk, none of them an input of a stage). The make, which had read
+   release.mk at 29ad990, was stopped three minutes into the partition's
+   sign-off run and started once more, so that its sign-off runs pass
+   ``--record``: both levels were up to date, and every sign-off step ran
+   at 387344d.
 
 The partition
 =============
