@@ -185,3 +185,22 @@ What the figures say
 - A trial of slew repair in the ECO stage on top-route-3's routed database
   took the pins over 150 ps at SS from 2,325 to 1,646; it is in the flow
   since commit 5638f39 and has not run in a full pass.
+
+Hand-off views
+==============
+
+``make handoff LEVEL=l1d_top`` in the same checkout (387344d) and build
+folder, after make signoff: the abstract views took 92, 74 and 70 s (SS, TT,
+FF), each in a session of its own. The views are of a top that is not
+signed off. Its manifest (SHA-256)::
+
+    bdd8b9fef2cae309f4046acb0a8c263620f64b28355b16ff260a522c68a01134  l1d_top.gds
+    ce351248d1f3706b64388acc6d06b50fd763bb94885328c5e05538f14544a44e  l1d_top.lef
+    f8542c419867edb9b217c803e61303e833e0a32be3b3aaeceed3e14a4af222c2  l1d_top.spef
+    0225a37b6ba2311060ef16eb38208e6d75082c659d985752d59ca28976970809  l1d_top.v
+    10967555f81c57072fecc66d6c38d1cedd90be4500ac9c08d3d7ba5a44da892c  l1d_top_capture.sdc
+    19b876f545380f86457f03edf0fa9fb9c6db0f433e903a0d4b92efb8ac993c14  l1d_top_ff.lib
+    a8697bf3e7801611ac39d422749ac477a4e04d93d727cbfeba684e5080463a47  l1d_top_func.sdc
+    e9b14a75205171a7e4868120616816dc9345174dddaf31ca2f11056f5b5968d5  l1d_top_shift.sdc
+    db5a42155273d91ced4bd3a9eb76a771ea4a483cddc40b81424f051c1edb2776  l1d_top_ss.lib
+    7c593b3c328308d14c1b3701a16b135420fb67c2ea8ee7c42620ac74ffa3a0dd  l1d_top_tt.lib

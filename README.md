@@ -118,8 +118,8 @@ top, through the sign-off command with every miss under signoff/pending
 insertion and skew, B0 counts, shares, scan shift and four-state reset,
 each seen to fail once on a bad input, all run by `make signoff`; `make
 signoff` end to end from an empty build folder (top-route-4); the hold ECO
-stage, which now routes again past DRT-1231; the `make handoff` target
-(tried on the partition).
+stage, which now routes again past DRT-1231; the `make handoff` target,
+run on the partition and on top-route-4's top.
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
