@@ -57,7 +57,14 @@ set supply_pin_layer M7
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density  0.60
+# The top's cells fill about a tenth of its free rows, so the target density
+# is where its logic ends up packed, not an average. At 0.60 the prefetcher's
+# region-table compare logic came out of the tree stage with up to 1,884
+# signal pins in a 10 um bin, and detailed routing of top-route-6 stopped at
+# 453 violations after 16 iterations, every one of them in that 60 by 20 um
+# window. At 0.50 the densest bin holds 1,094 pins at global route and setup
+# there reads -23.2 ps against -29.6 ps (top-route-7, trial p3 of its record).
+set place_density  0.50
 set buffer_outputs 1
 set output_buffer  BUFx4f_ASAP7_75t_R
 set buffer_inputs  1
