@@ -210,3 +210,13 @@ record of each run follows the table, in a file of its own.
      - 453 (router, 16th iteration)
      - 55% utilization; 166 pins over 150 ps at SS on the global routes
      - 421d2e7; record runs/top-route-6.rst
+   * - top-route-7
+     - l1d_top
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -87.2 (sign-off); -51.4 (flow)
+     - -1,197 (flow)
+     - -43.9 (sign-off)
+     - 0
+     - 0 (router); drc group PASS
+     - die 704.8 x 225.0 um
+     - 779b573

@@ -32,16 +32,16 @@ l1d_bank_b0,wire_length_um,272501
 l1d_top,bench_hit_bytes_per_cycle,128
 l1d_top,bench_hit_latency_cycles,7
 l1d_top,bench_prefetch_under_load_pct,63
-l1d_top,cell_area_um2,6827.64
+l1d_top,cell_area_um2,7358.39
 l1d_top,core_area_um2,154509
 l1d_top,die_area_um2,158506
-l1d_top,excepted_endpoints,4
-l1d_top,exceptions,8
-l1d_top,hold_slack_ns,-0.080752
+l1d_top,excepted_endpoints,84
+l1d_top,exceptions,12
+l1d_top,hold_slack_ns,-0.043908
 l1d_top,max_delays_ns,0.943
 l1d_top,period_ns,0.943
-l1d_top,power_mw,371.029
-l1d_top,setup_slack_ns,-0.555003
-l1d_top,synth_cells,26793
-l1d_top,timed_endpoints,58780
-l1d_top,wire_length_um,1.1076e+06
+l1d_top,power_mw,371.273
+l1d_top,setup_slack_ns,-0.087186
+l1d_top,synth_cells,27138
+l1d_top,timed_endpoints,59555
+l1d_top,wire_length_um,1.03193e+06

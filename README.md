@@ -60,8 +60,9 @@ checkout. A stage is redone when the content of its inputs changes.
 ## Status
 
 Figures come from the runs named, each with its commit in runs/runs.rst,
-which has the records; the newest are top-route-6's at commit 421d2e7 and
-the bench and mutant runs at c43e4f8. Only
+which has the records; the newest are top-route-7's at commit 779b573
+(runs/top-route-7.rst, sign-off folder so_top7) and the bench and mutant
+runs at c43e4f8. Only
 `SIGNOFF PASS` is signed off. The partition is signed off: `signoff run
 signoff/l1d_bank.toml` reads SIGNOFF PASS on bank-route-5 (28 passed, built
 again from an empty folder on a new machine, with views identical to
@@ -156,15 +157,18 @@ equivalent).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- l1d_top is not signed off. Its last sign-off figures are top-route-5's:
-  setup -295.1 ps at SS, hold -50.4 ps at FF, 2,561 pins over 150 ps at
-  SS, port skew 60.0 ps against 47.2 ps. top-route-6, which carries every
-  fix since, reads setup -29.6 ps and hold -20.2 ps at global route with 166
-  pins over 150 ps; its own sign-off is not run (see the status above).
-- Detailed routing of top-route-6 did not converge: 453 violations after
-  16 iterations, mostly end-of-line and short markers on M2 to M4, with 7%
-  more vias than top-route-5; the run was stopped (runs/top-route-6.rst).
-  The cause is read from the figures and not yet tested.
+- l1d_top is not signed off. top-route-7 (779b573, placement density
+  0.50) is routed clean and through the ECO and GDS; its full sign-off
+  reads SIGNOFF FAIL: setup -87.2 ps, hold -43.9 ps, crossings failed
+  (5 of 7), slack, clocks (port skew) and electrical (slew, about 260 pins
+  over 150 ps in the flow's report, worst 550.5 ps) open; drc, lvs, routing,
+  ir, power and 20 more groups pass. The flow's final report reads setup
+  -51.4 ps, 36 ps away from sign-off (section 1 of the closure issue is not
+  met). Rows in signoff/pending still carry top-route-5's figures.
+- top-route-6's detailed routing stall is explained and closed: its markers
+  lay in one pin-dense window of the prefetcher's region table; at density
+  0.50 routing converged in 18 iterations (runs/top-route-7.rst). That
+  record's earlier reading (via stacks) was wrong.
 - The hold and slew ECO has not run on a top since top-route-5, where its
   closing incremental global route ran over 48 minutes. The top's B0 stage
   closed the same kind of route over 6,302 nets in seconds (top-b0-1).
