@@ -60,7 +60,7 @@ b0-partition-views:
 # and fails when A0 is missing.
 $(B0_BUILD)/b0.sha: b0-partition-views FORCE
 	@test -f $(B0_START) -a -f $(B0_START_SPEF) || { echo "b0: no routed A0 database in $(B)"; exit 1; }
-	$(call stamp,$(B0_START) $(B0_START_SPEF) $(B0_MODE_SDC) $(B0_SDC) $(B0_OVERLAY_SDC) $(back_scripts) $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/b0_edit.tcl $(FLOW_DIR)/scripts/b0_route.tcl $(b0_partition_views),$(B0_ROUNDS) $(ROUTE_THREADS))
+	$(call stamp,$(B0_START) $(B0_START_SPEF) $(B0_MODE_SDC) $(B0_SDC) $(B0_OVERLAY_SDC) $(back_scripts) $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/keep_wires.tcl $(FLOW_DIR)/scripts/b0_edit.tcl $(FLOW_DIR)/scripts/b0_route.tcl $(b0_partition_views),$(B0_ROUNDS) $(ROUTE_THREADS))
 
 $(B0_ROUTED): $(B0_BUILD)/b0.sha
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) b0-stage

@@ -76,7 +76,7 @@ ECO         := $(ECO_$(LEVEL))
 export FINISH_INPUT := $(if $(filter 1,$(ECO)),5_5_eco,5_4_route)
 
 $(B)/eco.sha: $(B)/5_4_route.odb FORCE
-	$(call stamp,$(B)/route.sha $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(LEVEL_DIR)/eco_settings.tcl) $(wildcard constraints/$(LEVEL)_eco_*.sdc),$(ROUTE_THREADS))
+	$(call stamp,$(B)/route.sha $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/keep_wires.tcl $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/extract.tcl $(wildcard $(LEVEL_DIR)/eco_settings.tcl) $(wildcard constraints/$(LEVEL)_eco_*.sdc),$(ROUTE_THREADS))
 
 $(B)/5_5_eco.odb: $(B)/eco.sha
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) eco-stage

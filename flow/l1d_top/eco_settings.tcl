@@ -23,17 +23,31 @@ set eco_sdc_overlay [list constraints/l1d_top_eco_test.sdc]
 set eco_setup_repair 1
 set eco_setup_margin 5
 
-# Slew: top-route-7 signed off with 262 pins over 150 ps at SS, nearly all on
-# long resistive nets behind placement buffers (60 to 90 um) and on the
-# partitions' outputs (90 um). repair_design on the extracted wires resized
-# 28 cells and left them (top-route-7), so these nets are cut by repeaters
-# instead, one every 70 um, down to 140 ps. make check-b0 counts 1,463 of
-# 48,685 instances (3.01%) for B0 on top-route-7 without a wider margin; a
-# target of 120 ps doubled the cut nets (1,742) and the stage's routing time.
+# Slow nets. top-route-7 signed off with 262 pins over 150 ps at SS, nearly
+# all on long resistive nets behind placement buffers (60 to 90 um) and on
+# the partitions' outputs (90 um). repair_design on the extracted wires
+# resized 28 cells and left them (top-route-7). top-route-8 cut 270 of them
+# by repeaters, one every 70 um, and still signed off with 262 pins over:
+# the ECO's detailed routing took the new nets around the crowded rows above
+# the partitions (net28306, 35 um from driver to load, came back with 177 um
+# of wire, up to 60 um north and back), and setup went from -51.4 to
+# -60.3 ps. top-route-9 routed the slow nets, and the nets of 40 um or more
+# on the paths within 10 ps of setup, again on M5 to M7 with their old
+# topology (604 nets, eco_upper): those came back longer still (net29592
+# from 54.9 to 282.4 um, the fill data's chain into u_bank0 from -51 to
+# -274 ps). Every net that the ECO routes again crosses that crowded strip
+# on worse tracks than the main routing gave it, so the stage now cuts only
+# the nets that its hold and clock buffers need, and setup is repaired in
+# place (threshold-voltage swaps keep their wires). The slow nets stay open
+# for a repair before detailed routing.
 set eco_slew_repair 0
-set eco_slew_split  1
+set eco_slew_split  0
 set eco_slew_margin 10
-set eco_split_span  70.0
+set eco_upper       0
+set eco_upper_layer M5
+set eco_upper_length 40.0
+set eco_upper_setup_slack 10.0
+set eco_wire_margin 25.0
 
 # Port skew: on top-route-7 sign-off read 56.0 ps against 47.2 ps at SS, on
 # 33 return registers (lsu_ret*_data[180:190]) behind seven copies of the

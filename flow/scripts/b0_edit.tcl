@@ -6,6 +6,7 @@
 # One round of the B0 ECO: the routed A0 database in the first round, the
 # last round's routing in the next, with the parasitics extracted from it.
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/keep_wires.tcl
 set round $::env(B0_ROUND)
 read_db $::env(B0_INPUT)
 
@@ -385,8 +386,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+set dropped [keep_wires_end $block $touched]
 puts $report "[dict size $touched] nets cut around the new and resized cells"
+puts $report "nets that global routing took beyond the cut ones, wires put back: [llength $dropped]"
 
 # The slow wires are routed globally on their own, on M5 and M6 only, and
 # the level's layers are set back afterwards. The global router takes only

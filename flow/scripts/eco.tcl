@@ -7,8 +7,11 @@
 # extraction. In this order, each step only where the level's ECO settings
 # switch it on:
 #   1. setup: repair_timing by resizing alone (no new nets, no pin swaps),
-#   2. slew: each net over its limit is cut by repeaters along the line from
-#      its driver to its loads (eco_slew_split),
+#   2. slow nets: long nets on paths near their setup check and nets slow
+#      in their wires are routed again on the upper layers, other nets over
+#      the transition limit get a larger driver (eco_upper); or each net
+#      over its limit is cut by repeaters along the line from its driver to
+#      its loads (eco_slew_split),
 #   3. hold: each endpoint whose hold slack lies within the window below gets
 #      a chain of RVT BUFx2 in front of its pin, placed beside the pin.
 # Only new cells and cells whose width changed move in legalization; a cell
@@ -24,6 +27,7 @@
 # skipped when its setup slack is under setup_room for each buffer.
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/keep_wires.tcl
 read_db $out/5_4_route.odb
 
 set ::clock_tree_built 1
@@ -43,6 +47,11 @@ set eco_split_span 70.0
 set eco_split_cell BUFx4f_ASAP7_75t_SL
 set eco_sdc_overlay {}
 set eco_clock_delay {}
+set eco_upper 0
+set eco_upper_layer M5
+set eco_upper_length 40.0
+set eco_upper_setup_slack 10.0
+set eco_wire_margin 25.0
 # The SDC's maximum transition, in its units (ps)
 set eco_max_transition 150
 set eco_clock_cell  BUFx2_ASAP7_75t_R
@@ -179,6 +188,171 @@ if {$eco_setup_repair} {
     -skip_buffering -skip_buffer_removal
   foreach inst $held { $inst setDoNotTouch 0 }
   puts $report "after setup repair: hold [worst min] ps, setup [worst max] ps"
+}
+
+# -----------------------------------------------------------------------------
+# Upper layers and driver sizes
+# -----------------------------------------------------------------------------
+
+# With eco_upper set, the nets that the router made slow are routed again on
+# eco_upper_layer and above, whose resistance per micron is under half that
+# of M2 and M3, and with their old topology; the B0 stage mends its slow nets
+# the same way. Cutting them by repeaters instead (top-route-8) made new nets
+# that the ECO's detailed routing took around the crowded rows above the
+# partitions: 613 nets came back over twice their half-perimeter, one of
+# 35 um with 177 um of wire, and 262 pins stayed over 150 ps.
+#   - setup: each net of at least eco_upper_length um of wire on a path
+#     within eco_upper_setup_slack ps of its setup check (the fill data to
+#     u_bank0 runs through 84 um of M2 and M3 in one stage on top-route-7);
+#   - slew: each net whose loads see an edge eco_wire_margin ps slower than
+#     its driver gives, where a larger driver does not help;
+#   - every other net over the transition limit less eco_slew_margin has
+#     its driver sized up within its family, the first size that brings the
+#     net under it; a driver that no size mends, or a register or clock gate
+#     (whose new master would unroute its clock net), sends its net up too.
+# Clock nets are the tree's and are left alone.
+proc routed_length {dbnet} {
+  set wire [$dbnet getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  set length 0
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} { continue }
+      incr length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc clock_net {dbnet} {
+  if {[$dbnet getSigType] eq "CLOCK"} { return 1 }
+  foreach iterm [$dbnet getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK}} { return 1 }
+  }
+  return 0
+}
+proc clocked_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} { return 1 }
+  }
+  return 0
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc driver_pin {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} { return $pin }
+  }
+  return ""
+}
+set vt_rank {R 0 L 1 SL 2}
+proc family_cells {name} {
+  global vt_rank repair_dont_use
+  set db [ord::get_db]
+  set pattern {^(.+)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$}
+  if {![regexp $pattern $name -> family]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+    set other [get_name $cell]
+    if {![regexp $pattern $other -> other_family size vt] || $other_family ne $family} { continue }
+    set barred 0
+    foreach dont_use $repair_dont_use {
+      if {[string match $dont_use $other]} { set barred 1 }
+    }
+    if {!$barred} {
+      dict set found $other [list $other [[$db findMaster $other] getWidth] [dict get $vt_rank $vt]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 [dict values $found]]] { lindex $entry 0 }]
+}
+
+set upper {}
+if {$eco_upper} {
+  # Nets of the paths within the margin, read out before any other query
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $eco_upper_setup_slack] {
+    lappend path_pins [[$path_end path] pins]
+  }
+  set setup_nets 0
+  foreach pins $path_pins {
+    foreach pin $pins {
+      set dbpin [sta::sta_to_db_pin $pin]
+      if {$dbpin eq "NULL" || ![$dbpin isOutputSignal]} { continue }
+      set dbnet [$dbpin getNet]
+      if {$dbnet eq "NULL" || [dict exists $upper [$dbnet getName]] || [clock_net $dbnet]} { continue }
+      if {[routed_length $dbnet] >= $eco_upper_length} {
+        dict set upper [$dbnet getName] $dbnet
+        incr setup_nets
+      }
+    }
+  }
+  puts $report "upper layers: $setup_nets nets of $eco_upper_length um or more on [llength $path_pins] paths within $eco_upper_setup_slack ps of setup"
+
+  set limit [expr {$eco_max_transition - $eco_slew_margin}]
+  set wire_nets 0
+  set drivers {}
+  foreach name [slew_violators $eco_max_transition $eco_slew_margin] {
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      set load [get_property [get_ports $name] slew_max]
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set load [get_property [get_pins $name] slew_max]
+    }
+    if {$net eq ""} { continue }
+    set dbnet [sta::sta_to_db_net $net]
+    if {$dbnet eq "NULL" || [dict exists $upper [$dbnet getName]] || [clock_net $dbnet]} { continue }
+    set driver [driver_pin $net]
+    if {$driver eq "" || $load - [get_property $driver slew_max] > $eco_wire_margin} {
+      dict set upper [$dbnet getName] $dbnet
+      incr wire_nets
+    } else {
+      dict set drivers [get_full_name [$driver instance]] [list [$driver instance] $net]
+    }
+  }
+  puts $report "upper layers: $wire_nets nets slow in their wires (loads over $eco_wire_margin ps slower than the driver)"
+
+  set sized 0
+  set unfixed 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    set dbnet [sta::sta_to_db_net $net]
+    if {[dict exists $upper [$dbnet getName]]} { continue }
+    set original [get_property $inst ref_name]
+    set cells [family_cells $original]
+    set fixed 0
+    if {![clocked_inst [sta::sta_to_db_inst $inst]] && [llength $cells]} {
+      foreach cell [lrange $cells [expr {[lsearch -exact $cells $original] + 1}] end] {
+        if {![replace_cell $inst $cell]} { continue }
+        if {[net_slew $net] <= $limit} {
+          set fixed 1
+          break
+        }
+      }
+      if {!$fixed} { replace_cell $inst $original }
+    }
+    if {$fixed} {
+      incr sized
+    } else {
+      dict set upper [$dbnet getName] $dbnet
+      incr unfixed
+    }
+  }
+  puts $report "drivers sized: $sized; nets sent to the upper layers instead: $unfixed"
+  puts $report "upper layers: [dict size $upper] nets in all"
+  puts $report "after upper-layer choice and driver sizes: hold [worst min] ps, setup [worst max] ps"
 }
 
 # Nets over the transition limit, read before any edit cuts a net, while
@@ -466,67 +640,51 @@ global_connect
 
 # The cut nets lose their wires and get new guides here; eco_route.tcl routes
 # them in a session of its own, which the stage can repeat when the router
-# finds a pin without an access point (DRT-1231).
-if {[llength $added]} {
-  set touched [lsort -unique $touched]
-  set cut {}
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net ne "NULL"} {
-      dict set cut [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+# finds a pin without an access point (DRT-1231). The incremental session
+# ends here whether or not anything was cut.
+set touched [lsort -unique $touched]
+set cut {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net ne "NULL"} {
+    dict set cut [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  # The incremental global route rips up and routes again nets that the
-  # edits did not cut, in the crowded parts of the die, and drops their
-  # wires: with 1,742 cut nets it took 677 more, among them the partition
-  # trunk's partition_clock_17 and 18, which detailed routing then rebuilt
-  # on M2 to M4 (the partitions' clock 176 ps later at SS); with the clock
-  # nets kept, the data nets that it took came back longer (setup -189.1 ps
-  # against -51.4 ps before the stage, 456 pins over 150 ps). Every net's
-  # wires are therefore kept in a holder net of their own over the global
-  # route and put back where it dropped them: only the cut nets are routed
-  # again.
-  set wired {}
-  set holders {}
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} { continue }
-    lappend wired $net
-    if {![dict exists $cut [$net getName]]} {
-      set holder [odb::dbNet_create $block eco_keep_[dict size $holders]]
-      [odb::dbWire_create $holder] append [$net getWire]
-      dict set holders $net $holder
-    }
-  }
-  global_route -end_incremental
-  set dropped {}
-  set restored 0
-  foreach net $wired {
-    if {[$net getWire] eq "NULL" && ![dict exists $cut [$net getName]]} {
-      if {[dict exists $holders $net]} {
-        [odb::dbWire_create $net] append [[dict get $holders $net] getWire]
-        incr restored
-        lappend dropped [$net getName]
-      } else {
-        error "eco: no holder for the wires of [$net getName]"
-      }
-    }
-  }
-  dict for {net holder} $holders { odb::dbNet_destroy $holder }
-  puts $report "nets that global routing took beyond the cut ones, wires put back: $restored"
-  foreach name $dropped { puts $report "  $name" }
 }
+# Only the cut nets are routed again: the wires that the incremental global
+# route drops from other nets are put back (keep_wires.tcl).
+set dropped [keep_wires_end $block $cut]
+puts $report "nets that global routing took beyond the cut ones, wires put back: [llength $dropped]"
+foreach name $dropped { puts $report "  $name" }
 puts $report "cut nets: [llength [lsort -unique $touched]]"
+
+# The nets chosen for the upper layers lose their wires and are routed
+# globally on their own, on eco_upper_layer and above; the level's layers
+# are set back afterwards. The global router takes only the nets named to
+# it.
+if {[dict size $upper]} {
+  lassign $route_layers bottom_layer top_layer
+  dict for {name net} $upper {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  set_routing_layers -signal $eco_upper_layer-$top_layer -clock $eco_upper_layer-$top_layer
+  global_route -verbose
+  set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+  puts $report "upper layers: [dict size $upper] nets routed again globally on $eco_upper_layer to $top_layer"
+}
 close $report
 write_db $out/5_5_eco_edit.odb
 
-# The number of new cells tells eco_route.tcl whether there is anything to
-# route
+# The number of new cells and rerouted nets tells eco_route.tcl whether
+# there is anything to route
 set handle [open $out/5_5_eco_added.txt w]
-puts $handle [llength $added]
+puts $handle [expr {[llength $added] + [dict size $upper]}]
 close $handle
