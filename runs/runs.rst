@@ -222,11 +222,31 @@ record of each run follows the table, in a file of its own.
      - 779b573; sign-off setup is -51.4 in func, -87.2 in capture (rst_n)
    * - top-route-8
      - l1d_top
-     - top-route-7's routing, timing ECO, GDS
-     - -60.3 (flow)
+     - top-route-7's routing, timing ECO, GDS, sign-off (SIGNOFF FAIL)
+     - -60.3 (sign-off, equal to the flow)
      - -510 (flow)
-     - +2.9 (flow, FF)
+     - +2.3 (sign-off)
+     - 0
+     - 0 (router); drc group PASS
+     - 262 pins over 150 ps; port skew 38.6 ps (passes); record runs/top-route-8.rst
+     - f71c7a6 (flow), 60511b2 (sign-off)
+   * - top-route-9
+     - l1d_top
+     - top-route-7's routing, ECO with slow nets on M5 to M7, GDS
+     - -274.0 (flow)
+     - -7,097 (flow)
+     - +0.8 (flow, FF)
      - 0
      - 0 (router)
-     - 262 pins over 150 ps (flow); record runs/top-route-8.rst
-     - this commit
+     - 501 pins over 150 ps; rerouted nets 1.5 to 5 times longer; record runs/top-route-9.rst
+     - 85efee6 with eco_upper 1 (not kept)
+   * - top-route-10
+     - l1d_top
+     - top-route-7's routing, in-place ECO, GDS, sign-off (SIGNOFF OPEN items)
+     - func met; -10.0 in capture (sign-off, rst_n)
+     - 0 (flow)
+     - met (sign-off)
+     - 0
+     - 0 (router); drc group PASS
+     - 293 pins over 150 ps; flat setup -36.2; record runs/top-route-10.rst
+     - 85efee6

@@ -30,6 +30,18 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/keep_wires.tcl
 read_db $out/5_4_route.odb
 
+# The routed database's SPEF comes from extract.tcl, run ahead of this
+# session: extracting here would drop the router's patches. It goes in ahead
+# of the constraints, so that the port budgets count from the mean clock
+# arrival on the routed wires, as sign-off counts them: with the constraints
+# read first, top-route-10's ECO read the capture mode's rst_n path at
+# +5.0 ps and sign-off at -10.0 ps.
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+read_parasitics $out/5_5_eco_before.spef
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -71,13 +83,6 @@ foreach sdc $eco_sdc_overlay {
   read_sdc $sdc
 }
 
-# The routed database's SPEF comes from extract.tcl, run ahead of this
-# session: extracting here would drop the router's patches.
-proc read_parasitics {spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-read_parasitics $out/5_5_eco_before.spef
 
 file mkdir $out/reports
 set report [open $out/reports/5_5_eco.txt w]

@@ -67,6 +67,13 @@ write_spef $out/6_final.spef
 read_spef -corner slow $out/6_final.spef
 read_spef -corner fast $out/6_final.spef
 
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again on the extracted wires, as sign-off reads them: with the budgets
+# placed before the parasitics, top-route-10's report read setup +5.02 ps
+# where sign-off read +0.63 ps (l2_req_ready to u_l2_req.read_select[3]_reg).
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 set report $out/reports/6_final_timing.txt
 report_worst_slack -max  > $report
 report_tns -max         >> $report
