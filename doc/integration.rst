@@ -294,33 +294,27 @@ it names another corner.
    * - Figure
      - Value
      - Run
-   * - Top registers after the tree stage (flow)
-     - 560.1 to 615.9 ps, mean 588.3 ps, skew 55.8 ps
-     - top-route-5
-   * - Trunks balanced at the tree stage (flow)
-     - top 586.3 ps, partitions 597.6 ps
-     - top-route-5
+   * - Top registers after routing (flow)
+     - 465.1 to 537.5 ps, mean 503.6 ps, skew 72.4 ps
+     - top-route-10
    * - Every sink after routing, flat with derate
-     - 547.4 to 730.4 ps (26,008 sinks over 590 ps)
-     - top-route-5
-   * - Mean arrival after routing
-     - top registers 613.5 ps, partitions 672.6 to 684.5 ps
-     - top-route-5
-   * - Skew across levels
-     - 183.0 ps
-     - top-route-5
-   * - Skew inside the top's own registers
-     - 124.1 ps
-     - top-route-5
-   * - Skew inside each partition
-     - 63.4 ps
-     - top-route-5
+     - 497.2 to 595.8 ps (389 partition sinks over 590 ps)
+     - top-route-10
+   * - Mean arrival after routing, flat
+     - top registers 540.1 ps, partitions 549.3 to 549.9 ps
+     - top-route-10
+   * - Skew across levels, flat
+     - 98.6 ps
+     - top-route-10
+   * - Skew inside the top's own registers, flat
+     - 77.1 ps
+     - top-route-10
+   * - Skew inside each partition, flat
+     - 63.3 ps
+     - top-route-10
    * - Port registers, sign-off
-     - skew 60.0 ps against 47.2 ps, mean 573 ps
-     - top-route-5
-   * - Clock pin slew at TT, sign-off
-     - 66.0 ps against 60 ps (``req_kind[5]_reg/CLK``)
-     - top-route-5
+     - skew 38.6 ps against 47.2 ps at SS, mean 503.7 ps
+     - top-route-10
    * - Partition's own insertion from its pin
      - 182.0 to 198.0 ps for 0 to 150 ps of slew at the pin
      - bank-route-5
@@ -334,15 +328,14 @@ it names another corner.
 The port delays of section 2.2 refer to the clock pin of a block register
 near the mean arrival, so the chip's registers at the other end of each port
 are taken to be clocked together with the block's registers, not with the
-``clk`` pin. At SS the port registers' mean arrival is 573 ps and the top
-registers' mean 613.5 ps after ``clk`` (top-route-5). Because the partition
-trunk's nets detoured in global routing, the partitions were clocked 60 to 70
-ps after the top's registers although the tree stage balanced them within 11
-ps (the design review, finding F6), and insertion and skew across levels miss
-their limits in top-route-5 (section 9). With resistance-aware global routing
-the detours are gone: at global route in top-route-6 the partitions'
-registers are clocked at 534.4 to 536.3 ps and the top's at 490.1 to 554.2
-ps (mean 532.0 ps). top-route-6 has no flat figure after routing yet.
+``clk`` pin. At SS the port registers' mean arrival is 503.7 ps after
+``clk`` (top-route-10). In top-route-5 the partition trunk's nets detoured
+in global routing and the partitions were clocked 60 to 70 ps after the
+top's registers (the design review, finding F6); with resistance-aware
+global routing the levels' means lie within 10 ps of each other
+(top-route-10, flat: top 540.1 ps, partitions 549.3 to 549.9 ps). The
+latest partition sinks reach 595.8 ps, 5.8 ps over the 590 ps limit
+(section 9).
 
 5 Reset
 =======
@@ -655,14 +648,12 @@ constraint file yet. On the top's current views, B0 would need 3,990 of
 9.1 Sign-off state
 ------------------
 
-The top level is not signed off. The last full sign-off of the top
-(top-route-4) read SIGNOFF OPEN with 26 checks passed. On the top as built
-now (top-route-5), only the timing group was run, which read SIGNOFF FAIL.
-Its SDC check failed on the scan ports' zero outside delay, which the
-constraints of section 2.2 mend from commit f87799d (the early sign-off then
-passes the SDC check, 32 of 32, top-route-5). Its slack, clock and electrical
-checks stay open. DRC, LVS, power, the drop analysis and the bench on the
-netlists were not run on top-route-5. The open items are listed below.
+The top level is not signed off. Its last full sign-off (top-route-10,
+commit 85efee6) read SIGNOFF FAIL with 27 groups passed, DRC, LVS,
+crossings, clocks, levels, power and the drop analysis among them. Slack
+and electrical stay open, and the record group failed only because its
+figures differ from those of the last recorded run. The open items are
+listed below; top-route-11's timing sign-off is in its run record.
 
 .. list-table:: Open sign-off items of the top
    :header-rows: 1
@@ -672,71 +663,49 @@ netlists were not run on top-route-5. The open items are listed below.
      - Figure
      - Limit
      - Run
-   * - Setup, SS, func and capture
-     - -295.1 ps, ``u_bank3/replay_valid`` to ``req_entry[3]_reg/D``,
-       1,666 of 18,413 endpoints
+   * - Setup, SS, capture
+     - -10.0 ps, ``rst_n`` to ``g_bank_rst[3].u_rst.u_reg/D``, 2 of
+       18,717 endpoints (func met at every corner, +0.6 ps at SS)
      - 0
-     - top-route-5
-   * - Setup, TT
-     - -41.0 ps, 8 endpoints
-     - 0
-     - top-route-5
-   * - Hold, every mode
-     - -31.7 ps at SS (11 endpoints), -50.4 ps at FF
-       (431, ``req_sectors[10]_reg`` to ``u_bank2/req_sectors[2]``)
-     - 0
-     - top-route-5
-   * - Port register skew, SS
-     - 60.0 ps, 38 of 2,059 port registers over
-     - 47.2 ps
-     - top-route-5
-   * - Clock pin slew, TT
-     - 66.0 ps
-     - 60 ps
-     - top-route-5
+     - top-route-10
    * - Transition
-     - 2,561 pins over at SS (worst 540 ps), 968 at TT, 705 at FF
+     - 293 pins over at SS (worst 358.7 ps), 142 at TT, 97 at FF
      - 150 ps
-     - top-route-5
+     - top-route-10
    * - Flat timing of both levels
-     - setup -327.2 ps at SS in func (1,788 endpoints) and capture
-       (1,799), hold -31.7 ps at SS (11) and -54.7 ps at FF (404) in every
-       mode, shift setup met
+     - setup -36.2 ps at SS in func (139 endpoints) and capture (141),
+       into ``u_bank0``'s fill registers; hold met in every mode at SS
+       and FF; shift setup met
      - 0
-     - top-route-5, bank-route-5
+     - top-route-10, bank-route-5
    * - Clock insertion (the design review, finding R8)
-     - 547.4 to 730.4 ps, 183.0 ps across levels, 63.4 ps inside each
-       partition
+     - 497.2 to 595.8 ps (389 partition sinks over); 98.6 ps across
+       levels and 63.3 ps inside each partition, within their limits
      - 590 ps, 100 ps, 80 ps
-     - top-route-5
-   * - B0 count (finding R10)
-     - 8.83% (3,990 of 45,176 instances), 8.21% in top-route-4 with the
-       hold ECO
-     - 5%
-     - top-route-5
+     - top-route-10
+   * - B0 of the top
+     - the stage's first round touches 1,050 of 48,696 instances (2.16%)
+       and moves 162 (0.33%); no B0 database of the top yet
+     - 5%, 1%
+     - top-b0-2
 
 9.2 Other open items
 --------------------
 
 The items below are open as well.
 
-- The hold and slew ECO did not finish on top-route-5, because its closing
-  incremental global route ran for over 48 minutes (84 s in top-route-4).
-  The views of top-route-5 therefore carry no ECO. One output port,
-  ``lsu_ret0_data[213]``, missed its hold budget by 5.45 ps at FF in the
-  ECO's session, which leaves output ports alone.
-- The RTL and flow changes after top-route-5's final views register the
-  banks' replay offers and take the return select from the top's own grants.
-  They were judged at global route only, where setup reads -110.7 ps against
-  -265.6 ps for top-route-5 (top-gr-7). The class left is the return data
-  from the far banks, and that design has not been routed in detail.
+- The top's timing ECO runs on the routed database and only swaps cells in
+  place and adds hold and clock buffers: two ECOs that routed slow nets
+  again made them longer (top-route-8 and top-route-9), so the slow pins of
+  section 9.1 stay until a repair before detailed routing.
 - The top runs no repair on global-route parasitics, because the resizer
   routes the dirty nets again for each repeater and made no reported progress
   (top-route-1, top-route-5). The tree stage repairs on a wire model 1.3
   times heavier instead.
-- The top's B0 re-close has not been run. The B0 stage has run on the
-  partition only, and the B0 count script does not model the B0 transition
-  limit in repair.
+- The top's B0 re-close has not finished: its first routing round on
+  top-route-10 was still converging when the session's runs stopped
+  (top-b0-2). The B0 count script does not model the B0 transition limit
+  in repair.
 - The hand-off views of A0 and B0 and release 1.0 are not done (section 10).
 - Partition mutants 2, 20, 26, 97, 100, 104, 106 and 108 survive with no
   test yet, and top mutants 98 and 109 are argued equivalent in the design
@@ -750,8 +719,9 @@ The items below are open as well.
 
 The items below have no figure yet.
 
-- Power, static drop, DRC, LVS, gate simulation and scan shift on the top as
-  built now (top-route-5).
+- Scan shift simulation on top-route-10 (it passes on top-route-11's
+  netlist, 20 chains, 18,218 bits compared, none wrong); sign-off's power,
+  drop, DRC, LVS and gate simulation did run on top-route-10 and passed.
 - The four-state reset simulation on the top's netlist. It passes on the RTL
   of both levels and on the partition's netlist (bank-route-3).
 - Hold at the ports with the chip's real drivers and loads, and any timing of

@@ -242,11 +242,31 @@ record of each run follows the table, in a file of its own.
      - 85efee6 with eco_upper 1 (not kept)
    * - top-route-10
      - l1d_top
-     - top-route-7's routing, in-place ECO, GDS, sign-off (SIGNOFF OPEN items)
+     - top-route-7's routing, in-place ECO, GDS, sign-off (SIGNOFF FAIL: record; slack and electrical open)
      - func met; -10.0 in capture (sign-off, rst_n)
      - 0 (flow)
      - met (sign-off)
      - 0
      - 0 (router); drc group PASS
      - 293 pins over 150 ps; flat setup -36.2; record runs/top-route-10.rst
+     - 85efee6
+   * - top-route-11
+     - l1d_top
+     - top-route-7's routing, in-place ECO reading parasitics first, GDS, timing sign-off
+     - every setup item met (sign-off); +3.8 (flow)
+     - 0 (flow)
+     - -0.8 (sign-off, FF, capture and shift: rst_n into the synchronizer)
+     - 0
+     - 0 (router)
+     - 293 pins over 150 ps; scan-sim passes; record runs/top-route-11.rst
+     - 190d4cb
+   * - top-b0-2
+     - l1d_top
+     - B0 ECO on top-route-10: round 1 routed clean, round 2 edit stopped (GRT-0116)
+     - -10.3 (round 1 edit, old wires)
+     - not read
+     - +3.0 (FF, round 1 edit, old wires)
+     - 3 (upper-layer route of round 2)
+     - 0 (router, round 1)
+     - 1,050 of 48,696 instances added or resized (2.16%), 162 moved (0.33%); record runs/top-b0-2.rst
      - 85efee6

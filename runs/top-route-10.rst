@@ -56,6 +56,17 @@ to 145 um, west of the prefetcher's densest rows (700 to 950 cells in a
 partitions). The ECO leaves these nets alone; they need a repair before
 detailed routing, or placement that keeps them out of that window.
 
+Two scratch global routes of top-route-7's tree database (5_2_cts.odb, 4
+threads, the stage's script with its options swapped) tell where the
+detour comes from. With the stage's own options (``-resistance_aware``)
+the route repeats top-route-7's: setup -23.23 ps, hold +1.27 ps, and 178
+pins over 150 ps on the global-route estimate (against 293 after detailed
+routing). Without resistance-aware layer assignment the same six nets get
+the same 252 to 292 um of guides, setup reads -114.65 ps and 356 pins are
+over. The detour is in the two-dimensional route, not in layer
+assignment. (The guide totals sum every guide box, the boxes at layer
+changes too, so they run a little above the wire that follows them.)
+
 Sign-off
 ========
 

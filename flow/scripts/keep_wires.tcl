@@ -9,9 +9,8 @@
 # partition_clock_17 and 18, which detailed routing then rebuilt on M2 to M4
 # (the partitions' clock 176 ps later at SS); with the clock nets kept, the
 # data nets that it took came back longer (setup -189.1 ps against -51.4 ps
-# before the stage). The top's first B0 round on top-route-8 cut 2,461 nets
-# and left 5,864 without wires, 109 of them clock nets of the prefetcher's
-# gated branches.
+# before the stage). The B0 edit shares this guard; on the top's first B0
+# rounds (top-b0-2) it found nothing to put back.
 #
 # keep_wires_end ends the incremental session itself: every uncut net's wires
 # are copied into a holder net of their own before it and put back where it

@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-3): the four data SRAMs stand in two
 mirrored pairs with the sector's output registers in the channels between
 them, the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-5) is in `doc/images/l1d_top_route.png` and both placements in
+top (top-route-11) is in `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
 and scaled to 700 pixels with ImageMagick.
@@ -60,52 +60,62 @@ checkout. A stage is redone when the content of its inputs changes.
 ## Status
 
 Figures come from the runs named, each with its commit in runs/runs.rst,
-which has the records; the newest are top-route-8's (the timing ECO on
-top-route-7's routing, this commit's flow scripts; runs/top-route-8.rst) and
-top-route-7's sign-off at commit 779b573 (runs/top-route-7.rst, folder
-so_top7); the bench and mutant runs are at c43e4f8. Only `SIGNOFF PASS` is
-signed off. The partition is signed off: `signoff run signoff/l1d_bank.toml`
-reads SIGNOFF PASS on bank-route-5 (28 passed). The top is not signed off.
-Its last full sign-off, on top-route-7, reads SIGNOFF FAIL: setup -51.4 ps
-at SS in func (the flow's final report gives the same -51.39 ps, so the
-flow and sign-off agree in the functional mode) and -87.2 ps in capture
-(rst_n to the reset registers), hold -43.9 ps at FF in capture and shift
-(rst_n into the synchronizer), port skew 56.0 ps against 47.15 ps, 262 pins
-over 150 ps, and 16 unlisted crossings (scan_in to the partitions); 25
-groups pass, drc, lvs, routing, ir and power among them. top-route-8 times
-the capture mode's reset in its ECO, lists the scan_in crossing, delays the
-early return registers' clock gates and cuts slow nets by repeaters; its
-flow report reads setup -60.3 ps (TNS -510 against -1,197), hold +2.9 ps,
-tree 465.1 to 538.3 ps (skew 73.2 ps), and still 262 pins over 150 ps
-(worst 353.1 against 550.5 ps). Its timing sign-off (`--only timing`,
-read before its clocks group ended) gives the same setup, -60.3 ps in func
-and capture, passes every hold item, and keeps slew open (262 pins at SS).
-Revision B0 of the partition, made by the timing ECO stage (`make b0
-LEVEL=l1d_bank`) from bank-route-5's routed database, reads SIGNOFF PASS
-on signoff/l1d_bank_b0.toml (29 passed; 296 instances added or resized,
-1.03%, and 33 moved, 0.11%; runs/bank-b0-1.rst). The top's B0 has no
-database and no sign-off: its stage was tried only on top-route-5
-(top-b0-1, over the scope and stopped). `make check-b0` on top-route-7
-counts 1,463 of 48,685 instances (3.01%) for B0, within 5%.
+which has the records. The newest are top-route-11 (the timing ECO on
+top-route-7's routing with this commit's flow; runs/top-route-11.rst),
+top-route-10's full sign-off at commit 85efee6 (folder so_top10) with flat
+timing and insertion on it (runs/top-route-10.rst), and the top's B0 stage
+on top-route-10 (runs/top-b0-2.rst); the bench and mutant runs are at
+c43e4f8. Only `SIGNOFF PASS` is signed off.
 
-The latest top, top-route-6 (commits fa5a061 and 421d2e7, with the RTL and
-flow changes that top-gr-7 had judged at global route), reads setup -29.6 ps
-and hold -20.2 ps at FF at global route, with no overflow, against -265.6
-and -37.7 ps for top-route-5 (runs/top-route-6.rst). Global routing now
-weighs layer resistance, which also ended the partition trunk's detours: at
-global route the partitions' registers are clocked at 534.4 to 536.3 ps
-and the top's at 532.0 ps on average, where top-route-5 had them 60 to 70
-ps apart. The tree stage repairs slew after its setup repair, which took the
-pins over 150 ps at global route from 437 to 166. Its detailed routing did not converge (453 violations, mostly on M2 to M4,
-after 16 iterations and 2 hours 15 minutes) and was stopped, so top-route-6
-has no routed database and no sign-off.
+The partition is signed off: `signoff run signoff/l1d_bank.toml` reads
+SIGNOFF PASS on bank-route-5 (28 passed). Its revision B0, made by `make b0
+LEVEL=l1d_bank` from bank-route-5's routed database, reads SIGNOFF PASS on
+signoff/l1d_bank_b0.toml (29 passed; 296 instances added or resized, 1.03%,
+33 moved, 0.11%; runs/bank-b0-1.rst); this commit's B0 edit rebuilds it
+with an identical DEF.
 
-top-route-5 was built to routing at commit 64e9b70 and its final views and
-sign-off came from commit 1c22e8d, without the hold ECO, which did not
-finish (runs/top-route-5.rst). Since then the flow times the partitions in
-every stage after placement, and its final report equals sign-off's: setup
--295.13 against -295.1 ps at SS, hold -50.40 against -50.4 ps at FF. The
-sign-off figures of the top below are still top-route-5's.
+The top is not signed off. Its last full sign-off, on top-route-10, reads
+SIGNOFF FAIL with 27 groups passing (drc, lvs, clocks with port skew 38.6
+ps at SS against 47.15 ps, crossings, levels, power 371.3 mW, ir and the
+rest). Two groups stay open: slack, where setup in func passes at every
+corner (+0.6 ps at SS) and every hold item passes, and setup in capture
+misses by 10.0 ps on rst_n to the easternmost reset register; and
+electrical, with 293 pins over 150 ps of slew at SS. The record group
+fails only because its figures differ from the last recorded run's
+(top-route-7). The capture miss came from the ECO placing the reset's
+budget before reading the parasitics; top-route-11 reads them first and
+its timing sign-off (`--only timing`, folder so_top11) passes every
+setup item, in func, capture and shift at every corner. It misses hold by
+0.8 ps at FF in capture and shift on rst_n into the reset synchronizer (one
+endpoint): the setup repair made rst_n's input buffer SLVT, and the ECO's
+chain of four BUFx2 gives 46 ps at FF where its window asked for 57 ps (it
+counts 15 ps a buffer). Its slew reads as top-route-10's; its clocks group
+(port skew) had not finished when this was written.
+
+Flat timing of both levels on top-route-10 (`make check-flat`) meets hold
+in every mode at SS and FF and misses setup by 36.2 ps at SS in func and
+capture, on the fill data into u_bank0's registers, which the partition's
+timing model passes. Insertion (`make check-insertion`) is 497.2 to 595.8
+ps against 590 ps (389 partition sinks over), with 98.6 ps of skew across
+levels (limit 100 ps) and 63.3 ps inside each partition (top-route-5: up
+to 730.4 ps, 183.0 ps across levels).
+
+The slow pins are the one miss that post-route repair has not mended:
+nets that the ECO routes again come back longer than the main routing had
+them (top-route-8 cut them by repeaters, top-route-9 routed them on M5 to
+M7; setup fell to -60.3 and -274.0 ps), so since top-route-10 the ECO only
+swaps cells in place and adds hold and clock buffers. The worst are
+prefetcher nets of about 60 um half-perimeter that global routing already
+takes 220 to 270 um around the rows north of u_bank1, and placement
+buffers driving 40 to 90 um on M2 and M3; the repair belongs before
+detailed routing (section 3 of the closure issue).
+
+B0 of the top on top-route-10 (`make b0 LEVEL=l1d_top`): the first round edits 1,050 of 48,696
+instances (2.16%, limit 5%) and moves 162 (0.33%, limit 1%), and its
+routing converged to 0 violations in 22 iterations (2 h 20 min at 8
+threads). The second round's edit stopped with GRT-0116: the global route
+of its 459 nets held to M5 to M7 ended with 3 overflows. There is no B0
+database of the top and no B0 sign-off (runs/top-b0-2.rst).
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -124,11 +134,12 @@ select taken from the top's own grants.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | bank-route-5; top: h_mut_so_top |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-5 (as bank-route-3) |
 | Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-5 |
-| Setup / hold, l1d_top | at least 0 | sign-off: setup -51.4 ps at SS in func, -87.2 ps in capture; hold -43.9 ps at FF in capture and shift (top-route-7). top-route-8 (sign-off, timing only): setup -60.3 ps at SS in func and capture, every hold item passes | top-route-7 (so_top7); top-route-8 |
+| Setup / hold, l1d_top | at least 0 | sign-off: setup in func met at every corner (+0.6 ps at SS), -10.0 ps at SS in capture (rst_n); every hold item met (+2.0 ps at FF in capture). top-route-11 (sign-off, timing only): setup met in every mode and corner; hold -0.8 ps at FF in capture and shift (rst_n into the synchronizer), every other hold item met | top-route-10 (so_top10, 85efee6); top-route-11 |
 | Maximum transition, l1d_bank | 150 ps | no pin over | bank-route-3 |
+| Maximum transition, l1d_top | 150 ps | fails: 293 pins over at SS, 142 at TT, 97 at FF, worst 358.7 ps | top-route-10 (so_top10) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails on top-route-5: 547.4 to 730.4 ps flat at SS, 183.0 ps across levels; 63.4 ps inside each partition. top-route-6 at global route (flow session, not flat): top registers 490.1 to 554.2 ps, partition means 534.4 to 536.3 ps | `make check-insertion` on top-route-5; top-route-6 |
-| Top tree (flow session) | | 560.1 to 615.9 ps, mean 588.3 ps, skew 55.8 ps after the tree; 124.1 ps flat after routing | top-route-5 |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | 497.2 to 595.8 ps flat at SS (389 partition sinks over 590 ps); 98.6 ps across levels; 63.3 ps inside each partition | `make check-insertion` on top-route-10 |
+| Top tree | | flow: 465.1 to 537.5 ps, mean 503.6 ps, skew 72.4 ps; flat: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew 38.6 ps (limit 47.15 ps) | top-route-10 |
 | IR drop, partition share | 1% | 0.52% | bank-route-3 |
 | IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-4 |
 | SLVT share | at most 28% | 4.49% bank, 3.80% top | `make check-shares`, bank-route-4, top-route-4 |
@@ -136,11 +147,11 @@ select taken from the top's own grants.
 | Partition utilization | 53% at start | 52.4% at floorplan, 58.4% routed | bank-place-2, bank-route-3 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no net above M6 in the partition; the top's clock tree above its leaves on M5 to M7 | bank-route-3, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
-| DRC, LVS, l1d_top | clean | pass, 0 router violations (top-route-1: 77 markers on double-width trunk wires, 15 router violations) | top-route-4 |
+| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-10 (so_top10) |
 | Equivalence, gate simulation | pass | pass at both levels | bank-route-4, top-route-4 |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top | `make scan-sim`, bank-route-4, top-route-4 |
+| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong) | `make scan-sim`, bank-route-4; top-route-11 |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's netlist | `make reset-sim`; `make reset-sim-gates` on bank-route-3 |
-| Flat timing (both levels) | setup at SS, hold at SS and FF | fails: setup -327.2 ps at SS (func and capture); hold -31.7 ps at SS and -54.7 ps at FF; shift-mode setup met | `make check-flat` on top-route-5 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -36.2 ps at SS in func and capture (fill data into u_bank0); hold met at SS (+3.2 ps) and FF (+2.5 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-10 |
 | B0 counts (R10) | at most 5% of instances | 0.89% bank (256 of 28,871); top 3.01% (1,463 of 48,685) | `make check-b0`, bank-route-4, top-route-7 |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-4 (the same outline in top-route-5) |
 
@@ -163,38 +174,38 @@ b0-abstract`) and the B0 hand-off target; doc/integration.rst; the
 partition's mutant survivors (seven killed by new tests, one argued
 equivalent).
 
+Also closed since top-route-7: the top's functional setup and every hold
+item at sign-off, port skew (38.6 ps) and the scan_in crossing entry
+(top-route-10, so_top10); the drop of uncut nets' wires by the incremental
+global route, in the A0 ECO and the B0 edit alike (flow/scripts/keep_wires.tcl);
+the read order of parasitics and constraints in the ECO and the final
+report (top-route-11).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- l1d_top is not signed off (top-route-7: SIGNOFF FAIL; top-route-8:
-  timing groups slack and electrical open, port skew not yet read). What stays: setup about -60 ps at SS on the fill
-  unit's chains of LVT buffers into u_bank0 and in the prefetcher, and
-  about 260 pins over 150 ps on long nets routed on M2 and M3. The ECO on
-  the routed top cannot mend them: the nets that it cuts come back from
-  detailed routing longer than the extracted wires that it judged, and its
-  incremental global route rips up further nets (kept now by putting their
-  wires back). The cause sits before routing: no repair on global-route
-  parasitics at the top (section 3 of the closure issue).
-- Closed by top-route-8's ECO (flow figures; sign-off in the record): the
-  capture mode's reset paths (timed in the ECO through an overlay SDC),
-  the early return registers' port skew, the hold buffers placed at a
-  partition's origin, and the scan_in crossing entry. The earlier reading
-  that the flow and sign-off differ by 36 ps was wrong: that compared
-  functional with capture figures.
-- top-route-6's detailed routing stall is explained and closed: its markers
-  lay in one pin-dense window of the prefetcher's region table; at density
-  0.50 routing converged in 18 iterations (runs/top-route-7.rst). That
-  record's earlier reading (via stacks) was wrong.
-- R8: insertion and skew across levels fail on top-route-5 (547.4 to 730.4
-  ps, 183.0 ps across levels); top-route-6 balances the levels within 4 ps
-  at global route, not yet measured flat after routing.
-- No repair runs on global-route parasitics at the top: the resizer routes
-  the dirty nets again for each repeater and scans the whole grid each time
-  (top-route-5). The tree stage repairs on a wire model 1.3 times heavier,
-  and repairs slew after its setup repair instead.
-- B0 of the top: tried only on top-route-5 (top-b0-1: over the scope,
-  stopped in routing). `make check-b0` on top-route-7 counts 3.01%, within
-  5%. The top's B0 database, its sign-off, the top's hand-off views and
-  release 1.0 are not done.
+- l1d_top is not signed off. top-route-11 (timing sign-off) misses slew and, by
+  0.8 ps, the synchronizer's hold in capture and shift; its full sign-off
+  was not run. top-route-10 (full sign-off) misses slew and setup in
+  capture by 10.0 ps. The ECO's hold chain needs its step taken from the
+  buffer's delay at FF (about 11.5 ps, not 15 ps) and a fifth link.
+- Slew at the top: 293 pins over 150 ps at SS (top-route-10). Three
+  attempts have not closed it: repeaters in the ECO (top-route-8), the
+  slow nets routed again on M5 to M7 (top-route-9), and leaving them to
+  routing (top-route-10). The nets are made long in global routing around
+  the rows north of u_bank1 and by placement buffers driving 40 to 90 um
+  on M2 and M3; a repair on global-route parasitics at the top is still
+  missing (the resizer routes the dirty nets again for each repeater and
+  scans the whole grid each time, top-route-5), and the tree stage repairs
+  on a wire model 1.3 times heavier instead.
+- R8: insertion 595.8 ps against 590 ps on 389 partition sinks; skew
+  across levels (98.6 ps) and inside the partitions (63.3 ps) are within
+  their limits (top-route-10).
+- Flat setup -36.2 ps into u_bank0 (top-route-10), which the partition's
+  timing model does not show to the top.
+- B0 of the top: the stage on top-route-10 (top-b0-2) routed its first
+  round clean and stopped in the second round's edit (GRT-0116, 3 overflows
+  when 459 nets are held to M5 to M7). The top's B0 sign-off, the top's hand-off
+  views and release 1.0 are not done.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
