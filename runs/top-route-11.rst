@@ -51,7 +51,7 @@ Sign-off
 
 ``signoff run signoff/l1d_top.toml --only timing`` on this database, from
 a worktree of commit 190d4cb's flow whose build folder held top-route-11's
-final files (folder so_top11), read while it ran::
+final files (folder so_top11), 56 minutes::
 
     slack       OPEN  52 of 54 items pass: every setup item (func, capture
                       and shift at SS, TT and FF) passes, the capture
@@ -62,9 +62,12 @@ final files (folder so_top11), read while it ran::
                       142 at TT, 97 at FF, worst _32429_/B 358.7 ps (as
                       top-route-10)
     parasitics, corners PASS
-    clocks, sdc, constrained, exceptions: not finished when this record
-                      was written (top-route-10 passed them with the same
-                      clock tree and clock buffers)
+    clocks      PASS  15 of 15 items: port skew 38.5 ps at SS (limit
+                      47.15 ps), lsu_ret1_data[7]_reg/CLK at 465.1 ps
+                      against a mean of 503.6 ps
+    sdc, constrained, exceptions PASS
+    verdict     SIGNOFF PARTIAL (6 groups passed; slack and electrical
+                      open; the rest not run with --only timing)
 
 The hold miss: the setup repair swapped rst_n's input buffer input40002 to
 SLVT (BUFx4f), which serves both the capture reset's setup path and the

@@ -89,8 +89,9 @@ setup item, in func, capture and shift at every corner. It misses hold by
 0.8 ps at FF in capture and shift on rst_n into the reset synchronizer (one
 endpoint): the setup repair made rst_n's input buffer SLVT, and the ECO's
 chain of four BUFx2 gives 46 ps at FF where its window asked for 57 ps (it
-counts 15 ps a buffer). Its slew reads as top-route-10's; its clocks group
-(port skew) had not finished when this was written.
+counts 15 ps a buffer). Its slew reads as top-route-10's; its clocks,
+sdc, constrained and exceptions groups pass (port skew 38.5 ps), and the
+run ends SIGNOFF PARTIAL with slack and electrical open.
 
 Flat timing of both levels on top-route-10 (`make check-flat`) meets hold
 in every mode at SS and FF and misses setup by 36.2 ps at SS in func and
