@@ -270,3 +270,13 @@ record of each run follows the table, in a file of its own.
      - 0 (router, round 1)
      - 1,050 of 48,696 instances added or resized (2.16%), 162 moved (0.33%); record runs/top-b0-2.rst
      - 85efee6
+   * - top-route-11b
+     - l1d_top
+     - top-route-7's routing, ECO with the hold chain's step from the buffer's FF delay, GDS, timing sign-off
+     - +3.5 (sign-off, every setup item met)
+     - 0 (flow)
+     - +5.8 (sign-off, FF; every hold item met)
+     - 0
+     - 0 (router)
+     - 293 pins over 150 ps; port skew 38.5; record runs/top-route-11b.rst
+     - (this commit's eco_settings.tcl)

@@ -3,12 +3,16 @@
 # Timing ECO settings of the l1d_top level, read by the ECO stage only
 # -----------------------------------------------------------------------------
 
-# Misses down to -60 ps at the fast corner get a chain of up to four BUFx2,
-# one for each 15 ps below the margin. The top has no repair at global
-# route, and global routing alone left input hold misses of -43 ps
-# (top-route-3).
+# Misses down to -60 ps at the fast corner get a chain of BUFx2, one for
+# each eco_step ps below the margin. The top has no repair at global route,
+# and global routing alone left input hold misses of -43 ps (top-route-3).
+# One RVT BUFx2 in such a chain adds about 11.5 ps at FF: on top-route-11
+# four of them gave rst_n's path into the reset synchronizer 46 ps where the
+# window asked for 57 ps (15 ps a link), and sign-off read hold -0.77 ps
+# there. The step is the buffer's own delay, and the chain reaches 70 ps.
 set eco_deepest -60.0
-set eco_chain   4
+set eco_step    11.5
+set eco_chain   7
 
 # The capture mode's timed reset is repaired with the functional paths: on
 # top-route-7, sign-off read setup -87.2 ps from rst_n to the reset registers
