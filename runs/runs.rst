@@ -280,3 +280,13 @@ record of each run follows the table, in a file of its own.
      - 0 (router)
      - 293 pins over 150 ps; port skew 38.5; record runs/top-route-11b.rst
      - (this commit's eco_settings.tcl)
+   * - top-b0-3
+     - l1d_top
+     - B0 round 2 on top-b0-2's first round (top-route-10), upper-layer route allowed to overflow; routed, GDS
+     - -56.6 (flow, B0 rules)
+     - -1,207.5 (flow)
+     - -3.6 (flow, B0 rules)
+     - 3 left to detailed routing
+     - 0 (router)
+     - 1,267 lines over 100 ps; record runs/top-b0-3.rst
+     - this commit's b0_edit.tcl

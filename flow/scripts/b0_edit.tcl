@@ -400,9 +400,14 @@ dict for {name net} $upper {
   }
   grt::add_net_to_route $net
 }
+# Held to those layers a few gcells can stay over capacity: the top's second
+# round on top-route-10 routed 459 nets with 3 overflows left on M5 and M7
+# (GRT-0116, top-b0-2), at 3% of their tracks. The router then keeps its
+# routes, and detailed routing, which must end with no violation, clears
+# the overlap.
 if {[dict size $upper]} {
   set_routing_layers -signal M5-$top_layer -clock M5-$top_layer
-  global_route -verbose
+  global_route -allow_congestion -congestion_iterations 50 -verbose
   set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 }
 puts $report "[dict size $upper] nets routed again on M5 and above"
