@@ -46,8 +46,26 @@ $(B)/5_2_cts.odb: $(B)/cts.sha
 $(B)/global_route.sha: $(B)/5_2_cts.odb FORCE
 	$(call stamp,$(B)/cts.sha $(FLOW_DIR)/scripts/global_route.tcl $(wildcard $(LEVEL_DIR)/route_settings.tcl),)
 
+# A session that the router stops with GRT-0183 during repair saves its
+# database and ends with code 3 (global_route.tcl); the stage then starts
+# again from that database, up to GR_TRIES sessions in all.
+GR_TRIES := 1 2 3 4 5 6
 $(B)/5_3_global_route.odb: $(B)/global_route.sha
-	$(call or_stage,$(FLOW_DIR)/scripts/global_route.tcl,5_3_global_route)
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "global_route: $(LEVEL)"
+	@start=$$(date +%s); rm -f $(B)/5_3_global_route_resume.odb; resume=; ok=0; \
+	for try in $(GR_TRIES); do \
+	  log=$(B)/logs/5_3_global_route$${resume:+_$$try}.log; \
+	  if [ -n "$$resume" ]; then mv -f $(B)/5_3_global_route_resume.odb $(B)/5_3_global_route_resume_in.odb; \
+	    resume=$(B)/5_3_global_route_resume_in.odb; echo "global_route: $(LEVEL), session $$try from the saved database"; fi; \
+	  GR_RESUME=$$resume $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/scripts/global_route.tcl > $$log 2>&1; rc=$$?; \
+	  if [ $$rc = 0 ]; then ok=1; break; fi; \
+	  if [ $$rc != 3 ] || [ ! -f $(B)/5_3_global_route_resume.odb ]; then tail -n 20 $$log; exit 1; fi; \
+	  grep "^global_route:" $$log; resume=1; \
+	done; \
+	if [ $$ok != 1 ]; then echo "global_route: still stopped after $(words $(GR_TRIES)) sessions"; exit 1; fi; \
+	rm -f $(B)/5_3_global_route_resume_in.odb; \
+	echo "global_route $$(( $$(date +%s) - start )) s" > $(B)/logs/5_3_global_route.time
 	@cat $(B)/reports/5_3_global_route.txt
 
 $(B)/route.sha: $(B)/5_3_global_route.odb FORCE

@@ -3,15 +3,19 @@
 # Routing settings of the l1d_top level, read by the global routing stage only
 # -----------------------------------------------------------------------------
 
-# No repair on global-route parasitics. Each repeater that the resizer adds
-# makes it route the dirty nets again, and each such route scans the whole
-# grid for overflow (grt::FastRouteCore::getOverflow3D under
-# est::EstimateParasitics::ensureWireParasitic). Inside the incremental
-# router repair_design on the top's 51,411 nets made no reported progress in
-# 30 minutes (top-route-1), and outside it (global_route_repair 2) none in 11
-# (top-route-5). The tree stage repairs with a signal wire model scaled to
-# the global routes instead (cts_settings.tcl).
-set global_route_repair 0
+# Repair on global-route parasitics outside the incremental router, then a
+# global route from scratch (global_route_repair 2). Each repeater makes the
+# router route the dirty nets again and scan the grid for overflow, so
+# inside the incremental router repair_design made no reported progress in
+# 30 minutes (top-route-1), and outside it none was seen in 11 (top-route-5,
+# without its progress report). With its report on, the same repair on
+# top-route-7's tree database went through 26,000 of 50,629 drivers in 11.5
+# minutes and 44,000 before the router stopped with GRT-0183 (trial t3 of
+# top-route-12), which the stage now survives by routing from scratch and
+# taking the step again (global_route.tcl). Without the repair the slow
+# pins reach detailed routing: 178 pins over 150 ps on top-route-7's global
+# routes, 293 after routing and the ECO (top-route-10).
+set global_route_repair 2
 
 # The tree's nets above its leaves route on M5 to M7. On M4 and M5, where
 # the top's signals crowd, 15 of them took three to five times their

@@ -4,7 +4,14 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/corners.tcl
-read_db $out/5_2_cts.odb
+# A session that the router stopped in repair (below) leaves its database,
+# and make starts the stage again from it (GR_RESUME).
+set resume [expr {[info exists ::env(GR_RESUME)] && $::env(GR_RESUME) ne ""}]
+if {$resume} {
+  read_db $::env(GR_RESUME)
+} else {
+  read_db $out/5_2_cts.odb
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -68,9 +75,29 @@ if {$global_route_repair == 2} {
   estimate_parasitics -global_routing
   set slew_margin  30
   set route_margin 25
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -setup_margin [expr {$setup_margin + $route_margin}] -repair_tns $repair_tns
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  # Each net that a repair step changes is routed again inside the router,
+  # and this build's router can stop there with GRT-0183 (heap underflow in
+  # 3D maze routing; top-route-12's trial t3 stopped so after 44,000 of
+  # 50,629 drivers). Routing again in the same session then fails with
+  # GRT-0171, so the session saves its database, with the cells that the
+  # repair added so far, and ends with code 3; make starts the stage again
+  # from that database, which routes it from scratch and repairs once more
+  # (the nets already mended pass). Any other error ends the stage.
+  proc repair_on_routes {step} {
+    if {[catch {uplevel #0 $step} message]} {
+      if {[string match *GRT-0183* $message]} {
+        write_db $::out/5_3_global_route_resume.odb
+        puts "global_route: [lindex $step 0] stopped ($message); database saved for a new session"
+        exit 3
+      }
+      error "[lindex $step 0]: $message"
+    }
+  }
+  repair_on_routes [list repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose]
+  repair_on_routes [list repair_timing -setup -setup_margin [expr {$setup_margin + $route_margin}] \
+                      -repair_tns $repair_tns]
+  repair_on_routes [list repair_timing -hold -hold_margin $route_hold_margin \
+                      -max_buffer_percent $hold_buffer_percent]
   detailed_placement
   check_placement -verbose
   report_worst_slack -max
@@ -124,5 +151,6 @@ report_tns -min         >> $report
 report_design_area      >> $report
 report_checks -path_delay max -scenes slow -fields {fanout cap slew}  > $out/reports/5_3_global_route_paths.txt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} >> $out/reports/5_3_global_route_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $out/reports/5_3_global_route_electrical.txt
 
 write_db $out/5_3_global_route.odb
