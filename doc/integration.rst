@@ -650,10 +650,10 @@ constraint file yet. On the top's current views, B0 would need 3,990 of
 
 The top level is not signed off. Its last full sign-off (top-route-10,
 commit 85efee6) read SIGNOFF FAIL with 27 groups passed, DRC, LVS,
-crossings, clocks, levels, power and the drop analysis among them. Slack
-and electrical stay open, and the record group failed only because its
-figures differ from those of the last recorded run. The open items are
-listed below; top-route-11's timing sign-off is in its run record.
+crossings, clocks, levels, power and the drop analysis among them. The
+newest database, top-route-12 (the flow of commit baea614, with repair on
+global-route parasitics), has had a timing sign-off only; its figures are
+listed below, with the run of each.
 
 .. list-table:: Open sign-off items of the top
    :header-rows: 1
@@ -664,30 +664,35 @@ listed below; top-route-11's timing sign-off is in its run record.
      - Limit
      - Run
    * - Setup, SS, capture
-     - -10.0 ps, ``rst_n`` to ``g_bank_rst[3].u_rst.u_reg/D``, 2 of
-       18,717 endpoints (func met at every corner, +0.6 ps at SS)
+     - -6.4 ps, ``rst_n`` to ``g_bank_rst[3].u_rst.u_reg/D``, 2 of
+       18,717 endpoints; every other setup and every hold item met
+       (top-route-11b met this one too, +3.5 ps, on other routing)
      - 0
-     - top-route-10
+     - top-route-12
    * - Transition
-     - 293 pins over at SS (worst 358.7 ps), 142 at TT, 97 at FF
+     - 12 pins over at SS (worst 169.8 ps), 6 at TT, 7 at FF: 8 ``SE``
+       pins of the L2 request slots' clock-gate copies on the ``scan_en``
+       tree and 4 repeater inputs (top-route-10: 293 at SS)
      - 150 ps
-     - top-route-10
+     - top-route-12
    * - Flat timing of both levels
-     - setup -36.2 ps at SS in func (139 endpoints) and capture (141),
-       into ``u_bank0``'s fill registers; hold met in every mode at SS
-       and FF; shift setup met
+     - setup -44.8 ps at SS in func (118 endpoints) and capture (120),
+       into ``u_bank0``'s fill registers (top-route-10: -36.2 ps); hold
+       met in every mode at SS and FF; shift setup met
      - 0
-     - top-route-10, bank-route-5
+     - top-route-12, bank-route-5
    * - Clock insertion (the design review, finding R8)
-     - 497.2 to 595.8 ps (389 partition sinks over); 98.6 ps across
-       levels and 63.3 ps inside each partition, within their limits
+     - 495.5 to 608.6 ps (629 partition sinks over); 113.1 ps across
+       levels, 63.4 ps inside each partition (top-route-10: up to 595.8
+       ps, 98.6 ps across levels)
      - 590 ps, 100 ps, 80 ps
-     - top-route-10
+     - top-route-12
    * - B0 of the top
-     - the stage's first round touches 1,050 of 48,696 instances (2.16%)
-       and moves 162 (0.33%); no B0 database of the top yet
-     - 5%, 1%
-     - top-b0-2
+     - routed on top-route-10 (2.61% of instances added or resized,
+       0.45% moved); full sign-off fails slack (setup -56.6 ps, hold
+       -3.6 ps), transition (1,267 pins over 100 ps at SS) and levels
+     - 5%, 1%; 0; 100 ps
+     - top-b0-3
 
 9.2 Other open items
 --------------------
@@ -696,20 +701,18 @@ The items below are open as well.
 
 - The top's timing ECO runs on the routed database and only swaps cells in
   place and adds hold and clock buffers: two ECOs that routed slow nets
-  again made them longer (top-route-8 and top-route-9), so the slow pins of
-  section 9.1 stay until a repair before detailed routing.
-- The top runs no repair on global-route parasitics, because the resizer
-  routes the dirty nets again for each repeater and made no reported progress
-  (top-route-1, top-route-5). The tree stage repairs on a wire model 1.3
-  times heavier instead.
-- The top's B0 re-close has not finished: its first routing round on
-  top-route-10 was still converging when the session's runs stopped
-  (top-b0-2). The B0 count script does not model the B0 transition limit
-  in repair.
+  again made them longer (top-route-8 and top-route-9). Slow nets are
+  repaired at global route instead (top-route-12), in sessions that start
+  again from a saved database when the router stops with GRT-0183.
+- The repair at global route leaves ``scan_en`` under case analysis, so
+  its tree keeps the placement stage's repair (the 8 ``SE`` pins above).
+- The top's B0 has been made on top-route-10 only, an A0 database with 293
+  slow pins; B0 on top-route-12 has not been run. The B0 count script does
+  not model the B0 transition limit in repair.
 - The hand-off views of A0 and B0 and release 1.0 are not done (section 10).
-- Partition mutants 2, 20, 26, 97, 100, 104, 106 and 108 survive with no
-  test yet, and top mutants 98 and 109 are argued equivalent in the design
-  review (findings F8 and F9).
+- Partition mutant 100 and top mutants 98 and 109 survive, each argued
+  equivalent in the design review (findings F11, F9 and F8; runs
+  h_mut_so_bank and h_mut_so_top).
 - The prefetcher has the limitations given in the plan, section 11, and a
   burst of triggers with a full active-region table loses footprints. Neither
   affects the data returned.
@@ -719,14 +722,15 @@ The items below are open as well.
 
 The items below have no figure yet.
 
-- Scan shift simulation on top-route-10 (it passes on top-route-11's
-  netlist, 20 chains, 18,218 bits compared, none wrong); sign-off's power,
-  drop, DRC, LVS and gate simulation did run on top-route-10 and passed.
+- Sign-off's power, drop, DRC, LVS and gate simulation on top-route-12
+  (they ran and passed on top-route-10). Scan shift passes on top-route-11's
+  and top-route-12's netlists (20 chains, 18,218 bits compared, none wrong).
 - The four-state reset simulation on the top's netlist. It passes on the RTL
   of both levels and on the partition's netlist (bank-route-3).
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
-- Every figure of the top in revision B0.
+- The top's B0 with the project's own scripts (flat timing, insertion,
+  scan shift, reset); its sign-off figures are in top-b0-3's record.
 
 10 Hand-off files
 =================

@@ -279,7 +279,7 @@ record of each run follows the table, in a file of its own.
      - 0
      - 0 (router)
      - 293 pins over 150 ps; port skew 38.5; record runs/top-route-11b.rst
-     - (this commit's eco_settings.tcl)
+     - 9f2067f
    * - top-b0-3
      - l1d_top
      - B0 round 2 on top-b0-2's first round (top-route-10), upper-layer route allowed to overflow; routed, GDS
@@ -289,4 +289,14 @@ record of each run follows the table, in a file of its own.
      - 3 left to detailed routing
      - 0 (router)
      - 1,267 lines over 100 ps; record runs/top-b0-3.rst
-     - this commit's b0_edit.tcl
+     - 2532645
+   * - top-route-12
+     - l1d_top
+     - top-route-7's tree, global route with repair on its own routes (3 sessions), routing, ECO, GDS, timing sign-off
+     - -6.4 in capture at SS (sign-off, rst_n); func and shift met; +2.6 (flow)
+     - -10.3 (sign-off, capture)
+     - +8.3 (flow); every hold item met (sign-off)
+     - 0
+     - 0 (router)
+     - 12 pins over 150 ps (from 293); flat setup -44.8; insertion 608.6, 113.1 across levels; scan-sim passes; record runs/top-route-12.rst
+     - baea614

@@ -66,4 +66,35 @@ slow nets are repaired before detailed routing.
 Sign-off
 ========
 
-SIGNOFF-PENDING
+``signoff run signoff/l1d_top_b0.toml -j 4`` in the same worktree, with
+bank-b0-1's sign-off folder linked as build/signoff/l1d_bank_b0 (folder
+so10build/signoff/l1d_top_b0, 93 minutes): SIGNOFF FAIL, 27 groups pass
+(lock, size, structure, design, equiv, frozen, coverage, bench, rtl,
+gatesim, placement, grid, mutants, lvs, parasitics, corners, macros,
+crossings, drc, exceptions, clocks with port skew 40.5 ps, constrained,
+sdc, power, ir 0.46%, routing, goals), antenna, rebuilt and faults not
+applicable. Failed::
+
+    slack       49 of 54: setup/func/SS and setup/capture/SS -56.6 ps
+                (fill_data[39]_reg to u_bank0/fill_data[39]; 57 and 58
+                endpoints); hold/func, capture and shift at FF -3.6 ps
+                (scan_in[7] to u_bank0/scan_in[3], 5 endpoints)
+    electrical  slew over 100 ps: 1,267 pins at SS, 765 at TT, 646 at FF,
+                worst 470.2 ps at _32439_/B
+    levels      l1d_bank: no run of its own has judged this GDS. The GDS
+                merged here is the partition's B0 rebuilt in this worktree
+                (same DEF as bank-b0-1, a different file); bank-b0-1's run
+                judged the other. The configuration now names the B0
+                partition's own report (macro report key); a run with
+                --only levels after that change reads the same, as it
+                must while the two files differ.
+    record      runs/signoff.csv has no row for l1d_top_b0 (no --record)
+
+goals pass: 2.61% of instances added or resized (limit 5%), 0.45% moved
+(limit 1%); frozen passes on logic, ports, pins, outline and clock tree.
+Power reads 48.6 mW, the top's cells alone, since levels found no judged
+run of the partition (top-route-10's A0 sign-off with the partition's run:
+371.3 mW).
+
+Not run on this database: the flat timing, insertion, scan shift and
+reset scripts on B0, and B0 hand-off views of the top.

@@ -108,4 +108,78 @@ against top-route-7's global route without repair (trial t10_res): setup
 worst setup path is still the fill data's chain of BUFx3 repeaters into
 u_bank0 (fill_data[227]_reg, launched at 572.9 ps).
 
-RUN-PENDING
+Detailed routing, ECO and final views (``make gds``, commit baea614's
+flow; 8 threads for routing and ECO, 4 for the rest)::
+
+    5_4_route  26,345 violations after the first iteration, then 7,433,
+               6,218, 922, 404, 321, 256, 145, 75, 69, 45, 5, 4, 4, 1, 1
+               and 0 (2,926 s; top-route-7: 2,474 s); 1,033,263 um,
+               650,484 vias
+    5_5_eco    before (extracted): hold -42.45 ps, setup -65.85 ps
+               setup repair in place: 66 threshold-voltage swaps, 8 cells
+               to a new width; setup +5.27 ps on the old wires
+               7 clock buffers ahead of the return ports' gate copies,
+               312 hold endpoints, 318 hold buffers (five ahead of
+               u_reset_sync.stage1_n_reg/D, at -42.45 ps); 631 cut nets;
+               eco_route try 2 (DRT-1231 on lsu_ret1_data[6]_reg/SE in
+               try 1), 0 violations
+               after: hold +5.37 ps, setup +2.59 ps
+    6_final    setup +2.59 ps (TNS 0), hold +8.27 ps; tree 463.6 to 533.7
+               ps at SS, mean 503.1 ps, skew 70.1 ps; 85,427 um2 of
+               cells; GDS 0 errors
+               12 pins over 150 ps at SS (top-route-11: 293), worst 169.8
+               ps at place38266/A:
+                 8 are SE pins of the L2 request slots' clock-gate copies
+                 (u_l2_req.g_bank[0,2].g_slot[0,1].u_gate.u_icg_copy_2/3),
+                 151.4 to 159.5 ps, on the scan_en tree: repair at global
+                 route runs with scan_en held at 0 by case analysis
+                 (hold_repair_shift 0), and repair passes by a net that
+                 case analysis holds, so that tree was last repaired at
+                 placement;
+                 4 are repeater inputs (place38266, place29767, wire40515,
+                 place33057; 157.3 to 169.8 ps), nets whose routed wire
+                 came out slower than the 30% margin of the repair at
+                 global route covers (not traced further).
+
+Sign-off and the project's checks
+=================================
+
+``signoff run signoff/l1d_top.toml --only timing -j 8`` from the main
+checkout at commit baea614 with bank-route-5's run linked as
+build/signoff/l1d_bank (folder build/signoff/l1d_top)::
+
+    slack       FAIL  53 of 54 items pass: every hold item (func, capture
+                      and shift at SS, TT and FF) and every setup item but
+                      setup/capture/SS, -6.4 ps, rst_n to
+                      g_bank_rst[3].u_rst.u_reg/D (2 of 18,717 endpoints,
+                      10.3 ps in all)
+    electrical  OPEN  slew: 12 pins over 150 ps at SS, 6 at TT, 7 at FF;
+                      worst place38266/A 169.8 ps (SS), wire40515/A 161.2
+                      ps (TT), 164.7 ps (FF)
+    parasitics, corners PASS
+    CLOCKS12
+
+``make scan-sim LEVEL=l1d_top`` on a copy of this database's netlist: SCAN
+PASS, 20 chains, 18,218 bits compared, none wrong.
+
+``make check-flat`` and ``make check-insertion`` on this sign-off's
+netlist and parasitics with bank-route-5's::
+
+    flat setup  -44.8 ps at SS in func (118 endpoints, TNS -2,031.9 ps)
+                and capture (120), all into u_bank0 (top-route-10: -36.2
+                ps); the other partitions +11.2 ps inside; shift met
+    flat hold   met in every mode: +25.7 ps at SS, +1.4 ps at FF
+    insertion   partitions 539.5 to 608.6 ps (629 sinks over 590 ps),
+                top registers 495.5 to 570.4 ps; skew 113.1 ps across
+                levels (limit 100 ps), 63.3 to 63.4 ps inside each
+                partition (limit 80 ps), 74.9 ps among the top's
+                registers (top-route-10: up to 595.8 ps, 98.6 ps across)
+
+The partitions are clocked about 10 ps later than in top-route-10: the
+global route from scratch after the repair took the partition trunk's
+nets on other tracks (not traced further). Those two project checks are
+worse here than on top-route-10, the slow pins and the sign-off's setup
+better.
+
+Not run on this database: the full sign-off (drc, lvs, power, ir,
+levels and the rest), ``make signoff --record``, the B0 stage.

@@ -68,6 +68,10 @@ name = "l1d_bank"
 lef = "$build/l1d_bank_b0/views/l1d_bank.lef"
 gds = "$build/l1d_bank_b0/6_final.gds"
 lib = { slow = "$build/l1d_bank_b0/views/l1d_bank_ss.lib", typical = "$build/l1d_bank_b0/views/l1d_bank_tt.lib", fast = "$build/l1d_bank_b0/views/l1d_bank_ff.lib" }
+# The partition's B0 GDS is judged by its own B0 run, whose folder is named
+# after its configuration, not after the cell (levels looks for the cell's
+# name under build/signoff otherwise, and finds A0's run there).
+report = "$build/signoff/l1d_bank_b0/report.json"
 
 # -----------------------------------------------------------------------------
 # Workload for power

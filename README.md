@@ -60,63 +60,63 @@ checkout. A stage is redone when the content of its inputs changes.
 ## Status
 
 Figures come from the runs named, each with its commit in runs/runs.rst,
-which has the records. The newest are top-route-11 (the timing ECO on
-top-route-7's routing with this commit's flow; runs/top-route-11.rst),
-top-route-10's full sign-off at commit 85efee6 (folder so_top10) with flat
-timing and insertion on it (runs/top-route-10.rst), and the top's B0 stage
-on top-route-10 (runs/top-b0-2.rst); the bench and mutant runs are at
-c43e4f8. Only `SIGNOFF PASS` is signed off.
+which has the records. The newest are top-route-12 (the top's global
+route with repair on its own routes, then routing, ECO and a timing
+sign-off, commit baea614's flow; runs/top-route-12.rst), top-route-11b
+(the ECO's hold chain on top-route-7's routing; runs/top-route-11b.rst),
+top-b0-3 (the top's B0 on top-route-10, routed and signed off in full;
+runs/top-b0-3.rst) and top-route-10's full sign-off (folder so_top10,
+85efee6); the bench and mutant runs are at c43e4f8. Only `SIGNOFF PASS`
+is signed off.
 
 The partition is signed off: `signoff run signoff/l1d_bank.toml` reads
 SIGNOFF PASS on bank-route-5 (28 passed). Its revision B0, made by `make b0
 LEVEL=l1d_bank` from bank-route-5's routed database, reads SIGNOFF PASS on
 signoff/l1d_bank_b0.toml (29 passed; 296 instances added or resized, 1.03%,
-33 moved, 0.11%; runs/bank-b0-1.rst); this commit's B0 edit rebuilds it
-with an identical DEF.
+33 moved, 0.11%; runs/bank-b0-1.rst).
 
-The top is not signed off. Its last full sign-off, on top-route-10, reads
-SIGNOFF FAIL with 27 groups passing (drc, lvs, clocks with port skew 38.6
-ps at SS against 47.15 ps, crossings, levels, power 371.3 mW, ir and the
-rest). Two groups stay open: slack, where setup in func passes at every
-corner (+0.6 ps at SS) and every hold item passes, and setup in capture
-misses by 10.0 ps on rst_n to the easternmost reset register; and
-electrical, with 293 pins over 150 ps of slew at SS. The record group
-fails only because its figures differ from the last recorded run's
-(top-route-7). The capture miss came from the ECO placing the reset's
-budget before reading the parasitics; top-route-11 reads them first and
-its timing sign-off (`--only timing`, folder so_top11) passes every
-setup item, in func, capture and shift at every corner. It misses hold by
-0.8 ps at FF in capture and shift on rst_n into the reset synchronizer (one
-endpoint): the setup repair made rst_n's input buffer SLVT, and the ECO's
-chain of four BUFx2 gives 46 ps at FF where its window asked for 57 ps (it
-counts 15 ps a buffer). Its slew reads as top-route-10's; its clocks,
-sdc, constrained and exceptions groups pass (port skew 38.5 ps), and the
-run ends SIGNOFF PARTIAL with slack and electrical open.
+The top is not signed off. top-route-12, built by this commit's flow from
+top-route-7's tree database, repairs slew and timing on its global routes
+(178 slow pins there before, none after) and reaches 12 pins over 150 ps
+of slew at SS after routing and the ECO (293 in top-route-10 and -11).
+Its timing sign-off (`--only timing`, folder build/signoff/l1d_top of
+this session) passes 53 of 54 slack items, every hold item among them,
+and misses setup in capture at SS by 6.4 ps on rst_n to the easternmost
+reset register, g_bank_rst[3] (2 endpoints), the path that top-route-10
+missed by 10.0 ps. The 12 slow pins are 8 SE pins of the L2 request
+slots' clock-gate copies on the scan_en tree (up to 159.5 ps), which repair
+at global route passes by because case analysis holds scan_en, and 4
+repeater inputs (up to 169.8 ps). Scan shift passes on its netlist (20
+chains). Its full sign-off was not run.
 
-Flat timing of both levels on top-route-10 (`make check-flat`) meets hold
-in every mode at SS and FF and misses setup by 36.2 ps at SS in func and
-capture, on the fill data into u_bank0's registers, which the partition's
-timing model passes. Insertion (`make check-insertion`) is 497.2 to 595.8
-ps against 590 ps (389 partition sinks over), with 98.6 ps of skew across
-levels (limit 100 ps) and 63.3 ps inside each partition (top-route-5: up
-to 730.4 ps, 183.0 ps across levels).
+top-route-11b (the ECO alone, again on top-route-7's routing, with the hold
+chain's step taken from the buffer's 11.5 ps at FF) passes every setup and
+hold item at timing sign-off (setup +3.5 ps, hold +5.8 ps) with 293 slow
+pins; top-route-10's full sign-off (27 groups passing, drc, lvs, clocks
+with port skew 38.6 ps, crossings, levels, power 371.3 mW and ir among
+them) stays the last full run of the top.
 
-The slow pins are the one miss that post-route repair has not mended:
-nets that the ECO routes again come back longer than the main routing had
-them (top-route-8 cut them by repeaters, top-route-9 routed them on M5 to
-M7; setup fell to -60.3 and -274.0 ps), so since top-route-10 the ECO only
-swaps cells in place and adds hold and clock buffers. The worst are
-prefetcher nets of about 60 um half-perimeter that global routing already
-takes 220 to 270 um around the rows north of u_bank1, and placement
-buffers driving 40 to 90 um on M2 and M3; the repair belongs before
-detailed routing (section 3 of the closure issue).
+Flat timing of both levels (`make check-flat`) meets hold in every mode
+at SS and FF and misses setup at SS in func and capture on the fill data
+into u_bank0's registers, which the partition's timing model passes:
+-44.8 ps on top-route-12, -36.2 ps on top-route-10. Insertion (`make
+check-insertion`) on top-route-12 runs 495.5 to 608.6 ps against 590 ps
+(629 partition sinks over) with 113.1 ps of skew across levels (limit
+100 ps) and 63.4 ps inside each partition; top-route-10 read up to 595.8
+ps and 98.6 ps across levels. top-route-12 clocks the partitions about
+10 ps later than top-route-10.
 
-B0 of the top on top-route-10 (`make b0 LEVEL=l1d_top`): the first round edits 1,050 of 48,696
-instances (2.16%, limit 5%) and moves 162 (0.33%, limit 1%), and its
-routing converged to 0 violations in 22 iterations (2 h 20 min at 8
-threads). The second round's edit stopped with GRT-0116: the global route
-of its 459 nets held to M5 to M7 ended with 3 overflows. There is no B0
-database of the top and no B0 sign-off (runs/top-b0-2.rst).
+B0 of the top on top-route-10 (`make b0 LEVEL=l1d_top`, top-b0-2 and
+top-b0-3): both rounds route to 0 violations (the second round's
+upper-layer global route may now end with overflow, which detailed
+routing clears); 2.61% of the instances are added or resized (limit 5%)
+and 0.45% moved (limit 1%). Its full sign-off reads SIGNOFF FAIL with 27
+groups passing (drc, lvs, frozen, goals, clocks with port skew 40.5 ps,
+power, ir and the rest) and fails slack (setup -56.6 ps at SS on the fill
+data into u_bank0, hold -3.6 ps at FF on scan_in into u_bank0), electrical
+(1,267 pins over 100 ps at SS), levels (the merged B0 partition GDS is a
+rebuild that no run of its own has judged) and record. Its A0 start has
+the 293 slow pins that top-route-12 removes; B0 belongs on such a start.
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -135,12 +135,12 @@ select taken from the top's own grants.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | bank-route-5; top: h_mut_so_top |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-5 (as bank-route-3) |
 | Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-5 |
-| Setup / hold, l1d_top | at least 0 | sign-off: setup in func met at every corner (+0.6 ps at SS), -10.0 ps at SS in capture (rst_n); every hold item met (+2.0 ps at FF in capture). top-route-11 (sign-off, timing only): setup met in every mode and corner; hold -0.8 ps at FF in capture and shift (rst_n into the synchronizer), every other hold item met | top-route-10 (so_top10, 85efee6); top-route-11 |
+| Setup / hold, l1d_top | at least 0 | top-route-12 (timing sign-off): every hold item met; setup met in func and shift at every corner, -6.4 ps at SS in capture (rst_n to g_bank_rst[3], 2 endpoints). top-route-11b (timing sign-off): every setup and hold item met (+3.5 ps, +5.8 ps) | top-route-12 (baea614's flow); top-route-11b (9f2067f) |
 | Maximum transition, l1d_bank | 150 ps | no pin over | bank-route-3 |
-| Maximum transition, l1d_top | 150 ps | fails: 293 pins over at SS, 142 at TT, 97 at FF, worst 358.7 ps | top-route-10 (so_top10) |
+| Maximum transition, l1d_top | 150 ps | fails: 12 pins over at SS, 6 at TT, 7 at FF, worst 169.8 ps (top-route-10 and -11: 293 at SS, worst 358.7 ps) | top-route-12 (timing sign-off) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | 497.2 to 595.8 ps flat at SS (389 partition sinks over 590 ps); 98.6 ps across levels; 63.3 ps inside each partition | `make check-insertion` on top-route-10 |
-| Top tree | | flow: 465.1 to 537.5 ps, mean 503.6 ps, skew 72.4 ps; flat: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew 38.6 ps (limit 47.15 ps) | top-route-10 |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | top-route-12: 495.5 to 608.6 ps flat at SS (629 partition sinks over 590 ps), 113.1 ps across levels, 63.4 ps inside each partition; top-route-10: up to 595.8 ps, 98.6 ps across levels | `make check-insertion` on top-route-12 and top-route-10 |
+| Top tree | | flow: 463.6 to 533.7 ps, mean 503.1 ps, skew 70.1 ps (top-route-12); flat on top-route-10: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew PORTSKEW12 (limit 47.15 ps) | top-route-12; top-route-10 |
 | IR drop, partition share | 1% | 0.52% | bank-route-3 |
 | IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-4 |
 | SLVT share | at most 28% | 4.49% bank, 3.80% top | `make check-shares`, bank-route-4, top-route-4 |
@@ -150,9 +150,9 @@ select taken from the top's own grants.
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
 | DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-10 (so_top10) |
 | Equivalence, gate simulation | pass | pass at both levels | bank-route-4, top-route-4 |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong) | `make scan-sim`, bank-route-4; top-route-11 |
+| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong) | `make scan-sim`, bank-route-4; top-route-11 and top-route-12 |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's netlist | `make reset-sim`; `make reset-sim-gates` on bank-route-3 |
-| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -36.2 ps at SS in func and capture (fill data into u_bank0); hold met at SS (+3.2 ps) and FF (+2.5 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-10 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -44.8 ps at SS in func and capture (fill data into u_bank0; top-route-10: -36.2 ps); hold met at SS (+25.7 ps) and FF (+1.4 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-12 |
 | B0 counts (R10) | at most 5% of instances | 0.89% bank (256 of 28,871); top 3.01% (1,463 of 48,685) | `make check-b0`, bank-route-4, top-route-7 |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-4 (the same outline in top-route-5) |
 
@@ -180,33 +180,36 @@ item at sign-off, port skew (38.6 ps) and the scan_in crossing entry
 (top-route-10, so_top10); the drop of uncut nets' wires by the incremental
 global route, in the A0 ECO and the B0 edit alike (flow/scripts/keep_wires.tcl);
 the read order of parasitics and constraints in the ECO and the final
-report (top-route-11).
+report (top-route-11); the synchronizer's 0.8 ps hold, by a hold chain
+counted in the buffer's own FF delay (top-route-11b, every timing item
+passing on top-route-7's routing); repair on global-route parasitics at
+the top, which the router's GRT-0183 fault had stopped, by sessions that
+save their database and start again (top-route-12: no slow pin at global
+route, 12 after routing instead of 293); the top's B0 second round, which
+now routes (top-b0-3).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- l1d_top is not signed off. top-route-11 (timing sign-off) misses slew and, by
-  0.8 ps, the synchronizer's hold in capture and shift; its full sign-off
-  was not run. top-route-10 (full sign-off) misses slew and setup in
-  capture by 10.0 ps. The ECO's hold chain needs its step taken from the
-  buffer's delay at FF (about 11.5 ps, not 15 ps) and a fifth link.
-- Slew at the top: 293 pins over 150 ps at SS (top-route-10). Three
-  attempts have not closed it: repeaters in the ECO (top-route-8), the
-  slow nets routed again on M5 to M7 (top-route-9), and leaving them to
-  routing (top-route-10). The nets are made long in global routing around
-  the rows north of u_bank1 and by placement buffers driving 40 to 90 um
-  on M2 and M3; a repair on global-route parasitics at the top is still
-  missing (the resizer routes the dirty nets again for each repeater and
-  scans the whole grid each time, top-route-5), and the tree stage repairs
-  on a wire model 1.3 times heavier instead.
-- R8: insertion 595.8 ps against 590 ps on 389 partition sinks; skew
-  across levels (98.6 ps) and inside the partitions (63.3 ps) are within
-  their limits (top-route-10).
-- Flat setup -36.2 ps into u_bank0 (top-route-10), which the partition's
-  timing model does not show to the top.
-- B0 of the top: the stage on top-route-10 (top-b0-2) routed its first
-  round clean and stopped in the second round's edit (GRT-0116, 3 overflows
-  when 459 nets are held to M5 to M7). The top's B0 sign-off, the top's hand-off
-  views and release 1.0 are not done.
+- l1d_top is not signed off. top-route-12 (timing sign-off) misses setup in
+  capture by 6.4 ps on rst_n to g_bank_rst[3] and has 12 slow pins; its
+  full sign-off and `make signoff --record` were not run. In capture mode
+  that reset path runs in one cycle from the west-edge rst_n port to the
+  east end of the die; top-route-11b met it (+3.5 ps) on other routing.
+- Slew at the top: 12 pins over 150 ps at SS (top-route-12). 8 are the
+  scan_en tree's SE pins on the L2 request slots' gate copies: the repair
+  at global route leaves scan_en under case analysis, as the placement
+  stage does not; lifting the case for that repair, as placement does, is
+  the next change. 4 are repeater inputs whose routed wire outgrew the
+  repair's 30% margin.
+- R8: insertion up to 608.6 ps against 590 ps on 629 partition sinks and
+  113.1 ps of skew across levels (top-route-12; top-route-10: 595.8 ps,
+  98.6 ps); inside the partitions 63.4 ps, within its limit.
+- Flat setup -44.8 ps into u_bank0 (top-route-12; -36.2 ps on
+  top-route-10), which the partition's timing model does not show to the
+  top.
+- B0 of the top: routed on top-route-10 and signed off in full (top-b0-3,
+  SIGNOFF FAIL: slack, electrical, levels, record). B0 on top-route-12,
+  the top's B0 hand-off views and release 1.0 are not done.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
