@@ -156,8 +156,12 @@ build/signoff/l1d_bank (folder build/signoff/l1d_top)::
     electrical  OPEN  slew: 12 pins over 150 ps at SS, 6 at TT, 7 at FF;
                       worst place38266/A 169.8 ps (SS), wire40515/A 161.2
                       ps (TT), 164.7 ps (FF)
-    parasitics, corners PASS
-    CLOCKS12
+    clocks      PASS  port skew 39.5 ps (limit 47.15 ps); clock skew 70.1 ps
+    parasitics, corners, constrained, exceptions, sdc  PASS
+
+The run ends SIGNOFF FAIL, not OPEN: while it ran, signoff/pending had no
+row for the top's slack (commit 9f2067f had removed it after
+top-route-11b); the row is back, with this run's figure.
 
 ``make scan-sim LEVEL=l1d_top`` on a copy of this database's netlist: SCAN
 PASS, 20 chains, 18,218 bits compared, none wrong.

@@ -86,7 +86,8 @@ reset register, g_bank_rst[3] (2 endpoints), the path that top-route-10
 missed by 10.0 ps. The 12 slow pins are 8 SE pins of the L2 request
 slots' clock-gate copies on the scan_en tree (up to 159.5 ps), which repair
 at global route passes by because case analysis holds scan_en, and 4
-repeater inputs (up to 169.8 ps). Scan shift passes on its netlist (20
+repeater inputs (up to 169.8 ps). Its clocks, sdc, constrained and exceptions
+groups pass (port skew 39.5 ps). Scan shift passes on its netlist (20
 chains). Its full sign-off was not run.
 
 top-route-11b (the ECO alone, again on top-route-7's routing, with the hold
@@ -140,7 +141,7 @@ select taken from the top's own grants.
 | Maximum transition, l1d_top | 150 ps | fails: 12 pins over at SS, 6 at TT, 7 at FF, worst 169.8 ps (top-route-10 and -11: 293 at SS, worst 358.7 ps) | top-route-12 (timing sign-off) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
 | Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | top-route-12: 495.5 to 608.6 ps flat at SS (629 partition sinks over 590 ps), 113.1 ps across levels, 63.4 ps inside each partition; top-route-10: up to 595.8 ps, 98.6 ps across levels | `make check-insertion` on top-route-12 and top-route-10 |
-| Top tree | | flow: 463.6 to 533.7 ps, mean 503.1 ps, skew 70.1 ps (top-route-12); flat on top-route-10: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew PORTSKEW12 (limit 47.15 ps) | top-route-12; top-route-10 |
+| Top tree | | flow: 463.6 to 533.7 ps, mean 503.1 ps, skew 70.1 ps (top-route-12); flat on top-route-10: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew 39.5 ps on top-route-12 (limit 47.15 ps) | top-route-12; top-route-10 |
 | IR drop, partition share | 1% | 0.52% | bank-route-3 |
 | IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-4 |
 | SLVT share | at most 28% | 4.49% bank, 3.80% top | `make check-shares`, bank-route-4, top-route-4 |
