@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-3): the four data SRAMs stand in two
 mirrored pairs with the sector's output registers in the channels between
 them, the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-11) is in `doc/images/l1d_top_route.png` and both placements in
+top (top-route-12) is in `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
 and scaled to 700 pixels with ImageMagick.
@@ -75,12 +75,12 @@ LEVEL=l1d_bank` from bank-route-5's routed database, reads SIGNOFF PASS on
 signoff/l1d_bank_b0.toml (29 passed; 296 instances added or resized, 1.03%,
 33 moved, 0.11%; runs/bank-b0-1.rst).
 
-The top is not signed off. top-route-12, built by this commit's flow from
-top-route-7's tree database, repairs slew and timing on its global routes
+The top is not signed off. top-route-12, whose global-route stage and the
+stages after it are this commit's flow, run on top-route-7's tree database,
+repairs slew and timing on its global routes
 (178 slow pins there before, none after) and reaches 12 pins over 150 ps
 of slew at SS after routing and the ECO (293 in top-route-10 and -11).
-Its timing sign-off (`--only timing`, folder build/signoff/l1d_top of
-this session) passes 53 of 54 slack items, every hold item among them,
+Its timing sign-off (`--only timing`) passes 53 of 54 slack items, every hold item among them,
 and misses setup in capture at SS by 6.4 ps on rst_n to the easternmost
 reset register, g_bank_rst[3] (2 endpoints), the path that top-route-10
 missed by 10.0 ps. The 12 slow pins are 8 SE pins of the L2 request
