@@ -14,7 +14,10 @@
 # level and the project's own scripts. Every step runs even when one before
 # it fails; the summary lists each step's result, and make fails if any step
 # did. Each sign-off run writes its figures to runs/signoff.csv (--record).
-# It is not part of CI: it takes about four hours on 8 threads.
+# Revision B0 of each level is made by its ECO from that level's A0
+# database, the partition first, and signed off by its own configuration,
+# whose build folder is given to the command (-D build). It is not part of
+# CI: A0 takes about four hours on 8 threads, and B0 about three more.
 SIGNOFF_OUT     ?= $(BUILD)/signoff
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
@@ -35,6 +38,8 @@ LEVEL_MAKE := env -u LEVEL -u LEVEL_BUILD -u LEVEL_DIR -u SETTINGS -u SDC $(MAKE
 signoff-levels:
 	$(LEVEL_MAKE) LEVEL=l1d_bank gds abstract
 	$(LEVEL_MAKE) LEVEL=l1d_top gds
+	$(LEVEL_MAKE) LEVEL=l1d_bank b0 b0-abstract
+	$(LEVEL_MAKE) LEVEL=l1d_top b0
 	@grep -qF "module '\\l1d_top'" $(BUILD)/l1d_top/synth_stat.txt || { echo "signoff: the top level was not synthesized as l1d_top"; exit 1; }
 
 signoff: signoff-levels
@@ -42,6 +47,8 @@ signoff: signoff-levels
 	@echo "make signoff at $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%FT%TZ)" > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,signoff-l1d_bank,signoff run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_bank --record)
 	$(call signoff_step,signoff-l1d_top,signoff run signoff/l1d_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top --record)
+	$(call signoff_step,signoff-l1d_bank_b0,signoff run signoff/l1d_bank_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_bank_b0 --record)
+	$(call signoff_step,signoff-l1d_top_b0,signoff run signoff/l1d_top_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top_b0 --record)
 	$(call signoff_step,scan-sim-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank scan-sim)
 	$(call signoff_step,scan-sim-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top scan-sim)
 	$(call signoff_step,shares-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-shares)

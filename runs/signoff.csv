@@ -16,7 +16,7 @@ l1d_bank,timed_endpoints,33138
 l1d_bank,wire_length_um,273112
 l1d_bank_b0,bench_hit_bytes_per_cycle,128
 l1d_bank_b0,bench_hit_latency_cycles,7
-l1d_bank_b0,bench_prefetch_under_load_pct,60
+l1d_bank_b0,bench_prefetch_under_load_pct,63
 l1d_bank_b0,cell_area_um2,4295.98
 l1d_bank_b0,core_area_um2,17824.1
 l1d_bank_b0,die_area_um2,19019.9

@@ -24,8 +24,11 @@ set eco_sdc_overlay [list constraints/l1d_top_eco_test.sdc]
 # setup (-51.4 ps) equalled sign-off's in func mode, and the misses lie on
 # chains of LVT BUFx2 and BUFx3 from the fill unit to u_bank0 and in the
 # prefetcher. The margin covers the hold buffers' and repeaters' own loads.
+# top-route-12's ECO read its worst setup, the capture mode's reset from
+# rst_n to g_bank_rst[3].u_rst.u_reg, at +2.6 ps and sign-off at -6.4 ps:
+# the margin covers that 9 ps.
 set eco_setup_repair 1
-set eco_setup_margin 5
+set eco_setup_margin 15
 
 # Slow nets. top-route-7 signed off with 262 pins over 150 ps at SS, nearly
 # all on long resistive nets behind placement buffers (60 to 90 um) and on
@@ -44,9 +47,19 @@ set eco_setup_margin 5
 # the nets that its hold and clock buffers need, and setup is repaired in
 # place (threshold-voltage swaps keep their wires). The slow nets stay open
 # for a repair before detailed routing.
+#
+# top-route-12 repaired slew at global route and signed off with 12 pins over
+# 150 ps at SS, on four nets: three 2-pin nets behind BUFx3 placement
+# repeaters, whose driver is slow itself (91 to 140 ps at the driver), and
+# one scan_en net of 26 loads whose BUFx12f gives 41 ps and whose far loads
+# see 160 ps. Each such net's driver is sized up first; a net that no size
+# mends gets one BUFx6f ahead of its slow loads alone, halfway from the
+# driver, so that only a few short nets are routed again.
 set eco_slew_repair 0
-set eco_slew_split  0
-set eco_slew_margin 10
+set eco_slew_size   1
+set eco_slew_split  1
+set eco_split_cell  BUFx6f_ASAP7_75t_SL
+set eco_slew_margin 5
 set eco_upper       0
 set eco_upper_layer M5
 set eco_upper_length 40.0

@@ -11,7 +11,9 @@
 #      in their wires are routed again on the upper layers, other nets over
 #      the transition limit get a larger driver (eco_upper); or each net
 #      over its limit is cut by repeaters along the line from its driver to
-#      its loads (eco_slew_split),
+#      its loads (eco_slew_split); with eco_slew_size, each such net's
+#      driver is first sized up within its family, and only the nets that
+#      no size mends are cut, by a repeater ahead of their slow loads alone,
 #   3. hold: each endpoint whose hold slack lies within the window below gets
 #      a chain of RVT BUFx2 in front of its pin, placed beside the pin.
 # Only new cells and cells whose width changed move in legalization; a cell
@@ -55,6 +57,7 @@ set eco_slew_margin 10
 set eco_setup_repair 0
 set eco_setup_margin 0
 set eco_slew_split 0
+set eco_slew_size 0
 set eco_split_span 70.0
 set eco_split_cell BUFx4f_ASAP7_75t_SL
 set eco_sdc_overlay {}
@@ -360,10 +363,64 @@ if {$eco_upper} {
   puts $report "after upper-layer choice and driver sizes: hold [worst min] ps, setup [worst max] ps"
 }
 
+# Slow nets by driver size. With eco_slew_size set, each net with a pin over
+# the transition limit less eco_slew_margin has its driver sized up within
+# its family, the first size that brings every pin of the net under it. A
+# cell of the clock network, a port's net and a net that no size mends are
+# left to the repeaters below. On top-route-12 sign-off read 12 pins over
+# 150 ps at SS: three 2-pin nets behind BUFx3 placement repeaters (driver
+# edges of 91 to 140 ps), and 9 of the 26 loads of one scan_en net behind a
+# BUFx12f, whose wire alone takes its far loads from 41 to 160 ps.
+set sized_nets {}
+if {$eco_slew_size} {
+  set limit [expr {$eco_max_transition - $eco_slew_margin}]
+  set sized 0
+  set unmended 0
+  set seen {}
+  foreach name [slew_violators $eco_max_transition $eco_slew_margin] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    set net [get_nets -of_objects $pin]
+    set dbnet [sta::sta_to_db_net $net]
+    if {$dbnet eq "NULL" || [dict exists $seen [$dbnet getName]] || [clock_net $dbnet]} { continue }
+    dict set seen [$dbnet getName] 1
+    set driver [driver_pin $net]
+    if {$driver eq "" || [clocked_inst [sta::sta_to_db_inst [$driver instance]]]} {
+      incr unmended
+      continue
+    }
+    set inst [$driver instance]
+    set original [get_property $inst ref_name]
+    set cells [family_cells $original]
+    set fixed 0
+    foreach cell [lrange $cells [expr {[lsearch -exact $cells $original] + 1}] end] {
+      if {![replace_cell $inst $cell]} { continue }
+      if {[net_slew $net] <= $limit} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr sized
+      lappend sized_nets [$dbnet getName]
+      puts $report [format "slew size   %s: %s to %s, %.1f ps" [get_full_name $net] $original [get_property $inst ref_name] [net_slew $net]]
+    } else {
+      replace_cell $inst $original
+      incr unmended
+      puts $report [format "slew unsized %s: %s, %.1f ps" [get_full_name $net] $original [net_slew $net]]
+    }
+  }
+  puts $report "slew sizing: $sized drivers sized up, $unmended nets left to the repeaters"
+  puts $report "after slew sizing: hold [worst min] ps, setup [worst max] ps"
+}
+
 # Nets over the transition limit, read before any edit cuts a net, while
 # every wire has its extracted parasitics. Clock nets are the tree's and are
-# left alone.
+# left alone. After the sizing above, a net's repeater takes only its loads
+# over the limit (eco_slew_size): the other loads of a net of many keep
+# their wires.
 set slew_nets {}
+set slew_loads {}
 if {$eco_slew_split} {
   set clock_pins {CLK GCLK}
   foreach name [slew_violators $eco_max_transition $eco_slew_margin] {
@@ -376,8 +433,12 @@ if {$eco_slew_split} {
     foreach iterm [$dbnet getITerms] {
       if {[[$iterm getMTerm] getName] in $clock_pins} { set clocked 1 }
     }
-    if {!$clocked && [lsearch -exact $slew_nets [get_full_name $net]] < 0} {
+    if {$clocked} { continue }
+    if {[lsearch -exact $slew_nets [get_full_name $net]] < 0} {
       lappend slew_nets [get_full_name $net]
+    }
+    if {$eco_slew_size && [get_property $pin direction] eq "input"} {
+      dict lappend slew_loads [get_full_name $net] [get_full_name $pin]
     }
   }
   puts $report "slew: [llength $slew_nets] nets over [expr {$eco_max_transition - $eco_slew_margin}] ps"
@@ -500,6 +561,15 @@ foreach name $slew_nets {
   }
   foreach port [get_ports -quiet -of_objects $net] {
     if {[get_property $port direction] eq "input"} { set driver $port } else { lappend loads $port }
+  }
+  # Only the slow loads that are still on the net: a hold chain may have
+  # taken a load pin onto a net of its own.
+  if {[dict exists $slew_loads $name]} {
+    set slow {}
+    foreach load $loads {
+      if {[lsearch -exact [dict get $slew_loads $name] [get_full_name $load]] >= 0} { lappend slow $load }
+    }
+    if {[llength $slow]} { set loads $slow }
   }
   if {$driver eq {} || ![llength $loads]} {
     puts $report "no split: $name (driver or loads not found)"
