@@ -166,14 +166,22 @@ $(B)/6_final.gds: $(B)/gds.sha
 # Scan shift simulation
 # -----------------------------------------------------------------------------
 
-SCAN_SIM := $(B)/scan_sim
+SCAN_SIM ?= $(B)/scan_sim
 SCAN_NETLIST ?= $(B)/6_final.v
 SCAN_CHAINS := $(B)/reports/5_1_scan_chains.txt
 
 # At the top, the partitions' chains follow the top's own, four to an instance
 SCAN_PARTITIONS_l1d_top := 4
+SCAN_PARTITION_NETLIST ?= $(BUILD)/$(PARTITIONS)/6_final.v
 scan_partition_args = $(if $(PARTITIONS),--partitions $(SCAN_PARTITIONS_$(LEVEL)) \
-  --partition-netlist $(BUILD)/$(PARTITIONS)/6_final.v --partition-chains $(BUILD)/$(PARTITIONS)/reports/5_1_scan_chains.txt)
+  --partition-netlist $(SCAN_PARTITION_NETLIST) --partition-chains $(BUILD)/$(PARTITIONS)/reports/5_1_scan_chains.txt)
+
+# Revision B0: the ECO keeps every chain's order, so the chains are A0's and
+# the netlists B0's, the partition's among them.
+.PHONY: scan-sim-b0
+scan-sim-b0:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/$(LEVEL)_b0/6_final.v SCAN_SIM=$(BUILD)/$(LEVEL)_b0/scan_sim \
+	  $(if $(PARTITIONS),SCAN_PARTITION_NETLIST=$(BUILD)/$(PARTITIONS)_b0/6_final.v)
 
 $(B)/6_final.v: $(B)/6_final.odb
 	@test -f $@

@@ -135,6 +135,29 @@ check-insertion: $(TOP_ESTIMATE) $(call flat_copies,SS)
 	  status=$$?; grep -E '^(INSERTION|CHECK|note|annotation|  )' $(FLAT_LOGS)/insertion.log; exit $$status
 
 # -----------------------------------------------------------------------------
+# Revision B0
+# -----------------------------------------------------------------------------
+
+# Flat timing and insertion of the B0 hierarchy: both levels' B0 sign-off
+# netlists and parasitics, each mode's constraints with the B0 rules read
+# after them (10 ps of hold uncertainty, 100 ps of transition).
+B0_FLAT_BUILD := $(BUILD)/flat_b0
+B0_FLAT_SDC   := $(B0_FLAT_BUILD)/sdc
+B0_FLAT_VARS   = FLAT_BUILD=$(B0_FLAT_BUILD) FLAT_SDC_DIR=$(B0_FLAT_SDC) \
+  BANK_SIGNOFF=$(dir $(BANK_SIGNOFF))l1d_bank_b0 TOP_SIGNOFF=$(dir $(TOP_SIGNOFF))l1d_top_b0
+
+$(B0_FLAT_SDC)/l1d_top_%.sdc: constraints/l1d_top_%.sdc constraints/l1d_top_b0.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+.PHONY: check-flat-b0 check-insertion-b0
+check-flat-b0: $(foreach mode,$(FLAT_MODES),$(B0_FLAT_SDC)/l1d_top_$(mode).sdc)
+	@$(MAKE) --no-print-directory $(B0_FLAT_VARS) check-flat
+
+check-insertion-b0: $(B0_FLAT_SDC)/l1d_top_func.sdc
+	@$(MAKE) --no-print-directory $(B0_FLAT_VARS) check-insertion
+
+# -----------------------------------------------------------------------------
 # Bad cases
 # -----------------------------------------------------------------------------
 

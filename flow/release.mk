@@ -51,12 +51,16 @@ signoff: signoff-levels
 	$(call signoff_step,signoff-l1d_top_b0,signoff run signoff/l1d_top_b0.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/l1d_top_b0 --record)
 	$(call signoff_step,scan-sim-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank scan-sim)
 	$(call signoff_step,scan-sim-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top scan-sim)
+	$(call signoff_step,scan-sim-l1d_bank_b0,$(LEVEL_MAKE) LEVEL=l1d_bank scan-sim-b0)
+	$(call signoff_step,scan-sim-l1d_top_b0,$(LEVEL_MAKE) LEVEL=l1d_top scan-sim-b0)
 	$(call signoff_step,shares-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-shares)
 	$(call signoff_step,shares-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top check-shares)
 	$(call signoff_step,b0-l1d_bank,$(LEVEL_MAKE) LEVEL=l1d_bank check-b0)
 	$(call signoff_step,b0-l1d_top,$(LEVEL_MAKE) LEVEL=l1d_top check-b0)
 	$(call signoff_step,flat-timing,$(LEVEL_MAKE) check-flat BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
 	$(call signoff_step,clock-insertion,$(LEVEL_MAKE) check-insertion BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
+	$(call signoff_step,flat-timing-b0,$(LEVEL_MAKE) check-flat-b0 BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
+	$(call signoff_step,clock-insertion-b0,$(LEVEL_MAKE) check-insertion-b0 BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
 	$(call signoff_step,four-state-reset,$(LEVEL_MAKE) reset-sim)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL " $(SIGNOFF_SUMMARY)
@@ -65,12 +69,17 @@ signoff: signoff-levels
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-# every mode of one level, with a manifest of their hashes. The views come
-# from the routed level (ABSTRACT_STAGE = 6_final).
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of
+# every mode and the summary of the revision's sign-off run (its verdict and
+# figures, from SIGNOFF_OUT/NAME/report.json) of one level, with a manifest
+# of their hashes. The views come from the routed level (ABSTRACT_STAGE =
+# 6_final). A hand-off without its sign-off report fails.
 REVISION ?= A0
 HANDOFF := $(BUILD)/handoff/$(LEVEL)
 MODES   := func capture shift
+handoff_summary = $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+  print("configuration", sys.argv[2]); print("verdict", r["verdict"]); \
+  [print(k, v) for k, v in sorted(r["figures"].items())]' $(1) $(2) > $(3)
 
 ifeq ($(REVISION),B0)
 handoff: handoff-b0
@@ -83,6 +92,7 @@ handoff: $(B)/6_final.gds $(B)/6_final.v abstract
 	cp $(VIEWS)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
 	$(foreach corner,$(CORNERS),cp $(VIEWS)/$(LEVEL)_$(corner).lib $(HANDOFF)/ &&) true
 	$(foreach mode,$(MODES),cp constraints/$(LEVEL)_$(mode).sdc $(HANDOFF)/ &&) true
+	$(call handoff_summary,$(SIGNOFF_OUT)/$(LEVEL)/report.json,signoff/$(LEVEL).toml,$(HANDOFF)/signoff_summary.txt)
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST && cat MANIFEST
 endif
 
@@ -102,4 +112,5 @@ handoff-b0: b0-abstract
 	cp $(B0_VIEWS)/$(LEVEL).lef $(HANDOFF_B0)/$(LEVEL).lef
 	$(foreach corner,$(CORNERS),cp $(B0_VIEWS)/$(LEVEL)_$(corner).lib $(HANDOFF_B0)/ &&) true
 	$(foreach mode,$(MODES),cat constraints/$(LEVEL)_$(mode).sdc $(B0_SDC) > $(HANDOFF_B0)/$(LEVEL)_$(mode).sdc &&) true
+	$(call handoff_summary,$(SIGNOFF_OUT)/$(LEVEL)_b0/report.json,signoff/$(LEVEL)_b0.toml,$(HANDOFF_B0)/signoff_summary.txt)
 	@cd $(HANDOFF_B0) && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST && cat MANIFEST
