@@ -9,9 +9,10 @@ partitions hold the tag and data SRAMs, and the top level holds the crossbar,
 the footprint prefetcher with its four history SRAMs, the L2 links and the
 configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 
-The partition is signed off in revisions A0 and B0. The top level is not yet
-signed off, and the figures of the top given here come from runs that still
-miss their limits (section 9).
+The partition is signed off in revisions A0 and B0. The top level's A0
+reads SIGNOFF PASS (top-route-12b), but two of the project's own checks
+still fail on it, flat timing over both levels and clock insertion, and its
+B0 misses its limits; section 9 lists what is open.
 
 1 Outline and layers
 ====================
@@ -295,26 +296,27 @@ it names another corner.
      - Value
      - Run
    * - Top registers after routing (flow)
-     - 465.1 to 537.5 ps, mean 503.6 ps, skew 72.4 ps
-     - top-route-10
+     - 463.6 to 533.8 ps, mean 503.1 ps, skew 70.1 ps
+     - top-route-12b
    * - Every sink after routing, flat with derate
-     - 497.2 to 595.8 ps (389 partition sinks over 590 ps)
-     - top-route-10
+     - 495.6 to 608.6 ps (629 partition sinks over 590 ps)
+     - top-route-12b
    * - Mean arrival after routing, flat
-     - top registers 540.1 ps, partitions 549.3 to 549.9 ps
-     - top-route-10
+     - top registers 539.6 ps, partitions 557.1 to 562.7 ps
+     - top-route-12b
    * - Skew across levels, flat
-     - 98.6 ps
-     - top-route-10
+     - 113.0 ps
+     - top-route-12b
    * - Skew inside the top's own registers, flat
-     - 77.1 ps
-     - top-route-10
+     - 74.9 ps
+     - top-route-12b
    * - Skew inside each partition, flat
-     - 63.3 ps
-     - top-route-10
+     - 63.4 ps
+     - top-route-12b
    * - Port registers, sign-off
-     - skew 38.6 ps against 47.2 ps at SS, mean 503.7 ps
-     - top-route-10
+     - skew 39.5 ps against 47.15 ps at SS, mean 503.1 ps, clock slew
+       44.5 ps
+     - top-route-12b
    * - Partition's own insertion from its pin
      - 182.0 to 198.0 ps for 0 to 150 ps of slew at the pin
      - bank-route-5
@@ -328,14 +330,16 @@ it names another corner.
 The port delays of section 2.2 refer to the clock pin of a block register
 near the mean arrival, so the chip's registers at the other end of each port
 are taken to be clocked together with the block's registers, not with the
-``clk`` pin. At SS the port registers' mean arrival is 503.7 ps after
-``clk`` (top-route-10). In top-route-5 the partition trunk's nets detoured
+``clk`` pin. At SS the port registers' mean arrival is 503.1 ps after
+``clk`` (top-route-12b). In top-route-5 the partition trunk's nets detoured
 in global routing and the partitions were clocked 60 to 70 ps after the
 top's registers (the design review, finding F6); with resistance-aware
-global routing the levels' means lie within 10 ps of each other
-(top-route-10, flat: top 540.1 ps, partitions 549.3 to 549.9 ps). The
-latest partition sinks reach 595.8 ps, 5.8 ps over the 590 ps limit
-(section 9).
+global routing the levels' means lay within 10 ps of each other
+(top-route-10, flat: top 540.1 ps, partitions 549.3 to 549.9 ps); after
+top-route-12's new global route the partitions are clocked 18 to 23 ps
+after the top's registers (top-route-12b, flat: top 539.6 ps, partitions
+557.1 to 562.7 ps), and the latest partition sinks reach 608.6 ps, 18.6 ps
+over the 590 ps limit (section 9).
 
 5 Reset
 =======
@@ -475,9 +479,9 @@ figures.
    * - ``l1d_bank``, B0
      - 80.5 mW
      - bank-b0-1
-   * - ``l1d_top`` as built now
-     - not yet measured
-     - top-route-5
+   * - ``l1d_top`` as built now (A0)
+     - 371.8 mW (344.8 mW of it in the partitions and SRAMs)
+     - top-route-12b
 
 6.3 Static drop
 ---------------
@@ -493,7 +497,7 @@ Share          Limit Measured                 Run
 ============== ===== ======================== ============
 Partition      1%    0.52%                    bank-route-3
 Top            2%    1.11% (7.8 mV)           top-route-4
-Top, as built  2%    not yet measured         top-route-5
+Top, as built  2%    1.11% (7.8 mV)           top-route-12b
 ============== ===== ======================== ============
 
 The two measured shares add to 1.63%. The top's analysis draws each
@@ -584,15 +588,12 @@ takes 2,019 shift cycles to load, which is 20.2 us at the 10 ns shift clock.
 7.3 Shift timing
 ----------------
 
-Setup in shift mode is met, flat over both levels (top-route-5, with
-bank-route-5). Hold is not. Sign-off's hold misses of -31.7 ps at SS and
--50.4 ps at FF stand in every mode, shift included, and the worst at SS ends
-on a scan input (``lsu_ret1_data[148]_reg/SI``, top-route-5). The clock tree
-stage repairs hold on functional paths only, because its repair with
-``scan_en`` left free did not finish at the top. All 20 chains shifted their
-patterns through the final netlists with no bit lost or flipped in
-top-route-4 (``make scan-sim``). The shift simulation has not been run on
-top-route-5.
+Setup and hold in shift mode are met, at sign-off on the top with the
+partition's model (setup +5,970.6 ps at SS, hold +8.5 ps at FF) and flat
+over both levels (hold +25.7 ps at SS and +1.7 ps at FF; top-route-12b
+with bank-route-5). All 20 chains shift their patterns through the final
+netlists with no bit lost or flipped, in A0 (top-route-12b, ``make
+scan-sim``) and in B0 (top-b0-4, ``make scan-sim-b0``).
 
 8 Revisions A0 and B0
 =====================
@@ -633,14 +634,21 @@ differences are listed below.
      - 296 of 28,873 instances added or resized (1.03%), 33 moved (0.11%),
        25 of the resized cells clock buffers (bank-b0-1)
    * - Top
-     - not signed off (section 9)
-     - not yet run
+     - SIGNOFF PASS, setup +10.0 ps at SS, hold +8.5 ps at FF, no pin over
+       150 ps (top-route-12b); flat timing and insertion fail (section 9)
+     - SIGNOFF OPEN: setup -4.4 ps at SS on 1 endpoint, hold +3.8 ps at
+       FF with 10 ps of uncertainty, 275 pins over 100 ps at SS
+       (top-b0-4)
+   * - Top changes
+     - none
+     - 684 of 50,830 instances added or resized (1.35%), 88 moved (0.17%)
+       (top-b0-4)
 
-The B0 rules are an SDC of their own read after each mode's SDC. The
-partition's B0 keeps A0's die area (19,019.9 um2) and passed sign-off's
-equivalence and frozen-design checks (bank-b0-1). The top has no B0
-constraint file yet. On the top's current views, B0 would need 3,990 of
-45,176 instances (8.83%) touched against the 5% limit (top-route-5).
+The B0 rules are an SDC of their own read after each mode's SDC
+(``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
+and pass sign-off's equivalence and frozen-design checks (bank-b0-1,
+top-b0-4). On top-route-12b, B0's rules flag 651 of 50,829 instances
+(1.28%) for repair (``make check-b0``).
 
 9 Known limitations
 ===================
@@ -648,14 +656,12 @@ constraint file yet. On the top's current views, B0 would need 3,990 of
 9.1 Sign-off state
 ------------------
 
-The top level is not signed off. Its last full sign-off (top-route-10,
-commit 85efee6) read SIGNOFF FAIL with 27 groups passed, DRC, LVS,
-crossings, clocks, levels, power and the drop analysis among them. The
-newest database, top-route-12 (the flow of commit baea614, with repair on
-global-route parasitics), has had a timing sign-off only; its figures are
-listed below, with the run of each.
+The top level's A0 reads SIGNOFF PASS (top-route-12b, the flow of commit
+32dfe5b, full sign-off with 29 groups passed). Its B0 reads SIGNOFF OPEN
+(top-b0-4). Two of the project's own checks fail on A0, and B0 misses two
+sign-off items; each is listed below with its run.
 
-.. list-table:: Open sign-off items of the top
+.. list-table:: Open items of the top
    :header-rows: 1
    :widths: 22 48 14 16
 
@@ -663,53 +669,54 @@ listed below, with the run of each.
      - Figure
      - Limit
      - Run
-   * - Setup, SS, capture
-     - -6.4 ps, ``rst_n`` to ``g_bank_rst[3].u_rst.u_reg/D``, 2 of
-       18,717 endpoints; every other setup and every hold item met
-       (top-route-11b met this one too, +3.5 ps, on other routing)
+   * - Flat timing of both levels, A0
+     - setup -32.3 ps at SS in func and capture (115 endpoints): the fill
+       data into ``u_bank0`` and the partitions' return outputs into the
+       top's return registers; hold met in every mode at SS and FF; shift
+       setup met. Sign-off times the top with the partition's model, which
+       is optimistic at its boundary: its setup checks are written for a
+       0 ps input edge, and its output arcs leave out the resistance of the
+       partition's own wire from its output buffers to its pins
      - 0
-     - top-route-12
-   * - Transition
-     - 12 pins over at SS (worst 169.8 ps), 6 at TT, 7 at FF: 8 ``SE``
-       pins of the L2 request slots' clock-gate copies on the ``scan_en``
-       tree and 4 repeater inputs (top-route-10: 293 at SS)
-     - 150 ps
-     - top-route-12
-   * - Flat timing of both levels
-     - setup -44.8 ps at SS in func (118 endpoints) and capture (120),
-       into ``u_bank0``'s fill registers (top-route-10: -36.2 ps); hold
-       met in every mode at SS and FF; shift setup met
-     - 0
-     - top-route-12, bank-route-5
-   * - Clock insertion (the design review, finding R8)
-     - 495.5 to 608.6 ps (629 partition sinks over); 113.1 ps across
-       levels, 63.4 ps inside each partition (top-route-10: up to 595.8
-       ps, 98.6 ps across levels)
+     - top-route-12b, bank-route-5
+   * - Clock insertion (the design review, finding R8), A0
+     - 495.6 to 608.6 ps (629 partition sinks over); 113.0 ps across
+       levels, 63.4 ps inside each partition
      - 590 ps, 100 ps, 80 ps
-     - top-route-12
-   * - B0 of the top
-     - routed on top-route-10 (2.61% of instances added or resized,
-       0.45% moved); full sign-off fails slack (setup -56.6 ps, hold
-       -3.6 ps), transition (1,267 pins over 100 ps at SS) and levels
-     - 5%, 1%; 0; 100 ps
-     - top-b0-3
+     - top-route-12b
+   * - B0 setup, SS
+     - -4.4 ps on 1 endpoint in the prefetcher; every hold item met with
+       10 ps of uncertainty
+     - 0
+     - top-b0-4
+   * - B0 transition
+     - 275 pins over at SS (worst 210.8 ps), 102 at TT, 74 at FF
+     - 100 ps
+     - top-b0-4
+   * - Flat timing of both levels, B0
+     - setup -32.7 ps at SS (91 endpoints); hold -3.1 ps at FF on 2
+       endpoints inside ``u_bank3``
+     - 0
+     - top-b0-4, bank-b0-1
 
 9.2 Other open items
 --------------------
 
 The items below are open as well.
 
-- The top's timing ECO runs on the routed database and only swaps cells in
-  place and adds hold and clock buffers: two ECOs that routed slow nets
-  again made them longer (top-route-8 and top-route-9). Slow nets are
-  repaired at global route instead (top-route-12), in sessions that start
-  again from a saved database when the router stops with GRT-0183.
+- Slow nets are repaired at global route (top-route-12), in sessions that
+  start again from a saved database when the router stops with GRT-0183;
+  the ECO on the routed database sizes the drivers of the few nets left
+  and cuts one net's slow loads with a repeater (top-route-12b). Two
+  earlier ECOs that routed many slow nets again made them longer
+  (top-route-8 and top-route-9).
 - The repair at global route leaves ``scan_en`` under case analysis, so
-  its tree keeps the placement stage's repair (the 8 ``SE`` pins above).
-- The top's B0 has been made on top-route-10 only, an A0 database with 293
-  slow pins; B0 on top-route-12 has not been run. The B0 count script does
-  not model the B0 transition limit in repair.
-- The hand-off views of A0 and B0 and release 1.0 are not done (section 10).
+  the ECO mends that tree's slow loads (top-route-12b).
+- The B0 edit of the top adds no repeaters and has no setup repair of its
+  own; the B0 count script does not model the B0 transition limit in
+  repair.
+- Release 1.0 is not done: the top's B0 is not signed off, and A0's flat
+  timing and insertion fail.
 - Partition mutant 100 and top mutants 98 and 109 survive, each argued
   equivalent in the design review (findings F11, F9 and F8; runs
   h_mut_so_bank and h_mut_so_top).
@@ -722,15 +729,12 @@ The items below are open as well.
 
 The items below have no figure yet.
 
-- Sign-off's power, drop, DRC, LVS and gate simulation on top-route-12
-  (they ran and passed on top-route-10). Scan shift passes on top-route-11's
-  and top-route-12's netlists (20 chains, 18,218 bits compared, none wrong).
 - The four-state reset simulation on the top's netlist. It passes on the RTL
   of both levels and on the partition's netlist (bank-route-3).
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
-- The top's B0 with the project's own scripts (flat timing, insertion,
-  scan shift, reset); its sign-off figures are in top-b0-3's record.
+- The four-state reset simulation on the B0 netlists, and a gate-level
+  reset simulation of the top in either revision.
 
 10 Hand-off files
 =================
@@ -752,26 +756,28 @@ File                     Contents
 ``l1d_top_func.sdc``     constraints of func mode
 ``l1d_top_capture.sdc``  constraints of capture mode
 ``l1d_top_shift.sdc``    constraints of shift mode
+``signoff_summary.txt``  verdict and figures of the revision's sign-off
 ``MANIFEST``             SHA-256 of every file above
 ======================== =================================================
 
 Each timing model is written in a session of its own with only its corner
 loaded. Each SDC sources the sign-off command's helper (``sdc.tcl``) to pick
 the register clock pin that the port delays refer to, so a timer without the
-helper needs that reference pin named in its place. The sign-off summary is
-not written by ``make handoff``. It comes from ``make signoff`` (its
-summary.txt) and must be delivered with the views.
+helper needs that reference pin named in its place. ``make handoff`` also
+writes ``signoff_summary.txt``, the verdict and figures of the revision's
+sign-off run, and fails without that run's report. ``make handoff
+REVISION=B0`` writes the B0 views to build/handoff/l1d_top_b0, with the B0
+rules appended to each mode's SDC.
 
 The state of each revision is given below.
 
 ======== ===================================================================
 Revision Hand-off state
 ======== ===================================================================
-A0       Not done. ``make handoff`` ran once on top-route-4's views, a top
-         that is not signed off, and its manifest is in that run's record.
-         The views of top-route-5 carry no hold ECO and have not been
-         handed off.
-B0       Not done. The partition's B0 views exist (bank-b0-1), and the
-         top's B0 has not been run. Its hand-off will need the B0 rules with
-         each mode's SDC.
+A0       Written for both levels from the signed-off databases
+         (top-route-12b, bank-route-5); each summary says PASS. The
+         manifests are in runs/top-route-12b.rst.
+B0       Written for both levels (top-b0-4, bank-b0-1's database); the
+         partition's summary says PASS, the top's OPEN (section 9). The
+         manifests are in runs/top-b0-4.rst.
 ======== ===================================================================

@@ -300,3 +300,23 @@ record of each run follows the table, in a file of its own.
      - 0 (router)
      - 12 pins over 150 ps (from 293); flat setup -44.8; insertion 608.6, 113.1 across levels; scan-sim passes; record runs/top-route-12.rst
      - baea614
+   * - top-route-12b
+     - l1d_top
+     - top-route-12's routing, ECO with slow drivers sized and a 15 ps setup margin, GDS, full sign-off
+     - +10.0 (sign-off, func and capture at SS)
+     - 0
+     - +8.5 at FF (sign-off, every mode)
+     - 0
+     - 0 (sign-off drc and router)
+     - SIGNOFF PASS (29 passed); no pin over 150 ps; flat setup -32.3; insertion 608.6, 113.0 across levels; scan-sim passes; record runs/top-route-12b.rst
+     - 32dfe5b
+   * - top-b0-4
+     - l1d_top
+     - B0 ECO on top-route-12b (two rounds), GDS, full sign-off of l1d_top_b0
+     - -4.4 at SS (sign-off, 1 endpoint)
+     - -4.4
+     - +3.8 at FF with 10 ps of uncertainty (sign-off)
+     - 0
+     - 0 (sign-off drc and router)
+     - SIGNOFF OPEN (28 passed; slack, electrical open); 275 pins over 100 ps at SS; 1.35% changed, 0.17% moved; scan-sim-b0 passes; record runs/top-b0-4.rst
+     - 32dfe5b

@@ -32,16 +32,34 @@ l1d_bank_b0,wire_length_um,272501
 l1d_top,bench_hit_bytes_per_cycle,128
 l1d_top,bench_hit_latency_cycles,7
 l1d_top,bench_prefetch_under_load_pct,63
-l1d_top,cell_area_um2,7358.39
+l1d_top,cell_area_um2,7630.81
 l1d_top,core_area_um2,154509
 l1d_top,die_area_um2,158506
 l1d_top,excepted_endpoints,84
 l1d_top,exceptions,12
-l1d_top,hold_slack_ns,-0.043908
+l1d_top,hold_slack_ns,0.008531
 l1d_top,max_delays_ns,0.943
 l1d_top,period_ns,0.943
-l1d_top,power_mw,371.273
-l1d_top,setup_slack_ns,-0.087186
+l1d_top,power_mw,371.821
+l1d_top,setup_slack_ns,0.010049
 l1d_top,synth_cells,27138
 l1d_top,timed_endpoints,59555
-l1d_top,wire_length_um,1.03193e+06
+l1d_top,wire_length_um,1.03384e+06
+l1d_top_b0,b0_changed_pct,1.34569
+l1d_top_b0,b0_moved_pct,0.17313
+l1d_top_b0,bench_hit_bytes_per_cycle,128
+l1d_top_b0,bench_hit_latency_cycles,7
+l1d_top_b0,bench_prefetch_under_load_pct,63
+l1d_top_b0,cell_area_um2,7635.76
+l1d_top_b0,core_area_um2,154509
+l1d_top_b0,die_area_um2,158506
+l1d_top_b0,excepted_endpoints,84
+l1d_top_b0,exceptions,12
+l1d_top_b0,hold_slack_ns,0.003761
+l1d_top_b0,max_delays_ns,0.943
+l1d_top_b0,period_ns,0.943
+l1d_top_b0,power_mw,371.179
+l1d_top_b0,setup_slack_ns,-0.004399
+l1d_top_b0,synth_cells,27138
+l1d_top_b0,timed_endpoints,59555
+l1d_top_b0,wire_length_um,1.03457e+06

@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-3): the four data SRAMs stand in two
 mirrored pairs with the sector's output registers in the channels between
 them, the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-12) is in `doc/images/l1d_top_route.png` and both placements in
+top (top-route-12b) is in `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
 and scaled to 700 pixels with ImageMagick.
@@ -60,64 +60,58 @@ checkout. A stage is redone when the content of its inputs changes.
 ## Status
 
 Figures come from the runs named, each with its commit in runs/runs.rst,
-which has the records. The newest are top-route-12 (the top's global
-route with repair on its own routes, then routing, ECO and a timing
-sign-off, commit baea614's flow; runs/top-route-12.rst), top-route-11b
-(the ECO's hold chain on top-route-7's routing; runs/top-route-11b.rst),
-top-b0-3 (the top's B0 on top-route-10, routed and signed off in full;
-runs/top-b0-3.rst) and top-route-10's full sign-off (folder so_top10,
-85efee6); the bench and mutant runs are at c43e4f8. Only `SIGNOFF PASS`
-is signed off.
+which has the records. The newest are top-route-12b (the ECO of commit
+32dfe5b on top-route-12's routing, signed off in full;
+runs/top-route-12b.rst), top-b0-4 (the top's B0 on top-route-12b;
+runs/top-b0-4.rst) and the B0 partition's sign-off on the GDS that the B0
+top merges (folder build/signoff/l1d_bank_b0, this session); the bench and
+mutant runs are at c43e4f8. Only `SIGNOFF PASS` is signed off.
 
 The partition is signed off: `signoff run signoff/l1d_bank.toml` reads
 SIGNOFF PASS on bank-route-5 (28 passed). Its revision B0, made by `make b0
 LEVEL=l1d_bank` from bank-route-5's routed database, reads SIGNOFF PASS on
 signoff/l1d_bank_b0.toml (29 passed; 296 instances added or resized, 1.03%,
-33 moved, 0.11%; runs/bank-b0-1.rst).
+33 moved, 0.11%; runs/bank-b0-1.rst), again on the GDS that the B0 top
+merges (recorded in runs/signoff.csv).
 
-The top is not signed off. top-route-12, whose global-route stage and the
-stages after it are this commit's flow, run on top-route-7's tree database,
-repairs slew and timing on its global routes
-(178 slow pins there before, none after) and reaches 12 pins over 150 ps
-of slew at SS after routing and the ECO (293 in top-route-10 and -11).
-Its timing sign-off (`--only timing`) passes 53 of 54 slack items, every hold item among them,
-and misses setup in capture at SS by 6.4 ps on rst_n to the easternmost
-reset register, g_bank_rst[3] (2 endpoints), the path that top-route-10
-missed by 10.0 ps. The 12 slow pins are 8 SE pins of the L2 request
-slots' clock-gate copies on the scan_en tree (up to 159.5 ps), which repair
-at global route passes by because case analysis holds scan_en, and 4
-repeater inputs (up to 169.8 ps). Its clocks, sdc, constrained and exceptions
-groups pass (port skew 39.5 ps). Scan shift passes on its netlist (20
-chains). Its full sign-off was not run.
+The top reads SIGNOFF PASS: `signoff run signoff/l1d_top.toml` on
+top-route-12b passes 29 groups, with setup +10.0 ps at SS, hold +8.5 ps at
+FF in every mode, no pin over 150 ps (worst 146.0 ps), port skew 39.5 ps,
+DRC and LVS clean, 371.8 mW on the workload and 1.11% IR drop. Its ECO
+sizes up the drivers of slow nets and cuts only the slow loads of a net
+that no size mends (12 slow pins on top-route-12 before), with a 15 ps
+setup margin that covers the 9 ps by which sign-off read the capture
+mode's reset path worse than the ECO. Scan shift passes on its netlist
+(20 chains, 18,218 bits).
 
-top-route-11b (the ECO alone, again on top-route-7's routing, with the hold
-chain's step taken from the buffer's 11.5 ps at FF) passes every setup and
-hold item at timing sign-off (setup +3.5 ps, hold +5.8 ps) with 293 slow
-pins; top-route-10's full sign-off (27 groups passing, drc, lvs, clocks
-with port skew 38.6 ps, crossings, levels, power 371.3 mW and ir among
-them) stays the last full run of the top.
+Revision A0 is still not closed as a whole: two of the project's own
+checks fail on it. Flat timing of both levels (`make check-flat`) misses
+setup at SS by 32.3 ps in func and capture (115 endpoints: the fill data
+into u_bank0 and the partitions' return outputs into the top's return
+registers; top-route-12: -44.8 ps); hold is met in every mode. The
+partition's timing model is optimistic at its boundary: its setup checks
+are written for a 0 ps input edge where the top gives up to 111 ps, and
+its output arcs leave out the resistance of the partition's own wire from
+its output buffers to its pins (2.5 kohm on ret_data[43]). Sign-off times
+the top with that model, so it passes what flat timing does not; the cause
+lies in the partition (runs/top-route-12b.rst). Insertion (`make
+check-insertion`) runs 495.6 to 608.6 ps against 590 ps (629 partition
+sinks over) with 113.0 ps of skew across levels (limit 100 ps) and 63.4 ps
+inside each partition.
 
-Flat timing of both levels (`make check-flat`) meets hold in every mode
-at SS and FF and misses setup at SS in func and capture on the fill data
-into u_bank0's registers, which the partition's timing model passes:
--44.8 ps on top-route-12, -36.2 ps on top-route-10. Insertion (`make
-check-insertion`) on top-route-12 runs 495.5 to 608.6 ps against 590 ps
-(629 partition sinks over) with 113.1 ps of skew across levels (limit
-100 ps) and 63.4 ps inside each partition; top-route-10 read up to 595.8
-ps and 98.6 ps across levels. top-route-12 clocks the partitions about
-10 ps later than top-route-10.
-
-B0 of the top on top-route-10 (`make b0 LEVEL=l1d_top`, top-b0-2 and
-top-b0-3): both rounds route to 0 violations (the second round's
-upper-layer global route may now end with overflow, which detailed
-routing clears); 2.61% of the instances are added or resized (limit 5%)
-and 0.45% moved (limit 1%). Its full sign-off reads SIGNOFF FAIL with 27
-groups passing (drc, lvs, frozen, goals, clocks with port skew 40.5 ps,
-power, ir and the rest) and fails slack (setup -56.6 ps at SS on the fill
-data into u_bank0, hold -3.6 ps at FF on scan_in into u_bank0), electrical
-(1,267 pins over 100 ps at SS), levels (the merged B0 partition GDS is a
-rebuild that no run of its own has judged) and record. Its A0 start has
-the 293 slow pins that top-route-12 removes; B0 belongs on such a start.
+The top's B0 (`make b0 LEVEL=l1d_top`, two rounds on top-route-12b;
+top-b0-4) reads SIGNOFF OPEN on signoff/l1d_top_b0.toml: 28 groups pass
+(frozen, levels on the B0 partition's own passing run, drc, lvs, clocks
+with port skew 38.5 ps, goals with 1.35% of the instances added or resized
+and 0.17% moved, and the rest), and two stay open under their pending rows:
+setup at SS misses by 4.4 ps on one endpoint in the prefetcher (every hold
+item with 10 ps of uncertainty is met, +3.8 ps at FF), and 275 pins at SS
+are over the B0 limit of 100 ps (2,535 on its A0 start; top-b0-3 on
+top-route-10: 1,267 and -56.6 ps). Flat timing of the B0 hierarchy (`make
+check-flat-b0`) misses setup by 32.7 ps at SS and hold by 3.1 ps at FF (2
+endpoints in u_bank3); its insertion (`make check-insertion-b0`) runs to
+594.7 ps (9 partition sinks over 590 ps) with 96.2 ps across levels and
+49.0 ps inside each partition.
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -136,25 +130,26 @@ select taken from the top's own grants.
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | bank-route-5; top: h_mut_so_top |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-5 (as bank-route-3) |
 | Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-5 |
-| Setup / hold, l1d_top | at least 0 | top-route-12 (timing sign-off): every hold item met; setup met in func and shift at every corner, -6.4 ps at SS in capture (rst_n to g_bank_rst[3], 2 endpoints). top-route-11b (timing sign-off): every setup and hold item met (+3.5 ps, +5.8 ps) | top-route-12 (baea614's flow); top-route-11b (9f2067f) |
+| Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +10.0 ps at SS (fill_data[43] into u_bank0), hold +8.5 ps at FF | top-route-12b (full sign-off, 32dfe5b's flow) |
 | Maximum transition, l1d_bank | 150 ps | no pin over | bank-route-3 |
-| Maximum transition, l1d_top | 150 ps | fails: 12 pins over at SS, 6 at TT, 7 at FF, worst 169.8 ps (top-route-10 and -11: 293 at SS, worst 358.7 ps) | top-route-12 (timing sign-off) |
+| Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF; worst 146.0 ps at SS (top-route-12: 12 pins over) | top-route-12b (full sign-off) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | top-route-12: 495.5 to 608.6 ps flat at SS (629 partition sinks over 590 ps), 113.1 ps across levels, 63.4 ps inside each partition; top-route-10: up to 595.8 ps, 98.6 ps across levels | `make check-insertion` on top-route-12 and top-route-10 |
-| Top tree | | flow: 463.6 to 533.7 ps, mean 503.1 ps, skew 70.1 ps (top-route-12); flat on top-route-10: top registers 497.2 to 574.2 ps, skew 77.1 ps; sign-off port skew 39.5 ps on top-route-12 (limit 47.15 ps) | top-route-12; top-route-10 |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 495.6 to 608.6 ps flat at SS (629 partition sinks over 590 ps), 113.0 ps across levels, 63.4 ps inside each partition | `make check-insertion` on top-route-12b |
+| Top tree | | flow: 463.6 to 533.8 ps, mean 503.1 ps, skew 70.1 ps; sign-off port skew 39.5 ps (limit 47.15 ps), clock slew 44.5 ps | top-route-12b |
 | IR drop, partition share | 1% | 0.52% | bank-route-3 |
-| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um (top-route-1: 3.29%) | top-route-4 |
-| SLVT share | at most 28% | 4.49% bank, 3.80% top | `make check-shares`, bank-route-4, top-route-4 |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 5.77% bank, 5.11% top (4,784 buffers, the ECO's 1,097 with them) | `make check-shares`, bank-route-4, top-route-4 |
+| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-12b (full sign-off) |
+| SLVT share | at most 28% | 4.49% bank, 7.18% top (3,652 of 50,829 cells) | `make check-shares`, bank-route-4, top-route-12b |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 5.77% bank, 4.26% top (4,455 buffers, 324.8 of 7,630.8 um2) | `make check-shares`, bank-route-4, top-route-12b |
 | Partition utilization | 53% at start | 52.4% at floorplan, 58.4% routed | bank-place-2, bank-route-3 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no net above M6 in the partition; the top's clock tree above its leaves on M5 to M7 | bank-route-3, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
-| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-10 (so_top10) |
-| Equivalence, gate simulation | pass | pass at both levels | bank-route-4, top-route-4 |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong) | `make scan-sim`, bank-route-4; top-route-11 and top-route-12 |
+| DRC, LVS, l1d_top | clean | pass, 0 router violations, 0 open nets | top-route-12b (full sign-off) |
+| Equivalence, gate simulation | pass | pass at both levels | bank-route-4; top-route-12b (full sign-off) |
+| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong), in A0 and in B0 of both levels | `make scan-sim`, bank-route-4, top-route-12b; `make scan-sim-b0` on bank-b0-1 and top-b0-4 |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's netlist | `make reset-sim`; `make reset-sim-gates` on bank-route-3 |
-| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -44.8 ps at SS in func and capture (fill data into u_bank0; top-route-10: -36.2 ps); hold met at SS (+25.7 ps) and FF (+1.4 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-12 |
-| B0 counts (R10) | at most 5% of instances | 0.89% bank (256 of 28,871); top 3.01% (1,463 of 48,685) | `make check-b0`, bank-route-4, top-route-7 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -32.3 ps at SS in func and capture (115 endpoints; top-route-12: -44.8 ps); hold met at SS (+25.7 ps) and FF (+1.7 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-12b |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.28% top (651 of 50,829); as made by B0: bank 1.03% changed, 0.11% moved; top 1.35% changed, 0.17% moved | `make check-b0`, bank-route-4, top-route-12b; sign-off goals of bank-b0-1 and top-b0-4 |
+| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | setup -4.4 ps at SS (1 endpoint), hold +3.8 ps at FF; 275 pins over 100 ps at SS; flat setup -32.7 ps, flat hold -3.1 ps at FF; insertion to 594.7 ps, 96.2 ps across levels | top-b0-4 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-4 (the same outline in top-route-5) |
 
 ## Open items
@@ -189,28 +184,40 @@ save their database and start again (top-route-12: no slow pin at global
 route, 12 after routing instead of 293); the top's B0 second round, which
 now routes (top-b0-3).
 
+Also closed this session: the top's last sign-off misses, by the ECO on
+top-route-12's routing (top-route-12b: SIGNOFF PASS, every slack and
+electrical item met); the B0 partition's sign-off on the GDS that the B0
+top merges; B0 of the top on a closed A0 database (top-b0-4); B0 flat
+timing, insertion and scan targets (`make check-flat-b0`,
+`check-insertion-b0`, `scan-sim-b0`), B0 steps in `make signoff`, and the
+sign-off summary in each hand-off.
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- l1d_top is not signed off. top-route-12 (timing sign-off) misses setup in
-  capture by 6.4 ps on rst_n to g_bank_rst[3] and has 12 slow pins; its
-  full sign-off and `make signoff --record` were not run. In capture mode
-  that reset path runs in one cycle from the west-edge rst_n port to the
-  east end of the die; top-route-11b met it (+3.5 ps) on other routing.
-- Slew at the top: 12 pins over 150 ps at SS (top-route-12). 8 are the
-  scan_en tree's SE pins on the L2 request slots' gate copies: the repair
-  at global route leaves scan_en under case analysis, as the placement
-  stage does not; lifting the case for that repair, as placement does, is
-  the next change. 4 are repeater inputs whose routed wire outgrew the
-  repair's 30% margin.
+- Revision A0 is not closed as a whole: flat timing misses setup by 32.3
+  ps at SS and insertion runs to 608.6 ps with 113.0 ps across levels
+  (top-route-12b), both below. Both need the partition built again: buffers
+  at its pins with the top's edges and loads as its boundary conditions,
+  which makes its model agree with flat timing, and a shorter tree from its
+  clock pin (185 to 245 ps inside now). The top would then be built again
+  on the new views.
+- Flat setup -32.3 ps at SS into u_bank0's fill registers and from the
+  partitions' return outputs (top-route-12b; -44.8 ps on top-route-12),
+  which sign-off, timing the top with the partition's model, passes.
 - R8: insertion up to 608.6 ps against 590 ps on 629 partition sinks and
-  113.1 ps of skew across levels (top-route-12; top-route-10: 595.8 ps,
-  98.6 ps); inside the partitions 63.4 ps, within its limit.
-- Flat setup -44.8 ps into u_bank0 (top-route-12; -36.2 ps on
-  top-route-10), which the partition's timing model does not show to the
-  top.
-- B0 of the top: routed on top-route-10 and signed off in full (top-b0-3,
-  SIGNOFF FAIL: slack, electrical, levels, record). B0 on top-route-12,
-  the top's B0 hand-off views and release 1.0 are not done.
+  113.0 ps of skew across levels (top-route-12b); inside the partitions 63.4
+  ps, within its limit. The partitions' clock pins are reached 330 to 360
+  ps after the root.
+- B0 of the top is not signed off (top-b0-4, SIGNOFF OPEN): setup -4.4
+  ps at SS on one endpoint and 275 pins over 100 ps at SS. The B0 edit
+  sizes drivers and routes slow nets again higher up; it adds no repeaters
+  and repairs no setup of its own. Flat timing of B0 misses setup by 32.7
+  ps and hold by 3.1 ps (u_bank3, FF).
+- `make signoff --record` from a clean checkout has not been run on this
+  commit; the sign-off runs above were made one by one from worktrees
+  whose build folders held the named databases. `signoff run --release`
+  and release 1.0 are not done: the top's B0 does not pass, and A0's own
+  checks above fail.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
@@ -227,3 +234,10 @@ every four cycles. The four-state reset simulation elaborates the RTL with
 Yosys first, because Icarus 13 cannot compile a variable index into an
 inner packed dimension. The B0 script counts hold at 10 ps of uncertainty
 from each mode's SDC and does not model the B0 transition limit in repair.
+The partition's stages before routing in the build folder are bank-route-5's,
+and their stamps predate later flow changes: a make of the partition at this
+commit placed it again (seen once, by mistake, this session; stopped at
+global route and the build folder restored), giving databases that differ
+from bank-route-5's in content though not in their reports, so a build from
+a clean checkout is not shown to reproduce bank-route-5 bit for bit. The
+same holds for the top's stages up to the tree (top-route-7's).
