@@ -320,3 +320,13 @@ record of each run follows the table, in a file of its own.
      - 0 (sign-off drc and router)
      - SIGNOFF OPEN (28 passed; slack, electrical open); 275 pins over 100 ps at SS; 1.35% changed, 0.17% moved; scan-sim-b0 passes; record runs/top-b0-4.rst
      - 32dfe5b
+   * - top-b0-5
+     - l1d_top
+     - trial: a third B0 round on top-b0-4's final database, timing sign-off only; not adopted
+     - +0.5 at SS (sign-off)
+     - 0
+     - +3.8 at FF with 10 ps of uncertainty (sign-off)
+     - 0
+     - 0 (router)
+     - 214 pins over 100 ps at SS; record runs/top-b0-5.rst
+     - 32dfe5b

@@ -211,8 +211,10 @@ Open (sign-off misses also stand in signoff/pending with their figures):
 - B0 of the top is not signed off (top-b0-4, SIGNOFF OPEN): setup -4.4
   ps at SS on one endpoint and 275 pins over 100 ps at SS. The B0 edit
   sizes drivers and routes slow nets again higher up; it adds no repeaters
-  and repairs no setup of its own. Flat timing of B0 misses setup by 32.7
-  ps and hold by 3.1 ps (u_bank3, FF).
+  and repairs no setup of its own. A third round (trial top-b0-5, not
+  adopted) met every slack item (+0.5 ps) and left 214 slow pins, so the
+  transition limit needs repeaters, not more rounds. Flat timing of B0
+  misses setup by 32.7 ps and hold by 3.1 ps (u_bank3, FF).
 - `make signoff --record` from a clean checkout has not been run on this
   commit; the sign-off runs above were made one by one from worktrees
   whose build folders held the named databases. `signoff run --release`
