@@ -64,8 +64,10 @@ which has the records. The newest are top-route-12b (the ECO of commit
 32dfe5b on top-route-12's routing, signed off in full;
 runs/top-route-12b.rst), top-b0-4 (the top's B0 on top-route-12b;
 runs/top-b0-4.rst) and the B0 partition's sign-off on the GDS that the B0
-top merges (folder build/signoff/l1d_bank_b0, this session); the bench and
-mutant runs are at c43e4f8. Only `SIGNOFF PASS` is signed off.
+top merges (run from the checkout at da0e90a, recorded in
+runs/signoff.csv); the bench and mutant runs are at c43e4f8. These figures
+were brought into this README at commit d1a9dc2. Only `SIGNOFF PASS` is
+signed off.
 
 The partition is signed off: `signoff run signoff/l1d_bank.toml` reads
 SIGNOFF PASS on bank-route-5 (28 passed). Its revision B0, made by `make b0
