@@ -40,9 +40,9 @@ when it is missing.
 | `make place LEVEL=l1d_bank` | a level from synthesis to detailed placement (stages synth, floorplan, pdn, global_place, place) |
 | `make gds LEVEL=...` | a level on to GDS: scan stitching, clock tree, global and detailed routing, fill and final views, GDS (the top merges the partitions' GDS) |
 | `make abstract LEVEL=l1d_bank` | the partition's abstract LEF and a Liberty view for each corner, each in a session of its own, from the routed database (`ABSTRACT_STAGE=4_place` for an early top) |
-| `make handoff LEVEL=...` | the hand-off views of a level in build/handoff/LEVEL: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, and a manifest of hashes |
+| `make handoff LEVEL=...` | the hand-off views of a level in build/handoff/LEVEL: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the summary of the level's sign-off run (it fails without that run's report), and a manifest of hashes |
 | `make handoff LEVEL=... REVISION=B0` | the same views of revision B0 in build/handoff/LEVEL_b0, from the builds of `make b0` and `make b0-abstract`, each mode's SDC with the B0 rules appended; it fails where `make b0` has not run |
-| `make signoff` | outside CI: both levels to GDS, `signoff run` on each, then the project's own scripts below, with a summary in build/signoff/summary.txt |
+| `make signoff` | outside CI: both levels to GDS in A0 and B0, `signoff run` on all four configurations, then the project's own scripts below (the B0 variants too), with a summary in build/signoff/summary.txt; not yet run in this form |
 | `make scan-sim LEVEL=...` | scan shift simulation of a level's final netlist through every chain (at the top, the partitions' chains too); `scan-sim-bad` cuts a link and must fail |
 | `make check-shares LEVEL=...` | SLVT share of cells, hold-buffer share of cell area and utilization; `check-shares-bad` must fail |
 | `make b0 LEVEL=...` | revision B0 by timing ECO from the level's routed A0 database: transition repair to 100 ps, hold with 10 ps of uncertainty, rerouting, final views and GDS in build/LEVEL_b0; the top times the partition's B0 views and merges its B0 GDS |
@@ -50,6 +50,7 @@ when it is missing.
 | `make check-b0 LEVEL=...` | the B0 counts on a routed database (hold with 10 ps of uncertainty, transitions over 100 ps) against 5% of its instances; `check-b0-bad` must fail |
 | `make check-flat` | flat timing of the whole hierarchy in sta from each level's final netlist and SPEF: setup at SS, hold at SS and FF, every mode; `check-flat-bad` must fail |
 | `make check-insertion` | clock insertion from the clk port to every register and SRAM clock pin, flat at SS with derate, and skew within each partition and across levels; `check-insertion-bad` must fail |
+| `make check-flat-b0`, `make check-insertion-b0`, `make scan-sim-b0 LEVEL=...` | the same checks on revision B0: both levels' B0 sign-off netlists and parasitics, each mode's SDC with the B0 rules; the B0 netlists with A0's chain lists |
 | `make reset-sim` | four-state Icarus simulation of both levels: no control output unknown after reset; `reset-sim-bad` drops a reset and must fail |
 | `make model` | the two Murphi models of the protocol and the pipeline (outside CI) |
 | `signoff run signoff/l1d_bank.toml` | the full sign-off of a level |
