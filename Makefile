@@ -108,7 +108,7 @@ place: $(B)/4_place.odb
 # redo the level above it from here (top-route-2 kept bank-route-2's
 # obstructions and failed macros:lef).
 $(B)/floorplan.sha: $(B)/1_synth.v FORCE
-	$(call stamp,$(B)/1_synth.v $(SDC) $(or_scripts) $(FLOW_DIR)/scripts/floorplan.tcl $(filter-out %/cts_settings.tcl %/scan_settings.tcl %/route_settings.tcl %/eco_settings.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(partition_views),$(PLACE_VT))
+	$(call stamp,$(B)/1_synth.v $(SDC) $(or_scripts) $(FLOW_DIR)/scripts/floorplan.tcl $(filter-out %/cts_settings.tcl %/scan_settings.tcl %/route_settings.tcl %/eco_settings.tcl %/b0_settings.tcl,$(wildcard $(LEVEL_DIR)/*.tcl)) $(partition_views),$(PLACE_VT))
 
 $(B)/2_floorplan.odb: $(B)/floorplan.sha
 	$(call or_stage,$(FLOW_DIR)/scripts/floorplan.tcl,2_floorplan)

@@ -24,7 +24,9 @@ B0_OVERLAY_SDC := $(wildcard constraints/$(LEVEL)_eco_test.sdc)
 # Each round edits the last round's routing, timed on its extraction. Each
 # DRT-1231 names one more instance whose nets are routed anew, in that round
 # and the ones after it.
-B0_ROUNDS      := 1 2
+B0_ROUNDS_l1d_bank := 1 2
+B0_ROUNDS_l1d_top  := 1 2 3
+B0_ROUNDS      := $(B0_ROUNDS_$(LEVEL))
 B0_ROUTE_TRIES := 1 2 3 4 5 6
 B0_ROUTED      := $(B0_BUILD)/6_2_b0_route_$(lastword $(B0_ROUNDS)).odb
 
@@ -60,7 +62,7 @@ b0-partition-views:
 # and fails when A0 is missing.
 $(B0_BUILD)/b0.sha: b0-partition-views FORCE
 	@test -f $(B0_START) -a -f $(B0_START_SPEF) || { echo "b0: no routed A0 database in $(B)"; exit 1; }
-	$(call stamp,$(B0_START) $(B0_START_SPEF) $(B0_MODE_SDC) $(B0_SDC) $(B0_OVERLAY_SDC) $(back_scripts) $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/keep_wires.tcl $(FLOW_DIR)/scripts/b0_edit.tcl $(FLOW_DIR)/scripts/b0_route.tcl $(b0_partition_views),$(B0_ROUNDS) $(ROUTE_THREADS))
+	$(call stamp,$(B0_START) $(B0_START_SPEF) $(B0_MODE_SDC) $(B0_SDC) $(B0_OVERLAY_SDC) $(back_scripts) $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/keep_wires.tcl $(FLOW_DIR)/scripts/b0_edit.tcl $(FLOW_DIR)/scripts/b0_route.tcl $(wildcard $(LEVEL_DIR)/b0_settings.tcl) $(b0_partition_views),$(B0_ROUNDS) $(ROUTE_THREADS))
 
 $(B0_ROUTED): $(B0_BUILD)/b0.sha
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) b0-stage

@@ -8,6 +8,32 @@
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/keep_wires.tcl
 set round $::env(B0_ROUND)
+
+# What each round does. The first rounds route nets that are slow in their
+# wires again on the upper layers and size drivers; that left 275 pins over
+# 100 ps at SS on the top (top-b0-4), on 81 nets that two rounds of upper
+# layers had not mended: placement repeaters of 10 or more loads whose far
+# loads lie 40 to 50 um away, partitions' outputs that reach their one load
+# 50 to 90 um away, and a clock tap net of 250 um. From b0_split_rounds on, a
+# net that no driver size mends gets a repeater ahead of its slow loads
+# instead, a clock net is routed again on M6 and M7 (37% less resistance per
+# micron than M5), setup is repaired by resizing, and a cell swapped to
+# another threshold voltage at the same width keeps its place and its wires.
+# A level sets these in its b0_settings.tcl; the defaults give rounds 1 and
+# 2 as they were.
+if {[file exists $::env(LEVEL_DIR)/b0_settings.tcl]} {
+  source $::env(LEVEL_DIR)/b0_settings.tcl
+}
+if {![info exists b0_upper_rounds]}  { set b0_upper_rounds {1 2} }
+if {![info exists b0_split_rounds]}  { set b0_split_rounds {} }
+if {![info exists b0_split_cell]}    { set b0_split_cell BUFx6f_ASAP7_75t_SL }
+if {![info exists b0_split_wide_cell]} { set b0_split_wide_cell BUFx10_ASAP7_75t_SL }
+if {![info exists b0_split_wide_loads]} { set b0_split_wide_loads 12 }
+if {![info exists b0_setup_margin]}  { set b0_setup_margin 10 }
+if {![info exists b0_clock_layers]}  { set b0_clock_layers {M6 M7} }
+set upper_round [expr {$round in $b0_upper_rounds}]
+set split_round [expr {$round in $b0_split_rounds}]
+
 read_db $::env(B0_INPUT)
 
 # Parasitics go in ahead of the constraints, so that the port budgets count
@@ -217,6 +243,18 @@ dict for {name entry} $clock_nets {
 }
 puts $report "[dict size $downsized] clock nets mended by smaller load buffers"
 
+# In a split round, a clock net that smaller loads do not mend is routed
+# again on M6 and M7 alone: its cells, places and loads stay.
+set clock_upper {}
+if {$split_round} {
+  dict for {name entry} $clock_nets {
+    if {![dict exists $downsized $name]} {
+      dict set clock_upper $name [sta::sta_to_db_net [lindex $entry 0]]
+    }
+  }
+  puts $report "[dict size $clock_upper] clock nets for [join $b0_clock_layers { and }]"
+}
+
 # -----------------------------------------------------------------------------
 # Nets for the upper layers
 # -----------------------------------------------------------------------------
@@ -228,6 +266,7 @@ puts $report "[dict size $downsized] clock nets mended by smaller load buffers"
 set wire_margin 25.0
 set upper {}
 dict for {name limit} $violators {
+  if {!$upper_round} { break }
   set net [pin_net $name]
   if {$net eq "" || [dict exists $downsized [get_full_name $net]]} { continue }
   set load [get_property [expr {[get_ports -quiet $name] ne "" ? [get_ports $name] : [get_pins $name]}] slew_max]
@@ -258,6 +297,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] eq "output"} {
+        # In a split round a partition, a macro or a register is not sized:
+        # its net gets a repeater.
+        if {$split_round && ([llength [family_cells [get_property [$pin instance] ref_name]]] == 0 ||
+                             [[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential])} { continue }
         dict set drivers [get_full_name [$pin instance]] [list [$pin instance] $net $limit]
       }
     }
@@ -288,12 +331,139 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts $report "[dict size $sized] drivers sized, [dict size $unfixed] beyond their family's largest cell"
 
-# A net that no driver size mends goes to the upper layers too
+# A net that no driver size mends goes to the upper layers too, in an upper
+# round (for a partition's output this takes the partition's first output
+# net, not the slow one: a known fault of rounds 1 and 2, kept so that they
+# rebuild as they ran)
 dict for {name inst} $unfixed {
+  if {!$upper_round} { break }
   set net [get_nets -quiet -of_objects [output_pin $inst]]
   if {$net ne ""} {
     dict set upper [get_full_name $net] [sta::sta_to_db_net $net]
   }
+}
+
+# -----------------------------------------------------------------------------
+# Repeaters
+# -----------------------------------------------------------------------------
+
+# In a split round, each signal net still over the target after sizing gets
+# one repeater that drives its slow loads. It stands on the line from the
+# driver to the centre of those loads: halfway where the wire makes the
+# loads slow, and at a sixth of the way where the driver's own edge is
+# over the target (a partition's output, a register), so that the driver
+# sees a short wire. A net of many slow loads gets the wider cell.
+proc pin_point {pin} {
+  set dbpin [sta::sta_to_db_pin $pin]
+  if {$dbpin ne "NULL"} {
+    lassign [$dbpin getAvgXY] ok x y
+    if {!$ok} { lassign [[$dbpin getInst] getLocation] x y }
+    return [list $x $y]
+  }
+  set box [[sta::sta_to_db_port $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_count 0
+if {$split_round} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split_nets {}
+  dict for {name limit} [dict merge [slew_violators fast] [slew_violators slow]] {
+    set net [pin_net $name]
+    if {$net eq ""} { continue }
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] eq "CLOCK" || [dict exists $clock_upper [get_full_name $net]]} { continue }
+    dict set split_nets [get_full_name $net] [list $net $limit]
+  }
+  dict for {name entry} $split_nets {
+    lassign $entry net limit
+    set driver {}
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver $pin } elseif {[get_property $pin direction] eq "input"} { lappend loads $pin }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "input"} { set driver $port } else { lappend loads $port }
+    }
+    if {$driver eq {} || ![llength $loads]} {
+      puts $report "no repeater: $name (driver or loads not found)"
+      continue
+    }
+    set target [expr {$limit - $slew_margin}]
+    set slow {}
+    foreach load $loads {
+      if {[get_property $load slew_max] > $target} { lappend slow $load }
+    }
+    set driver_slew [get_property $driver slew_max]
+    if {$driver_slew > $target} {
+      # The driver's own edge is slow: every load goes behind the repeater
+      set slow $loads
+      set fraction [expr {1.0 / 6}]
+    } else {
+      set fraction 0.5
+    }
+    if {![llength $slow]} { continue }
+    lassign [pin_point $driver] dx dy
+    set sx 0.0; set sy 0.0
+    foreach load $slow {
+      lassign [pin_point $load] lx ly
+      set sx [expr {$sx + $lx}]; set sy [expr {$sy + $ly}]
+    }
+    set cx [expr {$sx / [llength $slow]}]
+    set cy [expr {$sy / [llength $slow]}]
+    set location [list [expr {($dx + ($cx - $dx) * $fraction) / $dbu}] [expr {($dy + ($cy - $dy) * $fraction) / $dbu}]]
+    set cell [expr {[llength $slow] > $b0_split_wide_loads ? $b0_split_wide_cell : $b0_split_cell}]
+    incr split_count
+    set buffer_name b0_slew_${round}_$split_count
+    insert_buffer -buffer_cell $cell -net $net -load_pins $slow -location $location \
+      -buffer_name $buffer_name -net_name b0_slew_net_${round}_$split_count
+    # On a net with one load the command names the buffer itself (RSZ-0069):
+    # the buffer is found as the new driver of the first load and renamed.
+    set load_net [get_nets -of_objects [lindex $slow 0]]
+    set buffer NULL
+    foreach pin [get_pins -quiet -of_objects $load_net] {
+      if {[get_property $pin direction] eq "output"} { set buffer [[sta::sta_to_db_pin $pin] getInst] }
+    }
+    if {$buffer eq "NULL"} { error "repeater: no driver after insert_buffer on $name" }
+    if {[$buffer getName] ne $buffer_name} { $buffer rename $buffer_name }
+    puts $report [format "repeater %s %s: %d of %d loads, driver %.1f ps, at %.0f%% of %.1f um" $buffer_name $name \
+      [llength $slow] [llength $loads] $driver_slew [expr {$fraction * 100}] \
+      [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]]
+  }
+  puts $report "$split_count repeaters added"
+}
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+# In a split round, setup is repaired to b0_setup_margin by resizing alone,
+# with the clock network held (a new master there would reroute clock nets).
+# top-b0-4's routing of its edits lost 4.5 ps on its worst path.
+if {$split_round} {
+  set held {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend held $inst
+        }
+        break
+      }
+    }
+  }
+  foreach inst $kept { $inst setPlacementStatus PLACED }
+  # The resizer wants a wire model even where nets have parasitics
+  set_stage_rc
+  repair_timing -setup -setup_margin $b0_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+  foreach inst $kept {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  foreach inst $held { $inst setDoNotTouch 0 }
+  puts $report "setup repair to $b0_setup_margin ps: [llength $held] cells on the clock network held"
+  puts $report "after setup repair: setup [worst max slow] ps at SS, hold [worst min fast] ps at FF"
 }
 
 # -----------------------------------------------------------------------------
@@ -321,12 +491,22 @@ puts $report "edited: [dict size [slew_violators slow]] pins within $guard ps of
 
 set added {}
 set resized {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend added $inst
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+    # In a split round, a swap to another threshold voltage at the same
+    # footprint keeps its place and wires: the kit draws the flavours alike
+    # but for the implant layer.
+    set old [$db findMaster [dict get $masters $name]]
+    set new [$inst getMaster]
+    if {$split_round && [$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} {
+      lappend swapped $inst
+    } else {
+      lappend resized $inst
+    }
   }
 }
 
@@ -367,6 +547,9 @@ foreach inst $resized {
   if {[$inst getLocation] ne [dict get $locations [$inst getName]]} { incr moved }
 }
 puts $report "[llength $added] cells added, [llength $resized] resized, $moved of them moved"
+if {$split_round} {
+  puts $report "[llength $swapped] cells swapped to another threshold voltage in place, wires kept"
+}
 
 # -----------------------------------------------------------------------------
 # Cut nets
@@ -411,6 +594,21 @@ if {[dict size $upper]} {
   set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 }
 puts $report "[dict size $upper] nets routed again on M5 and above"
+
+# Clock nets of a split round, on M6 and M7 alone
+if {[dict size $clock_upper]} {
+  dict for {name net} $clock_upper {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  lassign $b0_clock_layers clock_bottom clock_top
+  set_routing_layers -signal $clock_bottom-$clock_top -clock $clock_bottom-$clock_top
+  global_route -allow_congestion -congestion_iterations 50 -verbose
+  set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+}
+puts $report "[dict size $clock_upper] clock nets routed again on [join $b0_clock_layers { and }]"
 close $report
 
 write_db $out/6_1_b0_edit_$round.odb
@@ -422,4 +620,8 @@ foreach inst $resized {
   puts $handle "resized [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
 }
 dict for {name net} $upper { puts $handle "upper $name" }
+foreach inst $swapped {
+  puts $handle "swapped [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
+}
+dict for {name net} $clock_upper { puts $handle "clock_upper $name" }
 close $handle
