@@ -62,6 +62,8 @@ signoff: signoff-levels
 	$(call signoff_step,flat-timing-b0,$(LEVEL_MAKE) check-flat-b0 BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
 	$(call signoff_step,clock-insertion-b0,$(LEVEL_MAKE) check-insertion-b0 BANK_SIGNOFF=$(SIGNOFF_OUT)/l1d_bank TOP_SIGNOFF=$(SIGNOFF_OUT)/l1d_top)
 	$(call signoff_step,four-state-reset,$(LEVEL_MAKE) reset-sim)
+	$(call signoff_step,four-state-reset-gates,$(LEVEL_MAKE) reset-sim-gates RESET_NETLIST=$(SIGNOFF_OUT)/l1d_bank/layout/final.v)
+	$(call signoff_step,four-state-reset-gates-b0,$(LEVEL_MAKE) reset-sim-gates-b0 RESET_NETLIST_B0=$(SIGNOFF_OUT)/l1d_bank_b0/layout/final.v)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL " $(SIGNOFF_SUMMARY)
 

@@ -60,3 +60,12 @@ RESET_NETLIST ?= $(BUILD)/signoff/l1d_bank/layout/final.v
 reset-sim-gates:
 	@echo "reset: l1d_bank, $(RESET_NETLIST)"
 	@$(RESET_RUN) --level l1d_bank --netlist $(RESET_NETLIST) --work $(RESET_WORK)/gates
+
+# Revision B0: the same run on the B0 partition's netlist as its B0 sign-off
+# read it. The top's gate-level netlist is not simulated here, at A0 or B0.
+RESET_NETLIST_B0 ?= $(BUILD)/signoff/l1d_bank_b0/layout/final.v
+
+.PHONY: reset-sim-gates-b0
+reset-sim-gates-b0:
+	@echo "reset: l1d_bank B0, $(RESET_NETLIST_B0)"
+	@$(RESET_RUN) --level l1d_bank --netlist $(RESET_NETLIST_B0) --work $(RESET_WORK)/gates_b0
