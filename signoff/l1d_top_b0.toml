@@ -28,6 +28,15 @@ gds = "$build/l1d_top_b0/6_final.gds"
 [frozen]
 start = "$build/l1d_top/6_final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
+except = [
+  "clock_tap_286",
+  "clock_node_2_265",
+  "clock_node_2_266",
+  "clock_node_2_267",
+  "clock_node_2_268",
+  "clock_node_2_269",
+]
+reason = "resized in place by the B0 edit's fourth round, which B0 allows for clock buffers: clock_tap_286 from BUFx16f to BUFx24 in the fill sites beside it, and its five loads from BUFx12f to BUFx12, whose inputs load its 250 um net less; the net's far loads read 105 ps at SS after round 3 against the 100 ps limit. No clock cell is added, removed or moved."
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -13,10 +13,24 @@
 #     at the pin itself (u_bank1/fetch_tag[20]: 130 ps into 19.7 fF);
 #   - clock_tap_net_286, a BUFx16f driving five tree buffers over 250 um on
 #     M5 and above: 53 ps at the driver, 116 ps at the far load.
-# A third round gives such nets a repeater (a clock net instead goes to M6
-# and M7, whose resistance per micron is 37% under M5's, since B0 adds no
-# clock cell), and repairs setup to 10 ps by resizing: top-b0-4 lost 4.5 ps
-# on its worst path to the routing of round 2's edits.
+# Rounds 3 and 4 give such nets a repeater instead: among the slow loads
+# where there are four or more (a BUFx10 for more than seven), near the
+# driver where a slow driver has a few, halfway otherwise. They size drivers
+# by threshold voltage alone, which keeps the wires, route a slow clock net
+# again on M6 and M7 (37% less resistance per micron than M5) with smaller
+# load buffers where they mend it, and repair setup to 10 ps by resizing.
+# Round 4 repairs setup on the wires that round 3 routed (a round times its
+# new repeaters' nets without wires: top-b0-6's first trial lost 14 ps on a
+# path through one), adds a repeater only on nets with 25 ps of setup slack,
+# and may give a slow clock net's driver the next larger cell where it fits
+# at its own origin (clock_tap_net_286: 105 ps at the far load after round
+# 3 on M6 and M7). The second trial of top-b0-6 also routed the nets that
+# round 3 cut for slew on M5 and above: their setup fell to -39.1 ps and 142
+# pins stayed slow, against -3.9 ps and 43 pins without, so that was dropped.
 set b0_upper_rounds {1 2}
-set b0_split_rounds {3}
+set b0_split_rounds {3 4}
+set b0_setup_rounds {3 4}
 set b0_setup_margin 10
+set b0_split_wide_loads 7
+set b0_split_setup_room {4 25}
+set b0_clock_driver_rounds {4}

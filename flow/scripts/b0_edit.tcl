@@ -14,11 +14,13 @@ set round $::env(B0_ROUND)
 # 100 ps at SS on the top (top-b0-4), on 81 nets that two rounds of upper
 # layers had not mended: placement repeaters of 10 or more loads whose far
 # loads lie 40 to 50 um away, partitions' outputs that reach their one load
-# 50 to 90 um away, and a clock tap net of 250 um. From b0_split_rounds on, a
-# net that no driver size mends gets a repeater ahead of its slow loads
-# instead, a clock net is routed again on M6 and M7 (37% less resistance per
-# micron than M5), setup is repaired by resizing, and a cell swapped to
-# another threshold voltage at the same width keeps its place and its wires.
+# 50 to 90 um away, and a clock tap net of 250 um. In b0_split_rounds, a net
+# that no threshold-voltage swap of its driver mends gets a repeater ahead of
+# its slow loads, and a slow clock net is routed again on M6 and M7 (37%
+# less resistance per micron than M5), with smaller load buffers where they
+# mend it. In b0_setup_rounds setup is repaired by resizing. In either, a
+# cell swapped to another threshold voltage at the same width keeps its
+# place and its wires.
 # A level sets these in its b0_settings.tcl; the defaults give rounds 1 and
 # 2 as they were.
 if {[file exists $::env(LEVEL_DIR)/b0_settings.tcl]} {
@@ -31,8 +33,18 @@ if {![info exists b0_split_wide_cell]} { set b0_split_wide_cell BUFx10_ASAP7_75t
 if {![info exists b0_split_wide_loads]} { set b0_split_wide_loads 12 }
 if {![info exists b0_setup_margin]}  { set b0_setup_margin 10 }
 if {![info exists b0_clock_layers]}  { set b0_clock_layers {M6 M7} }
+if {![info exists b0_split_spread_loads]} { set b0_split_spread_loads 4 }
+if {![info exists b0_split_setup_room]} { set b0_split_setup_room {} }
+if {![info exists b0_setup_rounds]}  { set b0_setup_rounds $b0_split_rounds }
 set upper_round [expr {$round in $b0_upper_rounds}]
 set split_round [expr {$round in $b0_split_rounds}]
+set setup_round [expr {$round in $b0_setup_rounds}]
+# A late round is a split or a setup round: it keeps the wires of swaps,
+# sizes drivers for slew by threshold voltage alone, and leaves partitions'
+# and registers' nets to the repeaters.
+set late_round  [expr {$split_round || $setup_round}]
+if {![info exists b0_clock_driver_rounds]} { set b0_clock_driver_rounds {} }
+set clock_driver_round [expr {$round in $b0_clock_driver_rounds}]
 
 read_db $::env(B0_INPUT)
 
@@ -102,6 +114,13 @@ proc net_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+proc driver_pin {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} { return $pin }
+  }
+  return ""
 }
 
 proc output_pin {inst} {
@@ -199,6 +218,32 @@ dict for {name limit} $violators {
   }
 }
 set downsized {}
+set clock_driver_upsized {}
+# Smaller load buffers, the largest of the threshold first that brings the
+# net and the loads' own nets under the target; 1 when one did
+proc try_smaller_loads {net loads master limit} {
+  global db slew_margin
+  regexp {_(R|L|SL)$} $master -> vt
+  set width [[$db findMaster $master] getWidth]
+  set smaller {}
+  foreach cell [family_cells $master] {
+    if {[string match *_$vt $cell] && [[$db findMaster $cell] getWidth] < $width} {
+      set smaller [linsert $smaller 0 $cell]
+    }
+  }
+  foreach cell $smaller {
+    foreach inst $loads { replace_cell $inst $cell }
+    set worst [net_slew $net]
+    foreach inst $loads {
+      set worst [expr {max($worst, [net_slew [get_nets -of_objects [output_pin $inst]]])}]
+    }
+    if {$worst <= $limit - $slew_margin} {
+      return 1
+    }
+  }
+  foreach inst $loads { replace_cell $inst $master }
+  return 0
+}
 dict for {name entry} $clock_nets {
   lassign $entry net limit
   set loads {}
@@ -217,40 +262,93 @@ dict for {name entry} $clock_nets {
   close $handle
   regexp {Pin capacitance: [0-9.]+-?([0-9.]*)} $text -> pin_cap
   regexp {Wire capacitance: ([0-9.]+)} $text -> wire_cap
-  if {$pin_cap < $wire_cap} { continue }
-  regexp {_(R|L|SL)$} $master -> vt
-  set width [[$db findMaster $master] getWidth]
-  set smaller {}
-  foreach cell [family_cells $master] {
-    if {[string match *_$vt $cell] && [[$db findMaster $cell] getWidth] < $width} {
-      set smaller [linsert $smaller 0 $cell]
-    }
+  # Rounds 1 and 2 take only nets whose load is more in the buffers' inputs
+  # than in the wire. In a split round any such net is tried: on top-b0-4's
+  # third round clock_tap_net_286 had 45 fF of wire against 12 fF of
+  # inputs, and its far load read 105 ps on M6 and M7 with its five
+  # BUFx12f loads, 90 ps with BUFx8 (a larger driver would not fit its
+  # place, and a clock cell does not move).
+  if {!$late_round && $pin_cap < $wire_cap} { continue }
+  if {[try_smaller_loads $net $loads $master $limit]} {
+    dict set downsized $name $loads
+    continue
   }
-  foreach cell $smaller {
-    foreach inst $loads { replace_cell $inst $cell }
-    set worst [net_slew $net]
-    foreach inst $loads {
-      set worst [expr {max($worst, [net_slew [get_nets -of_objects [output_pin $inst]]])}]
+  # In a round of b0_clock_driver_rounds, the net's driver, a buffer of the
+  # tree, may take the next larger cells of its threshold where the wider
+  # cell fits at the same origin: the cell keeps its place, and the sites it
+  # grows into hold only fill, which comes back in the finishing stage. On
+  # top-b0-6's third round, clock_tap_net_286 (BUFx16f, 45 fF of wire over
+  # 250 um on M6 and M7) read 105 ps at its far load; a BUFx24 and BUFx10
+  # loads read 93 ps and below on those wires.
+  if {!$clock_driver_round} { continue }
+  set driver [driver_pin $net]
+  if {$driver eq ""} { continue }
+  set driver_inst [$driver instance]
+  set driver_db [sta::sta_to_db_inst $driver_inst]
+  set driver_master [get_property $driver_inst ref_name]
+  if {![string match BUF* $driver_master]} { continue }
+  regexp {_(R|L|SL)$} $driver_master -> driver_vt
+  set driver_width [[$db findMaster $driver_master] getWidth]
+  set box [$driver_db getBBox]
+  foreach cell [family_cells $driver_master] {
+    set width [[$db findMaster $cell] getWidth]
+    if {![string match *_$driver_vt $cell] || $width <= $driver_width} { continue }
+    # The wider cell's outline at the same origin must meet no other cell
+    set x0 [$box xMin]; set x1 [expr {[$box xMin] + $width}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $driver_db} { continue }
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+          [$other_box xMin] < $x1 && [$other_box xMax] > $x0} {
+        set free 0
+        break
+      }
     }
-    if {$worst <= $limit - $slew_margin} {
-      dict set downsized $name $loads
+    if {!$free} { break }
+    replace_cell $driver_inst $cell
+    set mended 0
+    # The loads as they are, then smaller alike, the largest first
+    regexp {_(R|L|SL)$} $master -> load_vt
+    set load_cells [list $master]
+    foreach c [lreverse [family_cells $master]] {
+      if {[string match *_$load_vt $c] && [[$db findMaster $c] getWidth] < [[$db findMaster $master] getWidth]} {
+        lappend load_cells $c
+      }
+    }
+    foreach load_cell $load_cells {
+      foreach inst $loads { replace_cell $inst $load_cell }
+      set worst [net_slew $net]
+      foreach inst $loads {
+        set worst [expr {max($worst, [net_slew [get_nets -of_objects [output_pin $inst]]])}]
+      }
+      if {$worst <= $limit - $slew_margin} {
+        set mended 1
+        break
+      }
+    }
+    if {$mended} {
+      dict set downsized $name [concat $loads [list $driver_inst]]
+      dict set clock_driver_upsized $name "$driver_master [get_property $driver_inst ref_name]"
       break
     }
+    foreach inst $loads { replace_cell $inst $master }
   }
   if {![dict exists $downsized $name]} {
-    foreach inst $loads { replace_cell $inst $master }
+    replace_cell $driver_inst $driver_master
   }
 }
 puts $report "[dict size $downsized] clock nets mended by smaller load buffers"
+dict for {name change} $clock_driver_upsized {
+  puts $report "clock net $name: driver [lindex $change 0] to [lindex $change 1]"
+}
 
 # In a split round, a clock net that smaller loads do not mend is routed
 # again on M6 and M7 alone: its cells, places and loads stay.
 set clock_upper {}
-if {$split_round} {
+if {$late_round} {
   dict for {name entry} $clock_nets {
-    if {![dict exists $downsized $name]} {
-      dict set clock_upper $name [sta::sta_to_db_net [lindex $entry 0]]
-    }
+    dict set clock_upper $name [sta::sta_to_db_net [lindex $entry 0]]
   }
   puts $report "[dict size $clock_upper] clock nets for [join $b0_clock_layers { and }]"
 }
@@ -299,7 +397,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       if {[get_property $pin direction] eq "output"} {
         # In a split round a partition, a macro or a register is not sized:
         # its net gets a repeater.
-        if {$split_round && ([llength [family_cells [get_property [$pin instance] ref_name]]] == 0 ||
+        if {$late_round && ([llength [family_cells [get_property [$pin instance] ref_name]]] == 0 ||
                              [[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential])} { continue }
         dict set drivers [get_full_name [$pin instance]] [list [$pin instance] $net $limit]
       }
@@ -313,6 +411,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set cells [family_cells $original]
     set fixed 0
     foreach cell [lrange $cells [expr {[lsearch -exact $cells $original] + 1}] end] {
+      # A late round swaps threshold voltage only, which keeps the cell's
+      # place and its wires: a new width cuts the net, and routed anew on
+      # the lower layers a net that the upper layers had made fast came back
+      # slow (top-b0-6's second trial: net30948, BUFx12 after round 3, 122
+      # ps at its far loads)
+      if {$late_round && [[$db findMaster $cell] getWidth] != [[$db findMaster $original] getWidth]} { continue }
       if {![replace_cell $inst $cell]} { continue }
       if {[net_slew $net] <= $limit - $slew_margin} {
         set fixed 1
@@ -397,6 +501,24 @@ if {$split_round} {
     if {$driver_slew > $target} {
       # The driver's own edge is slow: every load goes behind the repeater
       set slow $loads
+    }
+    # A net on a path within the round's setup room gets no repeater: the
+    # round times a repeater's nets without wires
+    if {[dict exists $b0_split_setup_room $round]} {
+      set room [dict get $b0_split_setup_room $round]
+      if {[get_property $driver slack_max] < $room} {
+        puts $report [format "no repeater: %s (setup slack %.1f ps at its driver, room %.1f ps)" $name [get_property $driver slack_max] $room]
+        continue
+      }
+    }
+    if {[llength $slow] >= $b0_split_spread_loads} {
+      # Many loads: the repeater among them. On top-b0-6's first trial a
+      # repeater a sixth of the way out left the far loads of ten-load nets
+      # at 107 to 137 ps.
+      set fraction 1.0
+    } elseif {$driver_slew > $target} {
+      # A few loads behind a slow driver (a partition's output): the
+      # repeater near the driver, which then sees a short wire
       set fraction [expr {1.0 / 6}]
     } else {
       set fraction 0.5
@@ -439,7 +561,7 @@ if {$split_round} {
 # In a split round, setup is repaired to b0_setup_margin by resizing alone,
 # with the clock network held (a new master there would reroute clock nets).
 # top-b0-4's routing of its edits lost 4.5 ps on its worst path.
-if {$split_round} {
+if {$setup_round} {
   set held {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -502,7 +624,7 @@ foreach inst [$block getInsts] {
     # but for the implant layer.
     set old [$db findMaster [dict get $masters $name]]
     set new [$inst getMaster]
-    if {$split_round && [$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} {
+    if {$late_round && [$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} {
       lappend swapped $inst
     } else {
       lappend resized $inst
@@ -547,7 +669,7 @@ foreach inst $resized {
   if {[$inst getLocation] ne [dict get $locations [$inst getName]]} { incr moved }
 }
 puts $report "[llength $added] cells added, [llength $resized] resized, $moved of them moved"
-if {$split_round} {
+if {$late_round} {
   puts $report "[llength $swapped] cells swapped to another threshold voltage in place, wires kept"
 }
 
