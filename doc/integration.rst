@@ -11,8 +11,9 @@ configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 
 The partition is signed off in revisions A0 and B0. The top level's A0
 reads SIGNOFF PASS (top-route-12b), but two of the project's own checks
-still fail on it, flat timing over both levels and clock insertion, and its
-B0 misses its limits; section 9 lists what is open.
+still fail on it, flat timing over both levels and clock insertion. Its B0
+(top-b0-6) meets every slack and electrical item at sign-off and awaits
+the verdict of its second full run; section 9 lists what is open.
 
 1 Outline and layers
 ====================
@@ -593,7 +594,7 @@ partition's model (setup +5,970.6 ps at SS, hold +8.5 ps at FF) and flat
 over both levels (hold +25.7 ps at SS and +1.7 ps at FF; top-route-12b
 with bank-route-5). All 20 chains shift their patterns through the final
 netlists with no bit lost or flipped, in A0 (top-route-12b, ``make
-scan-sim``) and in B0 (top-b0-4, ``make scan-sim-b0``).
+scan-sim``) and in B0 (top-b0-4 and top-b0-6, ``make scan-sim-b0``).
 
 8 Revisions A0 and B0
 =====================
@@ -636,18 +637,20 @@ differences are listed below.
    * - Top
      - SIGNOFF PASS, setup +10.0 ps at SS, hold +8.5 ps at FF, no pin over
        150 ps (top-route-12b); flat timing and insertion fail (section 9)
-     - SIGNOFF OPEN: setup -4.4 ps at SS on 1 endpoint, hold +3.8 ps at
-       FF with 10 ps of uncertainty, 275 pins over 100 ps at SS
-       (top-b0-4)
+     - every slack and electrical item met at sign-off: setup +10.0 ps
+       at SS, hold +3.4 ps at FF with 10 ps of uncertainty, no pin over
+       100 ps (top-b0-6; its verdict awaits a second full run, section 9)
    * - Top changes
      - none
-     - 684 of 50,830 instances added or resized (1.35%), 88 moved (0.17%)
-       (top-b0-4)
+     - top-b0-4's 684 of 50,830 instances added or resized (1.35%) and 88
+       moved (0.17%), and in top-b0-6's rounds 3 and 4 119 cells added
+       (95 repeaters, 24 hold buffers) and 32 resized or swapped, six of
+       them clock buffers resized in place
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
 and pass sign-off's equivalence and frozen-design checks (bank-b0-1,
-top-b0-4). On top-route-12b, B0's rules flag 651 of 50,829 instances
+top-b0-6). On top-route-12b, B0's rules flag 651 of 50,829 instances
 (1.28%) for repair (``make check-b0``).
 
 9 Known limitations
@@ -657,9 +660,11 @@ top-b0-4). On top-route-12b, B0's rules flag 651 of 50,829 instances
 ------------------
 
 The top level's A0 reads SIGNOFF PASS (top-route-12b, the flow of commit
-32dfe5b, full sign-off with 29 groups passed). Its B0 reads SIGNOFF OPEN
-(top-b0-4). Two of the project's own checks fail on A0, and B0 misses two
-sign-off items; each is listed below with its run.
+32dfe5b, full sign-off with 29 groups passed). Its B0 (top-b0-6) met every
+item of its first full run that ran, which failed only on two pending rows
+that no longer applied; its second run gives the verdict. Two of the
+project's own checks fail on A0 and on B0; each is listed below with its
+run.
 
 .. list-table:: Open items of the top
    :header-rows: 1
@@ -684,20 +689,12 @@ sign-off items; each is listed below with its run.
        levels, 63.4 ps inside each partition
      - 590 ps, 100 ps, 80 ps
      - top-route-12b
-   * - B0 setup, SS
-     - -4.4 ps on 1 endpoint in the prefetcher; every hold item met with
-       10 ps of uncertainty
-     - 0
-     - top-b0-4
-   * - B0 transition
-     - 275 pins over at SS (worst 210.8 ps), 102 at TT, 74 at FF
-     - 100 ps
-     - top-b0-4
    * - Flat timing of both levels, B0
-     - setup -32.7 ps at SS (91 endpoints); hold -3.1 ps at FF on 2
-       endpoints inside ``u_bank3``
-     - 0
-     - top-b0-4, bank-b0-1
+     - setup -30.8 ps at SS (90 endpoints); hold -3.0 ps at FF on 2
+       endpoints inside ``u_bank3``; insertion up to 593.9 ps (6 partition
+       sinks over 590 ps), 89.9 ps across levels
+     - 0; 590 ps, 100 ps
+     - top-b0-6, bank-b0-1
 
 9.2 Other open items
 --------------------
@@ -712,11 +709,11 @@ The items below are open as well.
   (top-route-8 and top-route-9).
 - The repair at global route leaves ``scan_en`` under case analysis, so
   the ECO mends that tree's slow loads (top-route-12b).
-- The B0 edit of the top adds no repeaters and has no setup repair of its
-  own; the B0 count script does not model the B0 transition limit in
-  repair.
-- Release 1.0 is not done: the top's B0 is not signed off, and A0's flat
-  timing and insertion fail.
+- The B0 edit of the top adds repeaters and repairs setup in its rounds 3
+  and 4 (top-b0-6); the B0 count script does not model the B0 transition
+  limit in repair.
+- Release 1.0 is not done: A0's and B0's flat timing and insertion fail,
+  and no clean-checkout ``make signoff`` of both revisions has run.
 - Partition mutant 100 and top mutants 98 and 109 survive, each argued
   equivalent in the design review (findings F11, F9 and F8; runs
   h_mut_so_bank and h_mut_so_top).
@@ -730,11 +727,11 @@ The items below are open as well.
 The items below have no figure yet.
 
 - The four-state reset simulation on the top's netlist. It passes on the RTL
-  of both levels and on the partition's netlist (bank-route-3).
+  of both levels and on the partition's A0 and B0 netlists (bank-route-5,
+  bank-b0-1).
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
-- The four-state reset simulation on the B0 netlists, and a gate-level
-  reset simulation of the top in either revision.
+- A gate-level reset simulation of the top in either revision.
 
 10 Hand-off files
 =================
@@ -777,7 +774,8 @@ Revision Hand-off state
 A0       Written for both levels from the signed-off databases
          (top-route-12b, bank-route-5); each summary says PASS. The
          manifests are in runs/top-route-12b.rst.
-B0       Written for both levels (top-b0-4, bank-b0-1's database); the
+B0       Written for both levels (top-b0-4, bank-b0-1's database), before
+         top-b0-6 replaced top-b0-4; the
          partition's summary says PASS, the top's OPEN (section 9). The
          manifests are in runs/top-b0-4.rst.
 ======== ===================================================================

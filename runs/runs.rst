@@ -330,3 +330,23 @@ record of each run follows the table, in a file of its own.
      - 0 (router)
      - 214 pins over 100 ps at SS; record runs/top-b0-5.rst
      - 32dfe5b
+   * - bank-pinbuf-1
+     - l1d_bank
+     - trial: the partition with a buffer at each port, to GDS, timing sign-off, flat timing with top-route-12b; not adopted
+     - +8.3 (flow), slack met at sign-off
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0 (router)
+     - flat setup -63.4 against -28.3 with its model on the same top: the model's gap stays; record runs/bank-pinbuf-1.rst
+     - dd66c37 (with four settings lines not committed)
+   * - top-b0-6
+     - l1d_top
+     - B0 ECO on top-route-12b in four rounds (rounds 1 and 2 are top-b0-4's), GDS, full sign-off of l1d_top_b0
+     - +10.0 at SS (flow), every slack item met at sign-off
+     - 0
+     - +3.4 at FF with 10 ps of uncertainty (flow)
+     - 0
+     - 0 (sign-off drc and router)
+     - TOP_B0_6_VERDICT; no pin over 100 ps; flat setup -30.8, flat hold -3.0 at FF; insertion 593.9, 89.9 across levels; scan-sim-b0 passes; record runs/top-b0-6.rst
+     - a5402cc

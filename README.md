@@ -63,12 +63,14 @@ checkout. A stage is redone when the content of its inputs changes.
 Figures come from the runs named, each with its commit in runs/runs.rst,
 which has the records. The newest are top-route-12b (the ECO of commit
 32dfe5b on top-route-12's routing, signed off in full;
-runs/top-route-12b.rst), top-b0-4 (the top's B0 on top-route-12b;
-runs/top-b0-4.rst) and the B0 partition's sign-off on the GDS that the B0
-top merges (run from the checkout at da0e90a, recorded in
-runs/signoff.csv); the bench and mutant runs are at c43e4f8. These figures
-were brought into this README at commit d1a9dc2. Only `SIGNOFF PASS` is
-signed off.
+runs/top-route-12b.rst), top-b0-6 (the top's B0 on top-route-12b in four
+rounds, commit a5402cc's edit; runs/top-b0-6.rst), the trial partition
+bank-pinbuf-1 (runs/bank-pinbuf-1.rst) and the B0 partition's sign-off on
+the GDS that the B0 top merges (run from the checkout at da0e90a, recorded
+in runs/signoff.csv); the bench and mutant runs are at c43e4f8. These
+figures were brought into this README with the record of top-b0-6, made
+by the flow of commit a5402cc. Only
+`SIGNOFF PASS` is signed off.
 
 The partition is signed off: `signoff run signoff/l1d_bank.toml` reads
 SIGNOFF PASS on bank-route-5 (28 passed). Its revision B0, made by `make b0
@@ -102,19 +104,26 @@ check-insertion`) runs 495.6 to 608.6 ps against 590 ps (629 partition
 sinks over) with 113.0 ps of skew across levels (limit 100 ps) and 63.4 ps
 inside each partition.
 
-The top's B0 (`make b0 LEVEL=l1d_top`, two rounds on top-route-12b;
-top-b0-4) reads SIGNOFF OPEN on signoff/l1d_top_b0.toml: 28 groups pass
-(frozen, levels on the B0 partition's own passing run, drc, lvs, clocks
-with port skew 38.5 ps, goals with 1.35% of the instances added or resized
-and 0.17% moved, and the rest), and two stay open under their pending rows:
-setup at SS misses by 4.4 ps on one endpoint in the prefetcher (every hold
-item with 10 ps of uncertainty is met, +3.8 ps at FF), and 275 pins at SS
-are over the B0 limit of 100 ps (2,535 on its A0 start; top-b0-3 on
-top-route-10: 1,267 and -56.6 ps). Flat timing of the B0 hierarchy (`make
-check-flat-b0`) misses setup by 32.7 ps at SS and hold by 3.1 ps at FF (2
-endpoints in u_bank3); its insertion (`make check-insertion-b0`) runs to
-594.7 ps (9 partition sinks over 590 ps) with 96.2 ps across levels and
-49.0 ps inside each partition.
+The top's B0 (`make b0 LEVEL=l1d_top`, four rounds on top-route-12b;
+top-b0-6, commit a5402cc's edit) meets every item of a full `signoff run
+signoff/l1d_top_b0.toml`: every slack item in every mode at SS, TT and FF
+(setup +10.0 ps at SS in func and capture, hold with 10 ps of uncertainty
++3.4 ps at FF), every electrical item (no pin over 100 ps at SS, TT or
+FF), and frozen (six clock buffers resized in place, listed with their
+reason), drc, lvs, ir, equivalence and the rest that ran. That run's
+verdict was SIGNOFF FAIL all the same, on one item each under slack and
+electrical: signoff/pending still held top-b0-4's two rows, under which
+nothing failed any more, and the command fails such a row. It was stopped
+with clocks, levels, goals and the record still to run, the rows were
+removed, and the run was started again; it had not ended when this README
+was written, so B0 of the top is not yet signed off. Rounds 3 and 4
+give the nets that sizing and the upper layers left slow a repeater,
+repair setup by resizing, and mend one clock tap net by a larger driver in
+place (top-b0-4: setup -4.4 ps, 275 pins over 100 ps at SS). Flat timing
+of the B0 hierarchy (`make check-flat-b0`) misses setup by 30.8 ps at SS
+and hold by 3.0 ps at FF (2 endpoints in u_bank3); its insertion (`make
+check-insertion-b0`) runs to 593.9 ps (6 partition sinks over 590 ps) with
+89.9 ps across levels and 49.0 ps inside each partition.
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -148,11 +157,11 @@ select taken from the top's own grants.
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
 | DRC, LVS, l1d_top | clean | pass, 0 router violations, 0 open nets | top-route-12b (full sign-off) |
 | Equivalence, gate simulation | pass | pass at both levels | bank-route-4; top-route-12b (full sign-off) |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong), in A0 and in B0 of both levels | `make scan-sim`, bank-route-4, top-route-12b; `make scan-sim-b0` on bank-b0-1 and top-b0-4 |
-| Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's netlist | `make reset-sim`; `make reset-sim-gates` on bank-route-3 |
+| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong), in A0 and in B0 of both levels | `make scan-sim`, bank-route-4, top-route-12b; `make scan-sim-b0` on bank-b0-1 and top-b0-6 |
+| Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` on bank-route-5, `make reset-sim-gates-b0` on bank-b0-1 |
 | Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -32.3 ps at SS in func and capture (115 endpoints; top-route-12: -44.8 ps); hold met at SS (+25.7 ps) and FF (+1.7 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-12b |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.28% top (651 of 50,829); as made by B0: bank 1.03% changed, 0.11% moved; top 1.35% changed, 0.17% moved | `make check-b0`, bank-route-4, top-route-12b; sign-off goals of bank-b0-1 and top-b0-4 |
-| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | setup -4.4 ps at SS (1 endpoint), hold +3.8 ps at FF; 275 pins over 100 ps at SS; flat setup -32.7 ps, flat hold -3.1 ps at FF; insertion to 594.7 ps, 96.2 ps across levels | top-b0-4 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.28% top (651 of 50,829); as made by B0: bank 1.03% changed, 0.11% moved; top: read by the sign-off's goals group, which the first run of top-b0-6 did not reach (top-b0-4: 1.35% changed, 0.17% moved; rounds 3 and 4 added 119 cells and resized or swapped 32 more) | `make check-b0`, bank-route-4, top-route-12b; sign-off goals of bank-b0-1 and top-b0-6 |
+| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | every slack and electrical item met at sign-off: setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps (top-b0-4: -4.4 ps, 275 pins); flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-4 (the same outline in top-route-5) |
 
 ## Open items
@@ -187,13 +196,18 @@ save their database and start again (top-route-12: no slow pin at global
 route, 12 after routing instead of 293); the top's B0 second round, which
 now routes (top-b0-3).
 
-Also closed this session: the top's last sign-off misses, by the ECO on
-top-route-12's routing (top-route-12b: SIGNOFF PASS, every slack and
+Also closed since top-route-12: the top's last sign-off misses, by the ECO
+on top-route-12's routing (top-route-12b: SIGNOFF PASS, every slack and
 electrical item met); the B0 partition's sign-off on the GDS that the B0
-top merges; B0 of the top on a closed A0 database (top-b0-4); B0 flat
-timing, insertion and scan targets (`make check-flat-b0`,
-`check-insertion-b0`, `scan-sim-b0`), B0 steps in `make signoff`, and the
-sign-off summary in each hand-off.
+top merges; B0 flat timing, insertion and scan targets (`make
+check-flat-b0`, `check-insertion-b0`, `scan-sim-b0`), B0 steps in `make
+signoff`, and the sign-off summary in each hand-off.
+
+Also closed this session: the top's B0 slack and transition items, by two
+more rounds of the B0 edit (top-b0-6: every slack and electrical item met
+at sign-off, from -4.4 ps and 275 slow pins); the four-state reset on the
+partition's B0 netlist (`make reset-sim-gates-b0`), which `make signoff`
+now runs with the A0 netlist run.
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
@@ -211,18 +225,25 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   113.0 ps of skew across levels (top-route-12b); inside the partitions 63.4
   ps, within its limit. The partitions' clock pins are reached 330 to 360
   ps after the root.
-- B0 of the top is not signed off (top-b0-4, SIGNOFF OPEN): setup -4.4
-  ps at SS on one endpoint and 275 pins over 100 ps at SS. The B0 edit
-  sizes drivers and routes slow nets again higher up; it adds no repeaters
-  and repairs no setup of its own. A third round (trial top-b0-5, not
-  adopted) met every slack item (+0.5 ps) and left 214 slow pins, so the
-  transition limit needs repeaters, not more rounds. Flat timing of B0
-  misses setup by 32.7 ps and hold by 3.1 ps (u_bank3, FF).
+- B0 of the top is not yet signed off: the first full run of top-b0-6 met
+  every item that it reached and failed only on two stale pending rows, and
+  the second had not ended when this was written. Flat timing of B0 misses setup by
+  30.8 ps and hold by 3.0 ps (u_bank3, FF), and its insertion reaches
+  593.9 ps, for the reasons of A0. Rounds 1 and 2 of top-b0-6 are
+  top-b0-4's databases, not made again; a `make b0` from a clean checkout
+  runs all four rounds and has not been run.
+- The partition's model and flat timing: a trial partition with a buffer
+  at each port (bank-pinbuf-1, not adopted) left the gap at 35 ps, since
+  hold repair put buffers between each port and its buffer and the model
+  times the first of them at a 0 ps edge. The next build of the partition
+  needs its views written with the top's input edges and its hold buffers
+  behind the port buffers.
 - `make signoff --record` from a clean checkout has not been run on this
   commit; the sign-off runs above were made one by one from worktrees
   whose build folders held the named databases. `signoff run --release`
-  and release 1.0 are not done: the top's B0 does not pass, and A0's own
-  checks above fail.
+  and release 1.0 are not done: A0's flat timing and insertion above fail
+  (and B0's with them), and a clean-checkout `make signoff` of both
+  revisions (about seven hours) has not been run.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
@@ -239,6 +260,11 @@ every four cycles. The four-state reset simulation elaborates the RTL with
 Yosys first, because Icarus 13 cannot compile a variable index into an
 inner packed dimension. The B0 script counts hold at 10 ps of uncertainty
 from each mode's SDC and does not model the B0 transition limit in repair.
+In rounds 1 and 2 the B0 edit sends a partition's first output net, not the
+slow one, to the upper layers when the slow net's driver is a partition
+(kept so that those rounds rebuild as they ran; rounds 3 and 4 give such
+nets a repeater). The B0 edit times its new repeaters' nets without wires,
+which is why round 4 repairs setup again on round 3's routing.
 The partition's stages before routing in the build folder are bank-route-5's,
 and their stamps predate later flow changes: a make of the partition at this
 commit placed it again (seen once, by mistake, this session; stopped at
