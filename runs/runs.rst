@@ -348,5 +348,5 @@ record of each run follows the table, in a file of its own.
      - +3.4 at FF with 10 ps of uncertainty (flow)
      - 0
      - 0 (sign-off drc and router)
-     - TOP_B0_6_VERDICT; no pin over 100 ps; flat setup -30.8, flat hold -3.0 at FF; insertion 593.9, 89.9 across levels; scan-sim-b0 passes; record runs/top-b0-6.rst
+     - first full run: every slack and electrical item met, verdict FAIL on two stale pending rows only (removed; second run under way); no pin over 100 ps; flat setup -30.8, flat hold -3.0 at FF; insertion 593.9, 89.9 across levels; scan-sim-b0 passes; record runs/top-b0-6.rst
      - a5402cc
