@@ -102,7 +102,11 @@ pipeline model run by ``make model``.
        and 8.83% on top-route-5, from hold misses and pins over 100 ps at
        SS; the finding stays open at the top. The partition's B0 ECO
        (bank-b0-1) touched 296 instances (1.03%) and moved 33 (0.11%), and
-       B0 signs off there
+       B0 signs off there. On the closed A0 top (top-route-12b) the count is
+       651 of 50,829 (1.28%); the top's B0 ECO took two rounds to 684
+       instances (1.35%, 88 moved; top-b0-4) and two more rounds added
+       119 cells and resized or swapped 32 (top-b0-6), well inside 5%, and
+       met every slack and electrical item at sign-off
    * - S1
      - high
      - A STORE invalidates its sector while its data is still on the way to

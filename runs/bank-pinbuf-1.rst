@@ -65,3 +65,28 @@ the new A0.
 
 Not adopted: the partition's settings are as they were, and bank-route-5
 stays the signed-off partition.
+
+Second probe: bank-route-5's views at the top's edge
+====================================================
+
+The signed-off partition (bank-route-5) was given SS and FF timing models
+written by flow/scripts/abstract.tcl, each in a session of its own, from
+its routed database and an SDC that adds to the views' usual SDC (the
+functional SDC without set_driving_cell)::
+
+    set_input_transition 100 [all_inputs]
+    set_input_transition 0 [get_ports clk]
+
+and top-route-12b's routed database was timed with them in functional mode,
+as the top's stages do (files outside the repository; not adopted)::
+
+    views as built (sign-off)     setup +10.0 ps at SS
+    views at a 100 ps input edge  setup -18.9 ps at SS (u_bank0/
+                                  fill_data[43]; fill_data[158] -18.0,
+                                  fill_data[196] -16.1); hold +8.9 ps at FF
+    make check-flat               setup -32.3 ps at SS
+
+A 100 ps edge at the partition's inputs brings the model 29 ps of the 42
+ps towards flat timing, on the fill data into u_bank0, where flat timing
+fails. Views written at the top's edges would let the top's own ECO see
+and repair those paths; the rest of the gap lies on the return outputs.
