@@ -105,8 +105,8 @@ pipeline model run by ``make model``.
        B0 signs off there. On the closed A0 top (top-route-12b) the count is
        651 of 50,829 (1.28%); the top's B0 ECO took two rounds to 684
        instances (1.35%, 88 moved; top-b0-4) and two more rounds added
-       119 cells and resized or swapped 32 (top-b0-6), well inside 5%, and
-       met every slack and electrical item at sign-off
+       119 cells and resized or swapped 32, 1.64% in all and 0.17% moved
+       (top-b0-6), and B0 signs off at the top too
    * - S1
      - high
      - A STORE invalidates its sector while its data is still on the way to

@@ -12,8 +12,7 @@ configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 The partition is signed off in revisions A0 and B0. The top level's A0
 reads SIGNOFF PASS (top-route-12b), but two of the project's own checks
 still fail on it, flat timing over both levels and clock insertion. Its B0
-(top-b0-6) meets every slack and electrical item at sign-off and awaits
-the verdict of its second full run; section 9 lists what is open.
+(top-b0-6) reads SIGNOFF PASS as well; section 9 lists what is open.
 
 1 Outline and layers
 ====================
@@ -637,15 +636,13 @@ differences are listed below.
    * - Top
      - SIGNOFF PASS, setup +10.0 ps at SS, hold +8.5 ps at FF, no pin over
        150 ps (top-route-12b); flat timing and insertion fail (section 9)
-     - every slack and electrical item met at sign-off: setup +10.0 ps
-       at SS, hold +3.4 ps at FF with 10 ps of uncertainty, no pin over
-       100 ps (top-b0-6; its verdict awaits a second full run, section 9)
+     - SIGNOFF PASS: setup +10.0 ps at SS, hold +3.4 ps at FF with 10 ps
+       of uncertainty, no pin over 100 ps (top-b0-6)
    * - Top changes
      - none
-     - top-b0-4's 684 of 50,830 instances added or resized (1.35%) and 88
-       moved (0.17%), and in top-b0-6's rounds 3 and 4 119 cells added
-       (95 repeaters, 24 hold buffers) and 32 resized or swapped, six of
-       them clock buffers resized in place
+     - 1.64% of the instances added or resized and 0.17% moved
+       (top-b0-6's four rounds; rounds 3 and 4 added 95 repeaters and 24
+       hold buffers), six clock buffers among them resized in place
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
@@ -660,11 +657,9 @@ top-b0-6). On top-route-12b, B0's rules flag 651 of 50,829 instances
 ------------------
 
 The top level's A0 reads SIGNOFF PASS (top-route-12b, the flow of commit
-32dfe5b, full sign-off with 29 groups passed). Its B0 (top-b0-6) met every
-item of its first full run that ran, which failed only on two pending rows
-that no longer applied; its second run gives the verdict. Two of the
-project's own checks fail on A0 and on B0; each is listed below with its
-run.
+32dfe5b, full sign-off with 29 groups passed). Its B0 reads SIGNOFF PASS
+(top-b0-6, 30 groups passed). Two of the project's own checks fail on A0
+and on B0; each is listed below with its run.
 
 .. list-table:: Open items of the top
    :header-rows: 1

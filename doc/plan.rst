@@ -672,9 +672,8 @@ repair. The B0 violations are counted on the first routed A0 database of each
 level, and A0's margins are raised before A0 closes if they exceed 5%.
 On the closed A0 databases the counts were 0.89% (partition) and 1.28%
 (top), and B0 was made within them: the partition's ECO changed 1.03% of
-its instances (bank-b0-1), and the top's, in four rounds, at most 1.65% by
-the rounds' change lists
-(top-b0-4 and top-b0-6); the top needed repeaters for the 100 ps
+its instances (bank-b0-1), and the top's, in four rounds, 1.64% (top-b0-6),
+and both sign off; the top needed repeaters for the 100 ps
 transition limit, which A0's 150 ps limit had not asked for.
 
 11 Known limitations

@@ -343,10 +343,10 @@ record of each run follows the table, in a file of its own.
    * - top-b0-6
      - l1d_top
      - B0 ECO on top-route-12b in four rounds (rounds 1 and 2 are top-b0-4's), GDS, full sign-off of l1d_top_b0
-     - +10.0 at SS (flow), every slack item met at sign-off
+     - +10.0 at SS (sign-off)
      - 0
-     - +3.4 at FF with 10 ps of uncertainty (flow)
+     - +3.4 at FF with 10 ps of uncertainty (sign-off)
      - 0
      - 0 (sign-off drc and router)
-     - first full run: every slack and electrical item met, verdict FAIL on two stale pending rows only (removed; second run under way); no pin over 100 ps; flat setup -30.8, flat hold -3.0 at FF; insertion 593.9, 89.9 across levels; scan-sim-b0 passes; record runs/top-b0-6.rst
+     - SIGNOFF PASS (30 passed; a first run failed only on two stale pending rows); 1.64% changed, 0.17% moved; no pin over 100 ps; flat setup -30.8, flat hold -3.0 at FF; insertion 593.9, 89.9 across levels; scan-sim-b0 passes; record runs/top-b0-6.rst
      - a5402cc

@@ -114,8 +114,24 @@ The pending list, read when the run starts, still held top-b0-4's two
 rows; the command fails a row under which nothing fails. The run was
 stopped with clocks, levels, goals and the record still to go, the rows
 were removed, and a second run was started at 17:44 UTC with ``-j 8``.
-The second run had not ended when this record was first committed; its
-verdict is added below when it ends.
+Second run, the same command with ``-j 8`` and the two rows removed (4,706
+s): **SIGNOFF PASS l1d_top_b0: 30 passed**; not applicable: antenna,
+rebuilt, faults, record (18 figures written to runs/signoff.csv). Its
+figures::
+
+    slack       every item met: setup_slack_ns 0.009999 (+10.0 ps at SS),
+                hold_slack_ns 0.003367 (+3.4 ps at FF, 10 ps of
+                uncertainty); 59,555 endpoints timed
+    electrical  every item met: no pin over 100 ps at SS, TT or FF
+    frozen      logic, ports, pins, outline and clock tree unchanged but
+                for the six listed clock buffers
+    goals       b0_changed_pct 1.64 (limit 5), b0_moved_pct 0.17 (limit 1)
+    levels      build/signoff/l1d_bank_b0/report.json says PASS
+    drc, lvs, ir, power, clocks, crossings, equiv, gatesim and the rest
+                pass; power 371.2 mW, cell area 7,652.2 um2, wire 1.03 m
+
+Against top-b0-4: setup from -4.4 to +10.0 ps, hold from +3.8 to +3.4 ps,
+slow pins at SS from 275 to 0, changed from 1.35% to 1.64%.
 
 The project's checks on B0
 ==========================

@@ -104,19 +104,17 @@ check-insertion`) runs 495.6 to 608.6 ps against 590 ps (629 partition
 sinks over) with 113.0 ps of skew across levels (limit 100 ps) and 63.4 ps
 inside each partition.
 
-The top's B0 (`make b0 LEVEL=l1d_top`, four rounds on top-route-12b;
-top-b0-6, commit a5402cc's edit) meets every item of a full `signoff run
-signoff/l1d_top_b0.toml`: every slack item in every mode at SS, TT and FF
-(setup +10.0 ps at SS in func and capture, hold with 10 ps of uncertainty
-+3.4 ps at FF), every electrical item (no pin over 100 ps at SS, TT or
-FF), and frozen (six clock buffers resized in place, listed with their
-reason), drc, lvs, ir, equivalence and the rest that ran. That run's
-verdict was SIGNOFF FAIL all the same, on one item each under slack and
-electrical: signoff/pending still held top-b0-4's two rows, under which
-nothing failed any more, and the command fails such a row. It was stopped
-with clocks, levels, goals and the record still to run, the rows were
-removed, and the run was started again; it had not ended when this README
-was written, so B0 of the top is not yet signed off. Rounds 3 and 4
+The top's B0 is signed off: `signoff run signoff/l1d_top_b0.toml` reads
+SIGNOFF PASS l1d_top_b0 (30 passed; recorded in runs/signoff.csv) on
+top-b0-6, the top's B0 made by `make b0 LEVEL=l1d_top` in four rounds on
+top-route-12b (commit a5402cc's edit). Every slack item is met in every
+mode at SS, TT and FF (setup +10.0 ps at SS in func and capture, hold with
+10 ps of uncertainty +3.4 ps at FF), no pin is over 100 ps at SS, TT or
+FF, frozen passes with six clock buffers resized in place (each listed with
+its reason), and the goals hold 1.64% of the instances added or resized
+and 0.17% moved. A first full run had met every item too and failed only
+on top-b0-4's two pending rows, which no longer applied (runs/top-b0-6.rst).
+Rounds 3 and 4
 give the nets that sizing and the upper layers left slow a repeater,
 repair setup by resizing, and mend one clock tap net by a larger driver in
 place (top-b0-4: setup -4.4 ps, 275 pins over 100 ps at SS). Flat timing
@@ -160,8 +158,8 @@ select taken from the top's own grants.
 | Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong), in A0 and in B0 of both levels | `make scan-sim`, bank-route-4, top-route-12b; `make scan-sim-b0` on bank-b0-1 and top-b0-6 |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` on bank-route-5, `make reset-sim-gates-b0` on bank-b0-1 |
 | Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup: -32.3 ps at SS in func and capture (115 endpoints; top-route-12: -44.8 ps); hold met at SS (+25.7 ps) and FF (+1.7 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-12b |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.28% top (651 of 50,829); as made by B0: bank 1.03% changed, 0.11% moved; top: read by the sign-off's goals group, which the first run of top-b0-6 did not reach (top-b0-4: 1.35% changed, 0.17% moved; rounds 3 and 4 added 119 cells and resized or swapped 32 more) | `make check-b0`, bank-route-4, top-route-12b; sign-off goals of bank-b0-1 and top-b0-6 |
-| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | every slack and electrical item met at sign-off: setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps (top-b0-4: -4.4 ps, 275 pins); flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.28% top (651 of 50,829); as made by B0: bank 1.03% changed, 0.11% moved; top 1.64% changed, 0.17% moved | `make check-b0`, bank-route-4, top-route-12b; sign-off goals of bank-b0-1 and top-b0-6 |
+| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | SIGNOFF PASS (30 passed): setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps (top-b0-4: -4.4 ps, 275 pins); flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-4 (the same outline in top-route-5) |
 
 ## Open items
@@ -203,9 +201,9 @@ top merges; B0 flat timing, insertion and scan targets (`make
 check-flat-b0`, `check-insertion-b0`, `scan-sim-b0`), B0 steps in `make
 signoff`, and the sign-off summary in each hand-off.
 
-Also closed this session: the top's B0 slack and transition items, by two
-more rounds of the B0 edit (top-b0-6: every slack and electrical item met
-at sign-off, from -4.4 ps and 275 slow pins); the four-state reset on the
+Also closed this session: the top's B0 sign-off, by two more rounds of
+the B0 edit (top-b0-6: SIGNOFF PASS, from -4.4 ps and 275 slow pins on
+top-b0-4); the four-state reset on the
 partition's B0 netlist (`make reset-sim-gates-b0`), which `make signoff`
 now runs with the A0 netlist run.
 
@@ -225,9 +223,7 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   113.0 ps of skew across levels (top-route-12b); inside the partitions 63.4
   ps, within its limit. The partitions' clock pins are reached 330 to 360
   ps after the root.
-- B0 of the top is not yet signed off: the first full run of top-b0-6 met
-  every item that it reached and failed only on two stale pending rows, and
-  the second had not ended when this was written. Flat timing of B0 misses setup by
+- B0 of the top reads SIGNOFF PASS (top-b0-6), but its flat timing of B0 misses setup by
   30.8 ps and hold by 3.0 ps (u_bank3, FF), and its insertion reaches
   593.9 ps, for the reasons of A0. Rounds 1 and 2 of top-b0-6 are
   top-b0-4's databases, not made again; a `make b0` from a clean checkout
