@@ -769,8 +769,7 @@ Revision Hand-off state
 A0       Written for both levels from the signed-off databases
          (top-route-12b, bank-route-5); each summary says PASS. The
          manifests are in runs/top-route-12b.rst.
-B0       Written for both levels (top-b0-4, bank-b0-1's database), before
-         top-b0-6 replaced top-b0-4; the
-         partition's summary says PASS, the top's OPEN (section 9). The
-         manifests are in runs/top-b0-4.rst.
+B0       Written for both levels (top-b0-6, bank-b0-1's database); each
+         summary says PASS. The manifests are in runs/top-b0-6.rst (top)
+         and runs/top-b0-4.rst (partition).
 ======== ===================================================================

@@ -133,6 +133,25 @@ figures::
 Against top-b0-4: setup from -4.4 to +10.0 ps, hold from +3.8 to +3.4 ps,
 slow pins at SS from 275 to 0, changed from 1.35% to 1.64%.
 
+Hand-off
+========
+
+``make handoff REVISION=B0 LEVEL=l1d_top`` on this database (each mode's
+SDC with the B0 rules appended; summary: PASS). Its MANIFEST::
+
+    build/handoff/l1d_top_b0
+    108ba38c7fa9bdadbe2c720ee8bbbfe5b5c45c0ea9ba56194a75404c6b3e408b  l1d_top.gds
+    ce351248d1f3706b64388acc6d06b50fd763bb94885328c5e05538f14544a44e  l1d_top.lef
+    f70be0abfad9a2f4b0a0d7b5e7952361920e936a37b1943f7e947fdd0bb4e616  l1d_top.spef
+    8406813adcc43b802d1c54379550efbe58a297a01d45fe0c36f707975e546b52  l1d_top.v
+    abec3e1b1545ba745f1fee49c45867bb9e7503c75191a51f6d67c2631a6651da  l1d_top_capture.sdc
+    4574f2c265befe93d3719c32a13f7452dcc82f77360eeb43a3dd4cfca01e2e30  l1d_top_ff.lib
+    2b1696ed895cdb369218c1fd02925122a3ad32cbf6467631273ee77a2aa1142b  l1d_top_func.sdc
+    424ae765c7dc16ac5da28c08f62a9c7061a0cd58571a574bad22b334bd806d0b  l1d_top_shift.sdc
+    02fca3a62311ed7a1b1fa9fcb2227165a8915b320948b1002708a845bbb4b4f3  l1d_top_ss.lib
+    9e65af6a66a48813bc27d5171ce8017957dc922dc16883c95ee9901116b139c8  l1d_top_tt.lib
+    4f67012f7e247c495c086044f22a3783ac65f3bd7c68909aef45af179ce0a832  signoff_summary.txt
+
 The project's checks on B0
 ==========================
 
