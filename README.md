@@ -211,11 +211,12 @@ Open (sign-off misses also stand in signoff/pending with their figures):
 
 - Revision A0 is not closed as a whole: flat timing misses setup by 32.3
   ps at SS and insertion runs to 608.6 ps with 113.0 ps across levels
-  (top-route-12b), both below. Both need the partition built again: buffers
-  at its pins with the top's edges and loads as its boundary conditions,
-  which makes its model agree with flat timing, and a shorter tree from its
-  clock pin (185 to 245 ps inside now). The top would then be built again
-  on the new views.
+  (top-route-12b), both below. Flat timing needs the partition's views
+  written at the top's input edges, which a probe on bank-route-5 showed to
+  bring the model 29 of the 42 ps towards flat timing
+  (runs/bank-pinbuf-1.rst), and the top repaired on them; insertion needs a
+  shorter tree from the partition's clock pin (185 to 245 ps inside now).
+  B0 of both levels would then be made again from the new A0.
 - Flat setup -32.3 ps at SS into u_bank0's fill registers and from the
   partitions' return outputs (top-route-12b; -44.8 ps on top-route-12),
   which sign-off, timing the top with the partition's model, passes.
@@ -223,8 +224,9 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   113.0 ps of skew across levels (top-route-12b); inside the partitions 63.4
   ps, within its limit. The partitions' clock pins are reached 330 to 360
   ps after the root.
-- B0 of the top reads SIGNOFF PASS (top-b0-6), but its flat timing of B0 misses setup by
-  30.8 ps and hold by 3.0 ps (u_bank3, FF), and its insertion reaches
+- B0 of the top reads SIGNOFF PASS (top-b0-6), but flat timing of the B0
+  hierarchy misses setup by 30.8 ps and hold by 3.0 ps (u_bank3, FF), and
+  its insertion reaches
   593.9 ps, for the reasons of A0. Rounds 1 and 2 of top-b0-6 are
   top-b0-4's databases, not made again; a `make b0` from a clean checkout
   runs all four rounds and has not been run.
