@@ -371,6 +371,9 @@ region of the top. The table counts edges from the first edge after
    * - Block starts to leave reset after ``rst_n`` rises
      - edge 3
      - edge 1
+   * - ``l2_fill_reset`` falls after ``rst_n`` rises
+     - edge 4
+     - edge 2
 
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` reaches
 only the reset registers. The request ports raise ready at most four cycles
@@ -416,15 +419,17 @@ Partition, beside its ``rst_n``  ``l1d_bank``       4
 
 Each reset register is the kit's DFFHQNx1_ASAP7_75t_R, instantiated by name,
 because synthesis would merge inferred flops of the same input into one flop
-driving the whole die. It has no scan input, so it belongs to no chain. The
-two synchronizer flops (``u_reset_sync``) are scan flops at both ends of
+driving the whole die. The scan swap makes each reset register a scan
+flip-flop like every other, so it lies in a chain. The two synchronizer
+flops (``u_reset_sync``) are scan flops at both ends of
 chain 0 (top-route-5).
 
 5.3 Fill link reset
 -------------------
 
 ``l2_fill_reset`` is a registered output that is high while the block is in
-reset and falls at the edge where the block leaves reset. While it is high
+reset and falls at the fourth edge after ``rst_n`` rises, the second with
+``test_mode`` high. While it is high
 the L2 must set its credit count to zero, send no fill beat, and discard every
 fetch from this cache that it has not answered in full, acting in the first
 cycle in which it sees the signal high. It stays high for at least three
@@ -512,8 +517,8 @@ over its supply pins (top-route-2), which makes the top's figure pessimistic.
 7.1 Modes
 ---------
 
-The flip-flops are scan flip-flops with a synchronous reset, apart from the
-fourteen reset registers, and every clock gate has ``scan_en`` or
+The flip-flops, the fourteen reset registers included, are scan flip-flops
+with a synchronous reset, and every clock gate has ``scan_en`` or
 ``test_mode`` as its test enable. The two controls select the mode as below.
 
 ======= ============= =========== ============================================

@@ -118,7 +118,7 @@ Request                          Response at edge
 LOAD that hits                   7
 STORE                            7
 CONFIG, and any ERROR            7
-LOAD that misses                 about 15 after its fill beat
+LOAD that misses                 14 after the edge that takes its fill beat
 ================================ ==================
 
 Four ports that hit in four different banks in every cycle are each accepted
@@ -142,8 +142,8 @@ holds a credit, and each beat uses one. Each pulse of ``l2_fill_credit`` gives
 one back. The cache has a fill buffer of four beats, so the L2 never holds more
 than four credits.
 
-``l2_fill_reset`` is high while the cache is in reset and falls at the edge
-where the top leaves reset. The cache sends its four credit pulses in the
+``l2_fill_reset`` is high while the cache is in reset and falls at the fourth
+edge after ``rst_n`` rises, the second with ``test_mode`` high. The cache sends its four credit pulses in the
 first four cycles in which it is low, the first in the cycle where it falls.
 While it is high the L2 sets its credit count to zero, sends no beat, and
 discards every fetch that it accepted from this cache and has not answered in
@@ -190,7 +190,8 @@ marked so that their fills are dropped, and their waiting loads fetch again.
 It also ends every active region without training and drops every history
 lookup that has not yet issued its prefetches, so no trigger accepted in the
 7 cycles before the CONFIG request prefetches anything. A trigger accepted in
-the same cycle as the CONFIG request, or later, is predicted as usual. The
+the same cycle as the CONFIG request, or later, is predicted as usual.
+Whether a trigger accepted 8 or more cycles before it prefetches is free. The
 CONFIG response does not wait for invalidate-all to finish.
 
 2.7 Store ordering
@@ -264,7 +265,9 @@ given below. Where the order is free, any of the stated outcomes is correct.
      - The pending fill is dropped. Loads waiting on it fetch again and return
        data no older than the STORE's.
    * - LOAD one cycle behind the fill of its sector
-     - The LOAD hits on the filled data.
+     - The LOAD hits on the filled data. A LOAD accepted after the edge that
+       takes its sector's fill beat, with no older beat in the fill buffer,
+       hits on it. For one accepted at that edge or earlier the order is free.
    * - Fill against replay of a waiting LOAD
      - The fill wakes the LOAD, whose replay hits. If a STORE invalidated the
        sector in between, the replay fetches again.
@@ -293,8 +296,17 @@ given below. Where the order is free, any of the stated outcomes is correct.
    * - Eviction record against a full record queue
      - The record is dropped and counted in DROPPED.
    * - Trigger against a full active-region table
-     - The entry at the replacement pointer is replaced and its footprint is
-       written to the history table as if its region had been evicted.
+     - The lowest free entry is taken first. With none free, the entry at the
+       replacement pointer is replaced, its footprint is written to the
+       history table as if its region had been evicted, and the pointer moves
+       to the next entry. It is 0 after reset, and invalidate-all leaves it.
+   * - Eviction record against accesses and triggers of its region
+     - The order is free.
+   * - Eviction record against a later trigger of the same history entry
+     - With the record queues and the history pipeline otherwise idle and
+       neither bank contended, a trigger accepted two or more cycles after the
+       LOAD whose record trains the entry is predicted from the trained entry.
+       For one accepted earlier the order is free.
 
 4 Partition ports
 =================

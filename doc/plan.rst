@@ -203,8 +203,8 @@ FILL
    that is neither P nor D is dropped.
 
 The victim is the lowest way with no present line. Otherwise it is the first
-unprotected way at or after the bank's rotating victim pointer, which advances
-past each way that it gives.
+unprotected way at or after the bank's rotating victim pointer, which is 0
+after reset and moves past a way only when it gives that way.
 
 While a set holds a load that was blocked and has not yet taken a way, a
 victim in that set goes only to such a load. Any other LOAD or REPLAY that
@@ -326,9 +326,10 @@ triggers of that cycle are not recorded. Because the records are handled at
 the bank's response time, a trigger is allocated before any later access of
 its region is applied, and no access close behind a trigger is lost.
 
-A free entry is taken first. With none free, the entry at the replacement
-pointer is replaced, and its footprint is written to the history table as if
-its region had been evicted.
+The lowest free entry is taken first. With none free, the entry at the
+replacement pointer is replaced, its footprint is written to the history
+table as if its region had been evicted, and the pointer moves to the next
+entry. It is 0 after reset, and invalidate-all leaves it.
 
 4.2 Prediction
 --------------
@@ -355,7 +356,8 @@ prefetched.
 
 A footprint write to a set whose valid way has the trigger's tag replaces the
 footprint and keeps the confidence. Otherwise the lowest invalid way, or else
-the way with the lowest confidence, gets the new entry with confidence 2.
+the way with the lowest confidence, the lowest way on a tie, gets the new
+entry with confidence 2.
 
 4.4 History pipeline
 --------------------
