@@ -32,7 +32,7 @@ function_top() {
     signoff run signoff/l1d_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_top
 }
 function_bank() {
-    signoff run signoff/l1d_bank.toml --only lock,design,bench,coverage -j 2 --out build/signoff/ci_bank
+    signoff run signoff/l1d_bank.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_bank
 }
 
 # ---- flow: l1d_bank through placement, then l1d_top synthesis ---------------
