@@ -50,11 +50,11 @@
       "+test=workload",
       "+test=prefetch",
       "+test=conflicts",
-      "+test=stores",
+      "+test=stores,store_starve",
       "+test=invalidate",
       "+test=config",
       "+test=l2slow",
-      "+test=reset",
+      "+test=reset,reset_entry",
       "+test=r1",
       "+test=r3",
       "+test=random +seed=3"

@@ -151,6 +151,21 @@ module l1d_tb;
     $finish;
   endtask
 
+  // A test of several cases gathers their faults and judges them at its
+  // end, so that one run shows every case that fails
+  string case_faults[$];
+
+  function automatic void case_fault(string reason);
+    $display("%s: %s", test_name, reason);
+    case_faults.push_back(reason);
+  endfunction
+
+  function automatic void judge_cases();
+    if (case_faults.size() != 0)
+      model.fail($sformatf("%s (%0d faults in all)", case_faults[0], case_faults.size()));
+    case_faults.delete();
+  endfunction
+
   // ---------------------------------------------------------------------------
   // One cycle: every check and drive happens at the falling edge, then the
   // test thread runs
@@ -1378,6 +1393,67 @@ module l1d_tb;
     wait_idle();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // store_starve: a waiting load against a steady stream to its sector
+  // ---------------------------------------------------------------------------
+  // A load of an absent sector waits while port 1 stores to that sector, one
+  // STORE a period, each sent once its write data has reached the L2. In the
+  // last case port 0 writes INVALIDATE at that pace instead. Either may drop
+  // the load's fill, but the load must be answered while the stream goes on,
+  // within 1,500 edges of its acceptance: fifteen L2 round trips at latency
+  // 100.
+  localparam int STARVE_BOUND = 1500;
+
+  task automatic test_store_starve();
+    write_register(REG_CTRL, 32'h20);
+    l2.spread = 0;
+    load_against_stream(100, 64, 0);
+    load_against_stream(2, 16, 0);
+    load_against_stream(2, 16, 1);
+    l2.spread = 6;
+    write_register(REG_CTRL, CTRL_RESET);
+    judge_cases();
+  endtask
+
+  task automatic load_against_stream(int latency, int period, bit invalidate);
+    sector_t    address;
+    l1d_request waiting;
+    l1d_request stream[$];
+    longint     next_cycle;
+    longint     stop_cycle;
+    string      what;
+
+    wait_idle();
+    l2_timing(100, latency, latency, 100);
+    if (invalidate) what = $sformatf("invalidate-all every %0d cycles, L2 latency %0d", period, latency);
+    else what = $sformatf("STORE every %0d cycles, L2 latency %0d", period, latency);
+    address = make_sector(fresh_tag(), 12, 2, 1);
+    waiting = load(invalidate ? 1 : 0, address, fresh_pc());
+    wait_accepted(waiting);
+    while (now < waiting.accept_edge) step();
+
+    // Stream from the next cycle on
+    next_cycle = now;
+    while (!waiting.done && now - waiting.accept_edge < STARVE_BOUND) begin
+      if (now == next_cycle) begin
+        if (invalidate) stream.push_back(config_access(0, REG_INVALIDATE, 1, 32'h1));
+        else stream.push_back(store(1, address));
+        next_cycle = now + period;
+      end
+      step();
+    end
+    stop_cycle = now;
+    wait_done(waiting);
+    wait_all(stream);
+
+    if (!waiting.done || waiting.response_edge - waiting.accept_edge > STARVE_BOUND)
+      case_fault($sformatf("%s: load of sector %h accepted at edge %0d not answered within %0d edges, %0d requests sent meanwhile; answered at edge %0d, %0d edges after the stream stopped",
+                           what, address, waiting.accept_edge, STARVE_BOUND, stream.size(), waiting.response_edge,
+                           waiting.response_edge - stop_cycle));
+    else $display("store_starve: %s: load answered %0d edges after its acceptance, %0d requests sent meanwhile", what,
+                  waiting.latency(), stream.size());
+  endtask
+
   // Prefetches of one trigger by the distance in cycles from its acceptance
   // to that of an invalidate-all CONFIG
   logic [15:0] prefetched_by_distance[longint];
@@ -1798,8 +1874,8 @@ module l1d_tb;
         model.fail($sformatf("request presented in reset accepted at edge %0d, rst_n rose in cycle %0d",
                              through_reset[index].accept_edge, rise_cycle));
 
-    // A fill held back across reset, its beat sent in the cycle in which
-    // the cache enters reset
+    // A fill held back across reset, its beat sent in the last cycle before
+    // the cache enters reset and taken at the edge at which it enters
     wait_idle();
     l2_timing(100, 1, 1, 100);
     l2.spread = 0;
@@ -1811,11 +1887,11 @@ module l1d_tb;
     rst_n      = 0;
     reset_low  = 1;
     fall_cycle = now;
-    run(2);
+    run(1);
     l2.release_sector(address);
-    run(3);
-    if (l2.last_beat_addr != address || l2.last_beat_edge != fall_cycle + 3)
-      model.fail("bench: the held beat did not go out as the cache entered reset");
+    run(4);
+    if (l2.last_beat_addr != address || l2.last_beat_edge != fall_cycle + 2)
+      model.fail("bench: the held beat did not go out just before the cache entered reset");
     rst_n      = 1;
     reset_low  = 0;
     rise_cycle = now;
@@ -1888,6 +1964,133 @@ module l1d_tb;
                       "reset: footprint learned after the history sweep");
     write_register(REG_INVALIDATE, 32'h1);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_entry: the request ports and the fill link as the cache enters reset
+  // ---------------------------------------------------------------------------
+  task automatic test_reset_entry();
+    int lengths [2];
+
+    lengths = '{3, 5};
+    l2_timing(100, 1, 1, 100);
+    l2.spread = 0;
+    for (int mode = 0; mode < 2; mode++)
+      foreach (lengths[index]) reset_entry_case(mode, lengths[index]);
+    l2.spread = 6;
+    judge_cases();
+  endtask
+
+  // Every port streams hits, one a cycle and each cycle in four different
+  // banks, so each holds a LOAD valid across the fall of rst_n. A held
+  // fill's beat is released for the cycle in which the cache enters reset:
+  // the third edge after the fall, or the next one in test mode. From that
+  // edge until reset ends no request may be transferred and l2_fill_reset
+  // must be high, so that no beat is taken. Prefetch is off, so the held
+  // beat is the only one due. After reset each port's held request must be
+  // taken in the first cycle of ready and answered, and the held sector
+  // fetched again.
+  task automatic reset_entry_case(bit in_test_mode, int length);
+    sector_t     bank_sectors [4][$];
+    sector_t     warm_sectors[$];
+    sector_t     held;
+    l1d_request  stream[$];
+    l1d_request  through [4];
+    l1d_request  written;
+    l1d_request  after;
+    logic [31:0] pc;
+    longint      tag;
+    longint      entry_edge;
+    longint      reset_end;
+    string       what;
+
+    what = $sformatf("test_mode %0d, rst_n low for %0d cycles", in_test_mode, length);
+    wait_idle();
+    write_register(REG_CTRL, 32'h20);
+    tag = fresh_tag();
+    for (int bank = 0; bank < 4; bank++)
+      for (int sector = 0; sector < 4; sector++) begin
+        warm_sectors.push_back(make_sector(tag, 8, bank, sector));
+        bank_sectors[bank].push_back(make_sector(tag, 8, bank, sector));
+      end
+    warm(warm_sectors, fresh_pc());
+
+    // Fill held at the L2
+    held = make_sector(fresh_tag(), 20, 1, 3);
+    l2.hold[held] = 1;
+    void'(load(0, held, fresh_pc()));
+    while (l2.fetched(held) == 0) step();
+    run(10);
+
+    // Hits on every port
+    if (in_test_mode) test_mode = 1;
+    pc = fresh_pc();
+    for (int cycle = 0; cycle < 24; cycle++)
+      for (int port = 0; port < 4; port++)
+        stream.push_back(load(port, bank_sectors[(port + cycle) % 4][cycle % 4], pc, 0));
+    run(6);
+    for (int port = 0; port < 4; port++)
+      if (req_valid[port] !== 1) model.fail($sformatf("bench: %s: port %0d held no request as rst_n fell", what, port));
+
+    // Fall of rst_n, the held beat due in the entry cycle
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    entry_edge = fall_cycle + (in_test_mode ? 1 : 3);
+    while (now < fall_cycle + length) begin
+      if (now == entry_edge - 1) l2.release_sector(held);
+      step();
+      watch_entry(entry_edge, what);
+    end
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+    reset_end  = rise_cycle + (in_test_mode ? 1 : 3);
+    while (now < reset_end) begin
+      step();
+      watch_entry(entry_edge, what);
+    end
+
+    // Requests held through reset
+    for (int port = 0; port < 4; port++) through[port] = presented[port];
+    wait_ready();
+    test_mode = 0;
+    for (int port = 0; port < 4; port++) begin
+      if (through[port] == null) begin
+        model.fail($sformatf("bench: %s: port %0d held no request through reset", what, port));
+        continue;
+      end
+      wait_done(through[port]);
+      if (through[port].lost || through[port].accept_edge > rise_cycle + 5)
+        case_fault($sformatf("%s: request of port %0d held through reset accepted at edge %0d%s, rst_n rose in cycle %0d",
+                             what, port, through[port].accept_edge, through[port].lost ? " and lost" : "", rise_cycle));
+    end
+    wait_all(stream);
+
+    // No beat from before the reset is written
+    written = store(1, held, 3);
+    wait_done(written);
+    after = load(2, held, fresh_pc());
+    after.min_version = written.store_version;
+    wait_done(after);
+    expect_fetches(held, 2, $sformatf("%s: load after reset and store", what));
+  endtask
+
+  // Checks of one cycle from the entry edge on
+  function automatic void watch_entry(longint entry_edge, string what);
+    if (now < entry_edge) return;
+    for (int port = 0; port < 4; port++)
+      if (req_ready[port] !== 0 && req_valid[port] === 1)
+        case_fault($sformatf("%s: lsu_req%0d request transferred at edge %0d, the cache in reset from edge %0d", what,
+                             port, now + 1, entry_edge));
+      else if (req_ready[port] !== 0)
+        case_fault($sformatf("%s: lsu_req%0d_ready high in cycle %0d, the cache in reset from edge %0d", what, port, now,
+                             entry_edge));
+    if (l2_fill_reset !== 1 && l2_fill_valid === 1)
+      case_fault($sformatf("%s: fill beat of sector %h taken at edge %0d, the cache in reset from edge %0d", what,
+                           l2_fill_addr, now + 1, entry_edge));
+    else if (l2_fill_reset !== 1)
+      case_fault($sformatf("%s: l2_fill_reset low in cycle %0d, the cache in reset from edge %0d", what, now, entry_edge));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // r1: loads to one absent line, store then load, load behind a fill
@@ -2460,6 +2663,54 @@ module l1d_tb;
   // ===========================================================================
   // Run
   // ===========================================================================
+  // +test may name several tests, as in +test=reset,reset_entry, so that the
+  // twelve runs that sign-off allows hold more tests. They run in that order
+  // after the one reset from time zero, and the seed follows the first, so
+  // a run's first test sees the same stimulus as when it runs alone.
+  string test_list = "";
+  string test_names[$];
+
+  function automatic void split_tests(string tests);
+    int start;
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++)
+      if (index == tests.len() || tests.getc(index) == ",") begin
+        test_names.push_back(tests.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  function automatic longint test_cycles(string name);
+    case (name)
+      "random":       return 30000;
+      "prefetch":     return 45000;
+      "r3":           return 30000;
+      "reset_entry":  return 4000;
+      "store_starve": return 8000;
+      default:        return 20000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "prefetch":     test_prefetch();
+      "conflicts":    test_conflicts();
+      "stores":       test_stores();
+      "store_starve": test_store_starve();
+      "invalidate":   test_invalidate();
+      "config":       test_config();
+      "l2slow":       test_l2slow();
+      "reset":        test_reset();
+      "reset_entry":  test_reset_entry();
+      "r1":           test_r1();
+      "r3":           test_r3();
+      "returns":      test_returns();
+      "random":       test_random();
+      default:        finish_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     for (int port = 0; port < 4; port++) begin
       req_valid[port]  = 0;
@@ -2472,7 +2723,9 @@ module l1d_tb;
       port_count[port] = 0;
       foreach (id_busy[port][id]) id_busy[port][id] = 0;
     end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    split_tests(test_list);
+    test_name = test_names[0];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
@@ -2492,15 +2745,11 @@ module l1d_tb;
 
   initial begin
     #(0.002);
-    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, period %0.3f ns", test_list, seed, period_ns);
     if ($isunknown(unknown_probe)) $display("outputs are checked for unknown values");
     else $display("two-state simulation: unknown outputs show as values, judged by the value checks alone");
-    case (test_name)
-      "random":     cycle_limit = 30000;
-      "prefetch":   cycle_limit = 45000;
-      "r3":         cycle_limit = 30000;
-      default:      cycle_limit = 20000;
-    endcase
+    cycle_limit = 0;
+    foreach (test_names[index]) cycle_limit += test_cycles(test_names[index]);
 
     // Reset from time zero
     rst_n      = 0;
@@ -2512,25 +2761,14 @@ module l1d_tb;
     rise_cycle = now;
     wait_ready();
 
-    case (test_name)
-      "workload":    test_workload();
-      "prefetch":    test_prefetch();
-      "conflicts":   test_conflicts();
-      "stores":      test_stores();
-      "invalidate":  test_invalidate();
-      "config":      test_config();
-      "l2slow":      test_l2slow();
-      "reset":       test_reset();
-      "r1":          test_r1();
-      "r3":          test_r3();
-      "returns":     test_returns();
-      "random":      test_random();
-      default:       finish_fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_idle();
-    run(20);
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      run_test(test_name);
+      wait_idle();
+      run(20);
+    end
     if (model.failed) finish_fail(model.failure);
-    $display("test %s: %0d responses, %0d fetches, %0d beats, %0d edges", test_name, model.responses, l2.fetches,
+    $display("test %s: %0d responses, %0d fetches, %0d beats, %0d edges", test_list, model.responses, l2.fetches,
              l2.beats_sent, now);
     $display("BENCH PASS");
     $finish;
