@@ -229,7 +229,7 @@ history set and tag use PC[20:2] only.
 
 A request is transferred at an edge where ``lsu_req{p}_valid`` and
 ``lsu_req{p}_ready`` are both high, and the sender holds every field stable
-until then. Ready is registered and may fall in any cycle. Responses have no
+until then. Ready is driven from flip-flops and may fall in any cycle. Responses have no
 back-pressure and are told apart by ``lsu_ret{p}_id``, because a miss is
 answered later by its replay, so the responses of one port can come back out
 of order. CONFIG is served on port 0 only, and ports 1 to 3 answer it with
@@ -362,10 +362,11 @@ region of the top. The table counts edges from the first edge after
    * - Event
      - ``test_mode`` low
      - ``test_mode`` high
-   * - Reset registers take ``rst_n`` low, the block enters reset
+   * - Reset registers take ``rst_n`` low, the block enters reset, ready
+       low and ``l2_fill_reset`` high
      - edge 3
      - edge 1
-   * - Registers first cleared, outputs in their reset state
+   * - Registers first cleared, the other outputs in their reset state
      - edge 4
      - edge 2
    * - Block starts to leave reset after ``rst_n`` rises
@@ -383,18 +384,21 @@ normally. After reset the history table is cleared by a 256-cycle sweep,
 during which no prefetch is predicted, and demand traffic is not held up by
 it.
 
-The outputs take the states below while the block is in reset.
+The outputs take the states below while the block is in reset, each from
+the edge given after the fall of ``rst_n``. Ready and ``l2_fill_reset`` are
+gated with the reset registers of their regions, so no request and no fill
+beat is taken at the edge that clears the logic behind them.
 
-========================== ==========================
-Port                       State in reset
-========================== ==========================
-``lsu_req{p}_ready``       low
-``lsu_ret{p}_valid``       low
-``l2_req_valid``           low
-``l2_fill_credit``         low
-``l2_fill_reset``          high
-``l2_fill_valid`` (input)  ignored
-========================== ==========================
+========================== =============== =============== ===============
+Port                       State in reset  ``test_mode`` 0 ``test_mode`` 1
+========================== =============== =============== ===============
+``lsu_req{p}_ready``       low             edge 3          edge 1
+``l2_fill_reset``          high            edge 3          edge 1
+``lsu_ret{p}_valid``       low             edge 4          edge 2
+``l2_req_valid``           low             edge 4          edge 2
+``l2_fill_credit``         low             edge 4          edge 2
+``l2_fill_valid`` (input)  ignored         edge 3          edge 1
+========================== =============== =============== ===============
 
 5.2 Reset registers
 -------------------
@@ -427,8 +431,9 @@ chain 0 (top-route-5).
 5.3 Fill link reset
 -------------------
 
-``l2_fill_reset`` is a registered output that is high while the block is in
-reset and falls at the fourth edge after ``rst_n`` rises, the second with
+``l2_fill_reset`` is driven by two flip-flops, the fill unit's reset register
+and a flag that it clears, and is high from the edge where the block enters
+reset until the fourth edge after ``rst_n`` rises, the second with
 ``test_mode`` high. While it is high
 the L2 must set its credit count to zero, send no fill beat, and discard every
 fetch from this cache that it has not answered in full, acting in the first

@@ -142,8 +142,9 @@ holds a credit, and each beat uses one. Each pulse of ``l2_fill_credit`` gives
 one back. The cache has a fill buffer of four beats, so the L2 never holds more
 than four credits.
 
-``l2_fill_reset`` is high while the cache is in reset and falls at the fourth
-edge after ``rst_n`` rises, the second with ``test_mode`` high. The cache sends its four credit pulses in the
+``l2_fill_reset`` rises at the edge where the cache enters reset (section
+2.8) and falls at the fourth edge after ``rst_n`` rises, the second with
+``test_mode`` high. The cache sends its four credit pulses in the
 first four cycles in which it is low, the first in the cycle where it falls.
 While it is high the L2 sets its credit count to zero, sends no beat, and
 discards every fetch that it accepted from this cache and has not answered in
@@ -186,7 +187,9 @@ A counter read includes every event of the requests answered at least 8
 cycles before the CONFIG request was accepted, and may include later ones.
 
 Invalidate-all removes every line from the cache. Sectors that are pending are
-marked so that their fills are dropped, and their waiting loads fetch again.
+marked so that their fills are not kept in the cache. A load whose own lookup
+found such a sector pending before the invalidate returns the fill's data,
+and a later one waits for the fill and then looks the sector up again.
 It also ends every active region without training and drops every history
 lookup that has not yet issued its prefetches, so no trigger accepted in the
 7 cycles before the CONFIG request prefetches anything. A trigger accepted in
@@ -209,18 +212,29 @@ before that STORE_ACK may return the data from before or after the store.
 
 ``rst_n`` may change at any time. It is sampled by a two-flop synchronizer
 whose output is registered once more beside each bank and each region of the
-top, so the cache enters reset at the third edge after ``rst_n`` falls and
-starts to leave it at the third edge after ``rst_n`` rises: its registers are
-first cleared at the fourth edge after the fall, and its outputs are in reset
-from then on. With ``test_mode`` high the synchronizer is bypassed, ``rst_n``
-is taken by the region reset registers at the next edge, and the registers
-are cleared at the second edge after it falls.
+top. The cache enters reset at the edge where these region reset registers
+take ``rst_n`` low, the third edge after ``rst_n`` falls, and starts to leave
+it at the third edge after ``rst_n`` rises. With ``test_mode`` high the
+synchronizer is bypassed and both are the next edge. Ready and
+``l2_fill_reset`` are gated with the region reset registers, so no request
+and no fill beat is taken at the edge that clears the logic behind them. The
+other outputs are cleared at the edge after the cache enters reset. The
+table gives the edge after the fall of ``rst_n`` from which each output is in
+its reset state.
+
+====================== =========== =============== ================
+Output                 Reset state ``test_mode`` 0 ``test_mode`` 1
+====================== =========== =============== ================
+``lsu_req{p}_ready``   low         3               1
+``l2_fill_reset``      high        3               1
+``lsu_ret{p}_valid``   low         4               2
+``l2_req_valid``       low         4               2
+``l2_fill_credit``     low         4               2
+====================== =========== =============== ================
 
 ``rst_n`` must stay low for at least three cycles. Requests accepted before the
 reset are never answered, and ``l2_req_valid`` may fall without a transfer.
-While the cache is in reset, ``lsu_req{p}_ready``, ``lsu_ret{p}_valid``,
-``l2_req_valid`` and ``l2_fill_credit`` are low, ``l2_fill_reset`` is high and
-``l2_fill_valid`` is ignored. Reset empties the cache, every queue and every
+``l2_fill_valid`` is ignored while ``l2_fill_reset`` is high. Reset empties the cache, every queue and every
 miss entry, and sets the configuration registers to their reset values. The
 request ports raise ready at most four cycles after ``rst_n`` rises, and a
 request accepted in the first cycle of ready is served normally. The history
@@ -262,17 +276,27 @@ given below. Where the order is free, any of the stated outcomes is correct.
    * - STORE and LOAD of one sector in consecutive cycles
      - The LOAD sees the invalidation and fetches.
    * - STORE to a pending sector
-     - The pending fill is dropped. Loads waiting on it fetch again and return
-       data no older than the STORE's.
+     - The pending fill is not kept in the cache. A LOAD whose own lookup
+       found the sector pending and not yet marked returns that fill's data,
+       or a later fill's. A LOAD that reaches the bank after the STORE waits
+       for the fill and then looks the sector up again, so it returns data no
+       older than the STORE's.
    * - LOAD one cycle behind the fill of its sector
      - The LOAD hits on the filled data. A LOAD accepted after the edge that
        takes its sector's fill beat, with no older beat in the fill buffer,
        hits on it. For one accepted at that edge or earlier the order is free.
    * - Fill against replay of a waiting LOAD
-     - The fill wakes the LOAD, whose replay hits. If a STORE invalidated the
-       sector in between, the replay fetches again.
+     - The fill wakes the LOAD, whose replay returns the data of that fill,
+       or of a later fill of the same sector, also where a STORE or
+       invalidate-all has removed the sector since. A LOAD whose first lookup found the fill marked to be dropped
+       looks the sector up again instead. Unless it has to wait for a free way (row
+       "Five or more lines of one set missing together", which also holds
+       with four lines when a woken LOAD keeps its absent way), a waiting
+       LOAD is answered after at most two fills of its sector.
    * - Invalidate-all against fills in flight
-     - Every fill pending at that moment is dropped and its loads fetch again.
+     - No fill pending at that moment is kept in the cache. The loads whose
+       own lookup found the sector pending and not yet marked return its
+       data, and later loads look the sector up again.
        A LOAD accepted after the CONFIG's response returns data that the L2
        read after the invalidate. For requests accepted earlier the order is
        free.
@@ -406,7 +430,11 @@ took retires. STORE, REPLAY and FILL requests take no credit.
 A LOAD or REPLAY that hits is answered with DATA. A STORE is always answered
 with STORE_ACK. A LOAD that misses takes a miss entry and is answered later by
 its replay, and ``ret_miss`` is high in the cycle where its response would
-have been. PREFETCH and FILL requests are never answered.
+have been. A REPLAY woken by the fill of its sector is answered with DATA read
+from the way, set and sector that it waited on, whatever the line state is
+now, and its entry retires with a ``credit`` pulse. The exception is a LOAD
+whose first lookup found the sector marked to be dropped (D) and that has not
+waited again since: its REPLAY looks the sector up like a new LOAD. PREFETCH and FILL requests are never answered.
 
 4.4 Replays
 -----------

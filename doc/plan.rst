@@ -89,13 +89,15 @@ Code  State    Meaning
 0     I        not present
 1     V        valid data in the data SRAM
 2     P        pending, a fetch is outstanding
-3     D        pending, and the fill is to be dropped
+3     D        pending, and the fill is not to be kept
 ===== ======== ==============================================================
 
-A line is present in a way when any of its sectors is not I. A present line
-is protected, and is never chosen as a victim, while any of its sectors is P
-or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names its
-way. Touched is set by a LOAD or REPLAY that hits. Prefetched is set for each
+A line is present in a way when any of its sectors is not I. A way is
+protected, and is never chosen as a victim, while any of its sectors is P
+or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names it,
+present or not, and an absent way also while a woken entry will read its
+data SRAM without a compare. Touched is set by a LOAD or REPLAY that hits,
+and by a woken REPLAY that finds its sector V. Prefetched is set for each
 sector that a PREFETCH fetches. Both are cleared when a new line is allocated
 in the way and by invalidate-all.
 
@@ -112,7 +114,7 @@ Unit              Level     Function
 l1d_top           top       instances, reset distribution, scan ports
 l1d_reset_sync    top       two-flop reset synchronizer with test bypass
 l1d_reset_reg     top       a region's or partition's reset register
-l1d_ingress       top       port registers, two-entry buffer a port, registered ready
+l1d_ingress       top       port registers, two-entry buffer a port, ready from flops
 l1d_xbar_alloc    top       grant of each bank to one requester a cycle
 l1d_return_mux    top       bank and register responses to the four return ports
 l1d_art           top       active-region table, access delay line, record handling
@@ -178,13 +180,23 @@ whose tag matches and whose line is present.
 LOAD and REPLAY
    Sector V: hit, touched is set, DATA is returned and the request credit
    (or the replay's miss entry) is released. Sector P or D: the load waits on
-   the sector in a miss entry. Sector I: it becomes P, a fetch of that sector
+   the sector in a miss entry, which notes whether it may take that fill's
+   data. A sector stays P only while no STORE or invalidate-all has reached
+   the bank since its fetch was made, so that fetch follows every STORE
+   acknowledged before a LOAD that finds it P. A LOAD that finds D may not
+   take the fill's data, because it can be younger than the STORE_ACK of the
+   STORE that marked the sector. A REPLAY that waits again waits on a fetch
+   made after the load's first lookup, and may. Sector I: it becomes P, a fetch of that sector
    is queued and the load waits on it. No line: a victim is chosen. If there is
    one, an eviction record is sent when the old line has a touched or
    prefetched sector, the new tag word is written, the sector becomes P, the
    others I, and the load waits on a fetch. With no victim the load waits in
    its entry, blocked on the set. A LOAD takes a free miss entry and a REPLAY
-   keeps its own.
+   keeps its own. A REPLAY woken by a fill whose data it may take reads the
+   data SRAM at the way, set and sector it waited on, without a compare, and
+   returns DATA whatever the sector's state is now: the data of its fill, or
+   of a later fill of the same sector. Touched is set if the sector is still
+   V.
 STORE
    Sector V becomes I and P becomes D. STORE_ACK is returned in every case.
 PREFETCH
@@ -196,14 +208,14 @@ PREFETCH
    waits in a miss entry until all its sectors are filled. It is dropped, and
    its credit returned, when no sector is left to fetch or no victim exists.
 FILL
-   Sector P: the data is written and the sector becomes V. Sector D: nothing
-   is written and the sector becomes I. In both cases the loads that wait on
+   Sector P: the data is written and the sector becomes V. Sector D: the data
+   is written for the waiting loads and the sector becomes I. In both cases the loads that wait on
    the sector become ready to replay, the sector leaves the mask of a waiting
    prefetch, and loads blocked on the set become ready. A fill for a sector
    that is neither P nor D is dropped.
 
-The victim is the lowest way with no present line. Otherwise it is the first
-unprotected way at or after the bank's rotating victim pointer, which is 0
+The victim is the lowest unprotected way with no present line. Otherwise it
+is the first unprotected way at or after the bank's rotating victim pointer, which is 0
 after reset and moves past a way only when it gives that way.
 
 While a set holds a load that was blocked and has not yet taken a way, a
@@ -218,7 +230,8 @@ ever.
 
 A bank has 16 miss entries, one for each request credit. An entry holds the
 port, id, tag, set and sector of its load, or the line and remaining sector
-mask of its prefetch, the way that it waits on, its state and its age. The
+mask of its prefetch, the way that it waits on, whether it may take its
+fill's data, its state and its age. The
 states are listed below.
 
 ========= =====================================================================
@@ -235,7 +248,10 @@ READY entries are offered oldest first, and the offer may change to an older
 entry that becomes ready before it is granted. A BLOCKED entry becomes READY
 when a fill for its set is handled, when any entry of its set retires, or
 when a load of its set is refused a free way that blocked loads hold, because
-each can remove the protection of a way or show one free. A replay that
+each can remove the protection of a way or show one free. Because a woken
+load takes the data that its fill wrote, a STORE to the sector between the
+fill and the replay does not send it round again, and a waiting load is
+answered after at most two fills of its sector. A replay that
 misses again re-runs the miss path in its own entry, keeps its age, and reuses
 the way that holds its tag where that line is present.
 
@@ -249,8 +265,9 @@ fetch credit.
 The bank applies ``inv_all`` to the line state in one edge, after the update
 of the operation then completing B3. Every V sector becomes I, every P sector
 becomes D, and touched and prefetched are cleared. A fill then in B1 or B2
-finds its sector D and is dropped. One completing B3 at that edge is
-overwritten to I, and its waiters still replay and fetch again.
+finds its sector D and is not kept. One completing B3 at that edge is
+overwritten to I. The loads waiting on either that may take the fill's data
+still return it.
 
 3 Crossbar and allocation
 =========================

@@ -64,6 +64,7 @@ module l1d_bank (
   localparam logic [1:0] STATE_I = 2'd0;
   localparam logic [1:0] STATE_V = 2'd1;
   localparam logic [1:0] STATE_P = 2'd2;
+  localparam logic [1:0] STATE_D = 2'd3;
 
   localparam logic [1:0] STATUS_DATA      = 2'd0;
   localparam logic [1:0] STATUS_STORE_ACK = 2'd1;
@@ -208,6 +209,7 @@ module l1d_bank (
   logic         op_store;
   logic         op_prefetch;
   logic         op_replay;
+  logic         op_answer;
   logic         op_fill;
   logic         op_record;
   logic [1:0]   b2_port;
@@ -219,6 +221,7 @@ module l1d_bank (
   logic [3:0]   b2_sectors;
   logic [10:0]  b2_pred;
   logic [3:0]   b2_entry;
+  logic [3:0]   b2_answer_way;
   logic [3:0][44:0] b2_tag_word;
   logic [3:0]   b2_tag_match;
   logic         b2_same_tag;
@@ -232,6 +235,8 @@ module l1d_bank (
   logic [1:0]   issue_port;
   logic [7:0]   issue_id;
   logic [1:0]   issue_sector;
+  logic         issue_answer;
+  logic [3:0]   issue_way;
 
   // A REPLAY counts only for the entry on offer, whose fields are held in
   // the offer registers until the REPLAY reaches this stage.
@@ -253,6 +258,7 @@ module l1d_bank (
       op_store <= 1'b0;
       op_prefetch <= 1'b0;
       op_replay <= 1'b0;
+      op_answer <= 1'b0;
       op_fill <= 1'b0;
       op_record <= 1'b0;
     end else begin
@@ -261,6 +267,7 @@ module l1d_bank (
       op_store <= b1_valid && b1_kind == KIND_STORE;
       op_prefetch <= b1_valid && b1_kind == KIND_PREFETCH;
       op_replay <= b1_replay;
+      op_answer <= b1_replay && issue_answer;
       op_fill <= b1_fill;
       op_record <= b1_valid && b1_kind == KIND_PREFETCH && b1_pred[10];
     end
@@ -271,6 +278,7 @@ module l1d_bank (
     b2_sectors <= b1_sectors;
     b2_pred <= b1_pred;
     b2_entry <= b1_entry;
+    b2_answer_way <= issue_way;
     b2_tag <= request_tag;
     b2_sector <= request_sector;
     b2_sector_select <= 4'(1) << request_sector;
@@ -311,9 +319,11 @@ module l1d_bank (
   // B3: compare
   // ---------------------------------------------------------------------------
 
+  // A REPLAY woken by its own fill reads the sector that the fill wrote,
+  // whatever the line state now says, so it is no demand lookup.
   logic         op_demand;
 
-  assign op_demand = op_load || op_replay;
+  assign op_demand = op_load || (op_replay && !op_answer);
 
   logic [3:0][44:0] tag_word;
   logic [3:0]       present;
@@ -373,24 +383,29 @@ module l1d_bank (
   // B3: victim
   // ---------------------------------------------------------------------------
 
+  // An absent way still counts as protected while a woken load will read
+  // its data SRAM.
   logic [3:0] entry_protected;
+  logic [3:0] answer_protected;
   logic [3:0] unprotected;
+  logic [3:0] free_absent;
   logic [3:0] first_absent;
   logic [3:0] rotate_victim;
   logic [3:0] victim;
   logic       victim_found;
-  logic       all_present;
+  logic       absent_found;
   logic [1:0] victim_pointer;
   logic [1:0] rotate_index;
 
-  assign unprotected = ~present | ~(pending | entry_protected);
-  assign all_present = present == 4'b1111;
+  assign free_absent = ~present & ~answer_protected;
+  assign unprotected = free_absent | (present & ~(pending | entry_protected));
+  assign absent_found = free_absent != '0;
   assign victim_found = unprotected != '0;
 
   always_comb begin
     first_absent = '0;
     for (int way = 3; way >= 0; way--) begin
-      if (!present[way]) begin
+      if (free_absent[way]) begin
         first_absent = 4'(1) << way;
       end
     end
@@ -409,7 +424,7 @@ module l1d_bank (
     end
   end
 
-  assign victim = all_present ? rotate_victim : first_absent;
+  assign victim = absent_found ? first_absent : rotate_victim;
 
   // ---------------------------------------------------------------------------
   // B3: outcome
@@ -424,8 +439,8 @@ module l1d_bank (
   logic       prefetch_line;
   logic       prefetch_allocate;
   logic       prefetch_drop;
-  logic       fill_write;
   logic       fill_handled;
+  logic       answer_allowed;
   logic       way_reserved;
   logic       victim_given;
   logic       victim_withheld;
@@ -452,14 +467,20 @@ module l1d_bank (
   assign prefetch_allocate = op_prefetch && !line_hit && victim_given && b2_sectors != '0;
   assign prefetch_drop = op_prefetch && !prefetch_line && !prefetch_allocate;
 
-  assign fill_write = op_fill && line_hit && hit_state == STATE_P;
   assign fill_handled = op_fill && line_hit && hit_state[1];
 
   assign allocate = load_allocate || prefetch_allocate;
   assign fetch = load_refetch || load_allocate || prefetch_line || prefetch_allocate;
   assign fetch_sectors_new = op_prefetch ? prefetch_sectors : b2_sector_select;
   assign target_way = line_hit ? match : victim;
-  assign replay_retire = op_replay && load_hit;
+  assign replay_retire = (op_replay && load_hit) || op_answer;
+
+  // A sector stays P only while no STORE or invalidate-all has reached the
+  // bank since its fetch was made, so that fetch follows every STORE
+  // acknowledged before a LOAD that finds it P. A LOAD that finds D may be
+  // younger than the STORE's acknowledge and looks again after the fill. A
+  // REPLAY that waits again waits on a fetch made after its first lookup.
+  assign answer_allowed = op_replay || !(line_hit && hit_state == STATE_D);
 
   // New line state of the set. The matching way changes by its own old
   // state alone, so only the victim select comes late.
@@ -477,7 +498,7 @@ module l1d_bank (
           row_update[way][sector] = {op_prefetch && allocate_sectors[sector], 1'b0, allocate_sectors[sector] ? STATE_P : STATE_I};
         end else if (match[way]) begin
           if (b2_sector_select[sector]) begin
-            if (op_demand && state == STATE_V) begin
+            if ((op_demand || op_answer) && state == STATE_V) begin
               row_update[way][sector][2] = 1'b1;
             end
             if (op_demand && state == STATE_I) begin
@@ -519,7 +540,7 @@ module l1d_bank (
       victim_pointer <= '0;
     end else begin
       last_write_valid <= allocate || record_write != '0;
-      if (allocate && all_present) begin
+      if (allocate && !absent_found) begin
         victim_pointer <= rotate_index + 2'd1;
       end
     end
@@ -554,6 +575,8 @@ module l1d_bank (
     .issue_port      (issue_port),
     .issue_id        (issue_id),
     .issue_sector    (issue_sector),
+    .issue_answer    (issue_answer),
+    .issue_way       (issue_way),
     .op_claim        (op_load || op_prefetch),
     .op_replay       (op_replay),
     .op_entry        (b2_entry),
@@ -564,8 +587,10 @@ module l1d_bank (
     .op_sector       (b2_sector),
     .op_sector_select (b2_sector_select),
     .protected_ways  (entry_protected),
+    .answer_ways     (answer_protected),
     .way_reserved    (way_reserved),
     .set_wait        (load_wait || load_refetch || load_allocate),
+    .set_answer      (answer_allowed),
     .set_blocked     (load_blocked),
     .set_prefetch    (prefetch_line || prefetch_allocate),
     .set_free        (replay_retire),
@@ -592,14 +617,23 @@ module l1d_bank (
   // B3: data SRAMs
   // ---------------------------------------------------------------------------
 
-  // Pair p holds ways 2p and 2p+1, the even SRAM the low half of a sector
+  // Pair p holds ways 2p and 2p+1, the even SRAM the low half of a sector.
+  // A fill is written even when its sector was dropped, for the loads that
+  // waited on it.
   logic [1:0]         data_enable;
   logic [7:0]         data_address;
   logic [3:0][127:0]  data_read;
+  logic               answer_way_low;
+  logic               answer_way_high;
+  logic               read_way_low;
 
-  assign data_enable[0] = (load_hit || fill_write) && !hit_way_high;
-  assign data_enable[1] = (load_hit || fill_write) && hit_way_high;
-  assign data_address = {hit_way_low, b2_set, b2_sector};
+  assign answer_way_low = b2_answer_way[1] | b2_answer_way[3];
+  assign answer_way_high = b2_answer_way[2] | b2_answer_way[3];
+  assign read_way_low = op_answer ? answer_way_low : hit_way_low;
+
+  assign data_enable[0] = ((load_hit || fill_handled) && !hit_way_high) || (op_answer && !answer_way_high);
+  assign data_enable[1] = ((load_hit || fill_handled) && hit_way_high) || (op_answer && answer_way_high);
+  assign data_address = {read_way_low, b2_set, b2_sector};
 
   l1d_sram_data u_data0 (
     .clk        (clk),
@@ -728,9 +762,9 @@ module l1d_bank (
       b3_miss <= 1'b0;
       b3_read <= '0;
     end else begin
-      b3_respond <= load_hit || op_store;
+      b3_respond <= load_hit || op_answer || op_store;
       b3_miss <= op_load && !load_hit;
-      b3_read <= load_hit ? data_enable : 2'b00;
+      b3_read <= (load_hit || op_answer) ? data_enable : 2'b00;
     end
   end
 

@@ -15,6 +15,8 @@ module l1d_bank_miss (
   output logic [1:0]  issue_port,
   output logic [7:0]  issue_id,
   output logic [1:0]  issue_sector,
+  output logic        issue_answer,
+  output logic [3:0]  issue_way,
 
   // Operation in B3
   input  logic        op_claim,
@@ -27,10 +29,12 @@ module l1d_bank_miss (
   input  logic [1:0]  op_sector,
   input  logic [3:0]  op_sector_select,
   output logic [3:0]  protected_ways,
+  output logic [3:0]  answer_ways,
   output logic        way_reserved,
 
   // Outcome of B3
   input  logic        set_wait,
+  input  logic        set_answer,
   input  logic        set_blocked,
   input  logic        set_prefetch,
   input  logic        set_free,
@@ -83,6 +87,8 @@ module l1d_bank_miss (
   logic [15:0]  same_set;
   logic [15:0]  same_sector;
   logic [15:0]  offered;
+  logic [15:0]  answer_allowed;
+  logic [15:0]  answer;
 
   // ---------------------------------------------------------------------------
   // Age order
@@ -201,9 +207,11 @@ module l1d_bank_miss (
   // Entries that lose their way at this edge are left out. An entry that
   // starts to wait here needs no forward, because its way then holds a P or
   // D sector. A replay does not protect a way against itself, so that no
-  // entry can block on a line that only it protects.
+  // entry can block on a line that only it protects. A woken entry that will
+  // read its fill's data without a compare also keeps an absent way.
   logic [15:0] in_lookup_set;
   logic [3:0]  protected_next;
+  logic [3:0]  answer_next;
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
@@ -213,15 +221,20 @@ module l1d_bank_miss (
 
   always_comb begin
     protected_next = '0;
+    answer_next = '0;
     for (int entry = 0; entry < 16; entry++) begin
       if (in_lookup_set[entry] && !target[entry] && !prefetch_retiring[entry] && !issue_select[entry]) begin
         protected_next = protected_next | wait_way[entry];
+        if (answer[entry] || (wait_wake[entry] && answer_allowed[entry])) begin
+          answer_next = answer_next | wait_way[entry];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     protected_ways <= protected_next;
+    answer_ways <= answer_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -262,6 +275,7 @@ module l1d_bank_miss (
         wait_way[entry] <= '0;
         fetch_pending[entry] <= 1'b0;
         needs_way[entry] <= 1'b0;
+        answer[entry] <= 1'b0;
       end else begin
         if (target[entry] && set_free) begin
           state[entry] <= FREE;
@@ -293,6 +307,12 @@ module l1d_bank_miss (
         if (target[entry]) begin
           needs_way[entry] <= set_blocked;
         end
+
+        if (target[entry]) begin
+          answer[entry] <= 1'b0;
+        end else if (wait_wake[entry]) begin
+          answer[entry] <= answer_allowed[entry];
+        end
       end
     end
   end
@@ -307,6 +327,10 @@ module l1d_bank_miss (
         entry_tag[entry] <= op_tag;
         entry_set[entry] <= op_set;
         entry_sector[entry] <= op_sector;
+      end
+
+      if (target[entry] && set_wait) begin
+        answer_allowed[entry] <= set_answer;
       end
 
       if (target[entry] && (set_wait || set_prefetch)) begin
@@ -332,6 +356,8 @@ module l1d_bank_miss (
   logic [33:0] offer_tag;
   logic [7:0]  offer_id;
   logic [1:0]  offer_sector;
+  logic        offer_answer;
+  logic [3:0]  offer_way;
 
   always_comb begin
     for (int entry = 0; entry < 16; entry++) begin
@@ -370,6 +396,8 @@ module l1d_bank_miss (
       offer_tag <= '0;
       offer_id <= '0;
       offer_sector <= '0;
+      offer_answer <= 1'b0;
+      offer_way <= '0;
       for (int entry = 0; entry < 16; entry++) begin
         if (replay_select[entry]) begin
           replay_port <= entry_port[entry];
@@ -377,6 +405,8 @@ module l1d_bank_miss (
           offer_tag <= entry_tag[entry];
           offer_id <= entry_id[entry];
           offer_sector <= entry_sector[entry];
+          offer_answer <= answer[entry];
+          offer_way <= wait_way[entry];
         end
       end
     end
@@ -386,6 +416,8 @@ module l1d_bank_miss (
   assign issue_port = replay_port;
   assign issue_id = offer_id;
   assign issue_sector = offer_sector;
+  assign issue_answer = offer_answer;
+  assign issue_way = offer_way;
 
   // ---------------------------------------------------------------------------
   // Fetch queue

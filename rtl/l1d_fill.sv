@@ -37,6 +37,7 @@ module l1d_fill (
   logic              send_now;
   logic              launched;
   logic [2:0]        credits_left;
+  logic              reset_hold;
 
   logic [3:0]        entry_clk;
   logic [3:0][3:0]   entry_bank;
@@ -166,7 +167,7 @@ module l1d_fill (
       launched       <= 1'b0;
       credits_left   <= INITIAL_CREDITS;
       l2_fill_credit <= 1'b0;
-      l2_fill_reset  <= 1'b1;
+      reset_hold     <= 1'b1;
     end else begin
       if (beat_valid) begin
         write_slot <= {write_slot[2:0], write_slot[3]};
@@ -186,8 +187,13 @@ module l1d_fill (
         credits_left <= credits_left - 3'd1;
       end
       l2_fill_credit <= launched || (credits_left != 3'd0);
-      l2_fill_reset  <= 1'b0;
+      reset_hold     <= 1'b0;
     end
   end
+
+  // Gated with the region reset register, so that the L2 sees the reset from
+  // the edge where the fill unit enters it and sends no beat into the
+  // clearing edge.
+  assign l2_fill_reset = reset_hold | ~rst_n;
 
 endmodule

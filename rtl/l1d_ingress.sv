@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // l1d_ingress.sv
-// Request port with two-entry buffer and registered ready
+// Request port with two-entry buffer and ready from flops
 // -----------------------------------------------------------------------------
 
 module l1d_ingress (
@@ -31,6 +31,7 @@ module l1d_ingress (
   logic             write_select;
   logic             read_select;
   logic             push;
+  logic             buffer_ready;
 
   logic [1:0]       entry_clk;
   logic [1:0][1:0]  entry_op;
@@ -101,14 +102,19 @@ module l1d_ingress (
       count        <= 2'd0;
       write_select <= 1'b0;
       read_select  <= 1'b0;
-      req_ready    <= 1'b0;
+      buffer_ready <= 1'b0;
     end else begin
       count        <= pop ? count_pop : count_hold;
       write_select <= write_select ^ push;
       read_select  <= read_select ^ pop;
-      req_ready    <= pop || (count_hold != 2'd2);
+      buffer_ready <= pop || (count_hold != 2'd2);
     end
   end
+
+  // The region reset register falls at the edge where the port enters reset,
+  // one edge before it clears buffer_ready, so ready is gated with it to keep
+  // a transfer off the clearing edge.
+  assign req_ready = buffer_ready & rst_n;
 
   // ---------------------------------------------------------------------------
   // Head class
