@@ -115,7 +115,7 @@ flat-$(1)-$(2): $(TOP_ESTIMATE) $(call flat_copies,$(2))
 	@echo "flat: $(1) $(2)"
 	@$(call flat_env,$(1),$(2)) $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit \
 	  tests/checks/flat_timing.tcl > $(FLAT_LOGS)/flat_$(1)_$(2).log 2>&1; \
-	  status=$$$$?; grep -E '^(FLAT|CHECK|note|annotation|  u_bank)' $(FLAT_LOGS)/flat_$(1)_$(2).log; exit $$$$status
+	  status=$$$$?; grep -E '^(FLAT|CHECK|note|annotation|  u_bank|  max )' $(FLAT_LOGS)/flat_$(1)_$(2).log; exit $$$$status
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,SS FF,$(eval $(call flat_run,$(mode),$(corner)))))
 
@@ -184,6 +184,12 @@ $(FLAT_BAD)/short_period/l1d_top_func.sdc: $(FLAT_SDC_DIR)/l1d_top_func.sdc
 	sed -e 's/-period 943/-period 300/' -e '/^set_output_delay.*lsu_outputs/d' $< > $@
 	@grep -q -- '-period 300' $@ && ! grep -q '^set_output_delay.*lsu_outputs' $@
 
+# A transition limit of 20 ps, which many nets exceed
+$(FLAT_BAD)/tight_transition/l1d_top_func.sdc: $(FLAT_SDC_DIR)/l1d_top_func.sdc
+	@mkdir -p $(@D)
+	cat $< > $@
+	echo 'set_max_transition 20 [current_design]' >> $@
+
 # A netlist that defines no l1d_bank
 $(FLAT_BAD)/no_partition/final.v:
 	@mkdir -p $(@D)
@@ -196,11 +202,13 @@ $(FLAT_BAD)/no_nets/SS.spef: $(wildcard $(BANK_SPEF_DIR)/SS.spef)
 	awk '/^\*D_NET/ { if (++nets > 1) exit } { print }' $(BANK_SPEF_DIR)/SS.spef > $@
 	@test $$(grep -c '^\*D_NET' $@) -eq 1
 
-check-flat-bad: $(FLAT_BAD)/short_period/l1d_top_func.sdc $(FLAT_BAD)/no_partition/final.v $(FLAT_BAD)/no_nets/SS.spef
+check-flat-bad: $(FLAT_BAD)/short_period/l1d_top_func.sdc $(FLAT_BAD)/tight_transition/l1d_top_func.sdc \
+  $(FLAT_BAD)/no_partition/final.v $(FLAT_BAD)/no_nets/SS.spef
 	$(call flat_expect_failure,no_spef,BANK_SPEF_DIR=$(FLAT_BAD)/none flat-func-SS,input)
 	$(call flat_expect_failure,no_partition,BANK_NETLIST=$(FLAT_BAD)/no_partition/final.v flat-func-SS,link)
 	$(call flat_expect_failure,no_nets,BANK_SPEF_DIR=$(FLAT_BAD)/no_nets flat-func-SS,annotation)
 	$(call flat_expect_failure,short_period,FLAT_SDC_DIR=$(FLAT_BAD)/short_period flat-func-SS,setup unconstrained)
+	$(call flat_expect_failure,tight_transition,FLAT_SDC_DIR=$(FLAT_BAD)/tight_transition flat-func-SS,electrical)
 
 # Limits no clock tree can meet
 check-insertion-bad:

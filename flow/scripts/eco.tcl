@@ -89,6 +89,8 @@ set eco_pin_in_slew 40.0
 set eco_pin_setup 60.0
 set eco_pin_hold 0.0
 set eco_pin_hold_room 40.0
+set eco_pin_out_load 0.0
+set eco_pin_in_any 0
 set eco_pin_near 10.0
 set eco_pin_in_cell   BUFx6f_ASAP7_75t_SL
 set eco_pin_out_cell  BUFx4f_ASAP7_75t_SL
@@ -204,8 +206,16 @@ foreach name [expr {$eco_pass == 1 ? $eco_clock_delay : {}}] {
 #     drives one small input;
 #   - an input within eco_pin_hold of its hold check at FF, with
 #     eco_pin_hold_room of setup slack, gets one hold buffer at the pin.
+# The partition is signed off with its outputs loaded by a fixed capacitance
+# and its inputs driven by a fixed cell, and no session of either level
+# times a boundary net's edge with both sides present. With eco_pin_out_load
+# set, an output whose net takes more than that load gets a buffer at the
+# pin as well, so that the partition's own sign-off covers its side of the
+# net. With eco_pin_in_any set, every input over eco_pin_in_slew gets one.
 set eco_pin_count 0
 if {$eco_pin && $eco_pass in $eco_pin_passes} {
+  set slow_scene [sta::find_scene slow]
+  if {$slow_scene eq "" || $slow_scene eq "NULL"} { error "partition pin: no slow corner" }
   set chosen {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $black_boxes} { continue }
@@ -219,12 +229,17 @@ if {$eco_pin && $eco_pass in $eco_pin_passes} {
       set hold  [get_property $pin slack_min]
       if {![string is double -strict $setup] || ![string is double -strict $hold]} { continue }
       if {[$iterm isOutputSignal]} {
-        if {$setup < $eco_pin_setup} { lappend chosen [list output $pin $setup $hold 0.0] }
+        set load [expr {[[get_nets -of_objects $pin] capacitance $slow_scene max] * 1e15}]
+        if {$setup < $eco_pin_setup} {
+          lappend chosen [list output $pin $setup $hold 0.0]
+        } elseif {$eco_pin_out_load > 0 && $load > $eco_pin_out_load} {
+          lappend chosen [list load $pin $setup $hold 0.0]
+        }
       } elseif {[$iterm isInputSignal]} {
         set slew [get_property $pin slew_max]
         if {$hold < $eco_pin_hold && $setup > $eco_pin_hold_room} {
           lappend chosen [list hold $pin $setup $hold $slew]
-        } elseif {$slew > $eco_pin_in_slew && $setup < $eco_pin_setup} {
+        } elseif {$slew > $eco_pin_in_slew && ($setup < $eco_pin_setup || $eco_pin_in_any)} {
           lappend chosen [list input $pin $setup $hold $slew]
         }
       }
@@ -234,7 +249,7 @@ if {$eco_pin && $eco_pass in $eco_pin_passes} {
     lassign $entry kind pin setup hold slew
     set name [get_full_name $pin]
     set net [get_nets -of_objects $pin]
-    if {$kind eq "output"} {
+    if {$kind in {output load}} {
       set loads {}
       foreach load [get_pins -quiet -of_objects $net] {
         if {[get_property $load direction] eq "input"} { lappend loads $load }

@@ -334,4 +334,62 @@ foreach check [dict get $checks $corner] {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# -----------------------------------------------------------------------------
+
+# Every net is seen here with its driver and loads on both sides of the
+# partition boundary, which neither level's own sessions see. The limits are
+# the SDC's and the Liberty's. The fanout count is read from the report,
+# because sta::max_fanout_violation_count crashes this build of OpenSTA.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [sta::redirect_string_end]
+
+set kinds [dict create slew "max slew" capacitance "max capacitance" fanout "max fanout"]
+set violators [dict create slew {} capacitance {} fanout {}]
+set kind ""
+foreach line [split $electrical "\n"] {
+  set text [string trim $line]
+  if {$text eq "" || [regexp {^-+$} $text] || [regexp {^Pin\s+Limit} $text]} {
+    continue
+  }
+  set heading ""
+  dict for {name title} $kinds {
+    if {[string equal -nocase $text $title]} {
+      set heading $name
+    }
+  }
+  if {$heading ne ""} {
+    set kind $heading
+  } elseif {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)$} $text -> pin limit value slack]} {
+    dict lappend violators $kind [list $pin $limit $value $slack]
+  } else {
+    fail "electrical: unparsed report line '$text'"
+  }
+}
+
+set counted [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+dict for {kind count} $counted {
+  if {$count != [llength [dict get $violators $kind]]} {
+    fail "electrical: the report lists [llength [dict get $violators $kind]] max $kind violators, the timer counts $count"
+  }
+}
+
+set slew_limit [sta::max_slew_check_limit]
+puts "FLAT $mode $corner electrical max_slew_limit_ps=[ps $slew_limit] slew=[llength [dict get $violators slew]] capacitance=[llength [dict get $violators capacitance]] fanout=[llength [dict get $violators fanout]]$marker"
+if {$slew_limit <= 0 || $slew_limit > 1e6} {
+  fail "electrical: no maximum transition is set, $mode at $corner"
+}
+dict for {kind list} $violators {
+  if {![llength $list]} {
+    continue
+  }
+  foreach entry [lrange [lsort -real -index 3 $list] 0 9] {
+    lassign $entry pin limit value slack
+    puts [format "  max %-11s %-60s limit %8s value %8s slack %8s" $kind $pin $limit $value $slack]
+  }
+  fail "electrical: [llength $list] max $kind violators, $mode at $corner"
+}
+
 verdict
