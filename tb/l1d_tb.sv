@@ -199,11 +199,29 @@ module l1d_tb;
   // ---------------------------------------------------------------------------
   // Reset of the cache and its visible behaviour
   // ---------------------------------------------------------------------------
-  // A reset taken in test mode keeps its own window after test_mode falls,
-  // which the bench may do as soon as the ports are ready again
+  // Edges of the latest reset: the cache enters reset at the third edge
+  // after rst_n falls and starts to leave it at the third after it rises,
+  // both the next edge in test mode. A reset taken in test mode keeps its
+  // edges after test_mode falls, which the bench may do as soon as the
+  // ports are ready again.
+  function automatic longint entry_edge_of_reset();
+    return fall_cycle + (reset_test ? 1 : 3);
+  endfunction
+
+  function automatic longint leave_edge_of_reset();
+    return rise_cycle + (reset_test ? 1 : 3);
+  endfunction
+
+  // Ready and l2_fill_reset are gated with the region reset registers, so
+  // they are in reset from the entry edge
+  function automatic bit in_reset();
+    return now >= entry_edge_of_reset() && (reset_low || now <= leave_edge_of_reset());
+  endfunction
+
+  // The other outputs are cleared at the edge after the entry edge, which
+  // also clears every request transferred up to the entry edge
   function automatic bit in_reset_window();
-    if (reset_test) return now >= fall_cycle + 2 && (reset_low || now <= rise_cycle + 1);
-    return now >= fall_cycle + 4 && (reset_low || now <= rise_cycle + 3);
+    return now > entry_edge_of_reset() && (reset_low || now <= leave_edge_of_reset());
   endfunction
 
   function automatic void forget_requests();
@@ -220,19 +238,27 @@ module l1d_tb;
 
   function automatic void watch_reset();
     if (reset_low) reset_test = test_mode;
-    if (now == fall_cycle + 4) begin
+    if (now == entry_edge_of_reset() + 1) begin
       forget_requests();
       checking = 1;
     end
+    if (checking && in_reset()) begin
+      for (int port = 0; port < 4; port++)
+        if (req_ready[port] !== 0)
+          model.fail($sformatf("lsu_req%0d_ready high in cycle %0d, the cache in reset from edge %0d", port, now,
+                               entry_edge_of_reset()));
+      if (l2_fill_reset !== 1)
+        model.fail($sformatf("l2_fill_reset low in cycle %0d, the cache in reset from edge %0d", now,
+                             entry_edge_of_reset()));
+    end
     if (checking && in_reset_window()) begin
-      for (int port = 0; port < 4; port++) begin
-        if (req_ready[port] !== 0) model.fail($sformatf("lsu_req%0d_ready high in reset", port));
+      for (int port = 0; port < 4; port++)
         if (ret_valid[port] !== 0) model.fail($sformatf("lsu_ret%0d_valid high in reset", port));
-      end
       if (l2_req_valid !== 0)   model.fail("l2_req_valid high in reset");
       if (l2_fill_credit !== 0) model.fail("l2_fill_credit high in reset");
-      if (l2_fill_reset !== 1)  model.fail("l2_fill_reset low in reset");
     end
+    if (checking && !reset_low && now == leave_edge_of_reset() + 1 && l2_fill_reset !== 0)
+      model.fail($sformatf("l2_fill_reset still high in cycle %0d, rst_n rose in cycle %0d", now, rise_cycle));
     if (checking && !reset_low && now == rise_cycle + 4)
       for (int port = 0; port < 4; port++)
         if (req_ready[port] !== 1)
@@ -272,7 +298,10 @@ module l1d_tb;
     end
   endfunction
 
+  // rst_n must stay low for at least three cycles, so the bench applies no
+  // shorter reset: the cache's reset behaviour is defined only for those.
   task automatic apply_reset(int low_cycles);
+    if (low_cycles < 3) model.fail($sformatf("bench: reset of %0d cycles, shorter than three", low_cycles));
     rst_n      = 0;
     reset_low  = 1;
     fall_cycle = now;
@@ -283,7 +312,7 @@ module l1d_tb;
   endtask
 
   task automatic wait_ready();
-    while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3]) || in_reset_window() || reset_low) step();
+    while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3]) || in_reset() || reset_low) step();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -451,6 +480,31 @@ module l1d_tb;
   function automatic void expect_fetches(sector_t address, int expected, string what);
     if (l2.fetched(address) != expected)
       model.fail($sformatf("%s: sector %h fetched %0d times, expected %0d", what, address, l2.fetched(address), expected));
+  endfunction
+
+  // A load that waits on its sector is answered after at most the given
+  // number of fills of it, with the data of one of them. A fill taken less
+  // than HIT_LATENCY edges before the response cannot have served it.
+  function automatic string wait_fault(l1d_request request, int most);
+    longint      end_edge;
+    int          fills;
+    int unsigned version;
+    if (!request.done) return $sformatf("%s not answered", request.describe());
+    end_edge = request.response_edge - HIT_LATENCY;
+    fills    = l2.beats_between(request.addr, request.accept_edge, end_edge);
+    version  = request.data[31:0];
+    if (fills > most)
+      return $sformatf("answered after %0d fills of its sector, more than %0d, for %s", fills, most, request.describe());
+    if (!l2.beat_carried(request.addr, version, request.accept_edge, end_edge))
+      return $sformatf("version %0d carried by none of the %0d fills of its sector while it waited, for %s", version, fills,
+                       request.describe());
+    return "";
+  endfunction
+
+  function automatic void expect_wait(l1d_request request, int most, string what);
+    string fault;
+    fault = wait_fault(request, most);
+    if (fault != "") model.fail($sformatf("%s: %s", what, fault));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1320,25 +1374,56 @@ module l1d_tb;
     l1d_request written;
     l1d_request after;
 
-    // A STORE to a pending sector with loads waiting on it
+    // A STORE to a pending sector with loads waiting on it. The held beat is
+    // built before the store's write data reaches the L2, so its data is
+    // older than the store's. The loads that waited before the STORE return
+    // that fill's data or a later fill's. A LOAD accepted after the
+    // STORE_ACK, while the fill is still held, must not take it and fetches
+    // the sector again. In odd trials a second STORE meets that fetch, which
+    // must not send the first loads round a third time.
     for (int trial = 0; trial < 8; trial++) begin
-      sector_t address;
+      sector_t    address;
+      l1d_request late;
+      l1d_request second;
+      longint     release_edge;
       address = make_sector(fresh_tag(), trial, trial % 4, trial % 4);
       l2.hold[address] = 1;
       waiting.delete();
       for (int port = 0; port < 3; port++) waiting.push_back(load(port, address, fresh_pc(), 1 + port * (trial % 3)));
+      while (l2.fetched(address) == 0) step();
+      l2.build_now(address);
       run(20);
       written = store(3, address, model.random.range(1, 20));
       wait_done(written);
-      foreach (waiting[index]) waiting[index].min_version = written.store_version;
+      late = load(3, address, fresh_pc());
+      wait_accepted(late);
       run(model.random.range(0, 10));
+
+      // Second STORE against the fetch made again
+      if (trial % 2 == 1) begin
+        release_edge = now;
+        l2.release_sector(address);
+        while (l2.beats_between(address, release_edge, now + 1) == 0 && now < release_edge + 300) step();
+        l2.hold[address] = 1;
+        while (l2.fetched(address) < 2 && now < release_edge + 300) step();
+        second = store(3, address, model.random.range(1, 20));
+        wait_done(second);
+        run(model.random.range(0, 10));
+      end
+
       l2.release_sector(address);
       wait_all(waiting);
+      wait_done(late);
+      foreach (waiting[index]) expect_wait(waiting[index], 2, "load waiting on the sector before a STORE");
+      expect_wait(late, 2, "load accepted after the STORE_ACK with the fill held");
       if (l2.fetched(address) < 2)
-        model.fail($sformatf("loads waiting on sector %h did not fetch again after a STORE dropped its fill", address));
+        model.fail($sformatf("sector %h was not fetched again for a load accepted after the STORE_ACK", address));
     end
 
-    // The fill's beat and the STORE close together, in either order
+    // The fill's beat and the STORE close together, in either order. The
+    // first load waits on the sector in every order, so it returns the
+    // fill's data, built before the store's, or a later fill's. The load
+    // after the STORE_ACK fetches again.
     l2_timing(100, 1, 1, 100);
     l2.spread = 0;
     for (int offset = -8; offset <= 8; offset++) begin
@@ -1348,6 +1433,7 @@ module l1d_tb;
       l2.hold[address] = 1;
       first = load(0, address, fresh_pc());
       while (l2.fetched(address) == 0) step();
+      l2.build_now(address);
       run(6);
       if (offset >= 0) begin
         l2.release_sector(address);
@@ -1362,6 +1448,10 @@ module l1d_tb;
       after = load(2, address, fresh_pc());
       wait_done(after);
       wait_done(first);
+      expect_wait(first, 2, $sformatf("load waiting on a fill %0d cycles from a STORE", offset));
+      if (l2.fetched(address) < 2)
+        model.fail($sformatf("sector %h was not fetched again for a load after the STORE_ACK, fill %0d cycles from the STORE",
+                             address, offset));
     end
     l2.spread = 6;
 
@@ -1398,10 +1488,11 @@ module l1d_tb;
   // ---------------------------------------------------------------------------
   // A load of an absent sector waits while port 1 stores to that sector, one
   // STORE a period, each sent once its write data has reached the L2. In the
-  // last case port 0 writes INVALIDATE at that pace instead. Either may drop
-  // the load's fill, but the load must be answered while the stream goes on,
-  // within 1,500 edges of its acceptance: fifteen L2 round trips at latency
-  // 100.
+  // last case port 0 writes INVALIDATE at that pace instead. Either keeps
+  // the load's fill out of the cache, but the load must be answered while
+  // the stream goes on, within 1,500 edges of its acceptance (fifteen L2
+  // round trips at latency 100), and after at most two fills of its sector,
+  // with the data of one of them.
   localparam int STARVE_BOUND = 1500;
 
   task automatic test_store_starve();
@@ -1422,6 +1513,7 @@ module l1d_tb;
     longint     next_cycle;
     longint     stop_cycle;
     string      what;
+    string      fault;
 
     wait_idle();
     l2_timing(100, latency, latency, 100);
@@ -1446,12 +1538,16 @@ module l1d_tb;
     wait_done(waiting);
     wait_all(stream);
 
+    fault = wait_fault(waiting, 2);
     if (!waiting.done || waiting.response_edge - waiting.accept_edge > STARVE_BOUND)
       case_fault($sformatf("%s: load of sector %h accepted at edge %0d not answered within %0d edges, %0d requests sent meanwhile; answered at edge %0d, %0d edges after the stream stopped",
                            what, address, waiting.accept_edge, STARVE_BOUND, stream.size(), waiting.response_edge,
                            waiting.response_edge - stop_cycle));
-    else $display("store_starve: %s: load answered %0d edges after its acceptance, %0d requests sent meanwhile", what,
-                  waiting.latency(), stream.size());
+    if (fault != "") case_fault($sformatf("%s: %s", what, fault));
+    if (fault == "" && waiting.latency() <= STARVE_BOUND)
+      $display("store_starve: %s: load answered %0d edges after its acceptance and %0d fills, %0d requests sent meanwhile",
+               what, waiting.latency(), l2.beats_between(address, waiting.accept_edge, waiting.response_edge - HIT_LATENCY),
+               stream.size());
   endtask
 
   // Prefetches of one trigger by the distance in cycles from its acceptance
@@ -1512,7 +1608,8 @@ module l1d_tb;
         for (int sector = 0; sector < 4; sector++) present.push_back(make_sector(tag_present, set, bank, sector));
     warm(present, fresh_pc());
 
-    // Misses held at the L2, two loads waiting on each sector
+    // Misses held at the L2, two loads waiting on each sector. Their beats
+    // are built at once, then new data for the sectors reaches L2.
     for (int set = 4; set < 6; set++)
       for (int bank = 0; bank < 4; bank++)
         for (int sector = 0; sector < 2; sector++) begin
@@ -1525,6 +1622,9 @@ module l1d_tb;
       requests.push_back(load(index % 4, pending[index], fresh_pc(), 1 + index / 4));
       requests.push_back(load((index + 1) % 4, pending[index], fresh_pc(), 8 + index / 4));
     end
+    foreach (pending[index]) while (l2.fetched(pending[index]) == 0) step();
+    foreach (pending[index]) l2.build_now(pending[index]);
+    foreach (pending[index]) newest[pending[index]] = model.write(pending[index]);
     run(60);
 
     // New data for the present lines reaches L2 without a STORE yet
@@ -1552,12 +1652,27 @@ module l1d_tb;
       if (l2.fetched(present[index]) < 2)
         model.fail($sformatf("sector %h was not fetched again after invalidate-all", present[index]));
 
-    // The held fills are dropped and their loads fetch again
+    // The held fills are not kept. The loads that waited before the
+    // invalidate return their data or a later fill's, and loads accepted
+    // after the CONFIG's response, with the fills still held, fetch again.
+    reloads.delete();
+    foreach (pending[index]) begin
+      l1d_request request;
+      request = load(index % 4, pending[index], fresh_pc(), 1 + index / 4);
+      request.min_version = newest[pending[index]];
+      reloads.push_back(request);
+    end
+    foreach (reloads[index]) wait_accepted(reloads[index]);
+    run(20);
     foreach (pending[index]) l2.release_sector(pending[index]);
-    wait_idle();
+    wait_all(requests);
+    wait_all(reloads);
+    foreach (requests[index]) expect_wait(requests[index], 2, "load waiting on a sector before invalidate-all");
+    foreach (reloads[index]) expect_wait(reloads[index], 2, "load accepted after invalidate-all with the fill held");
     foreach (pending[index])
       if (l2.fetched(pending[index]) < 2)
-        model.fail($sformatf("pending sector %h was not fetched again after invalidate-all", pending[index]));
+        model.fail($sformatf("pending sector %h was not fetched again for a load accepted after invalidate-all",
+                             pending[index]));
 
     // Random traffic with invalidate-all every so often
     make_pool(3, 3, 8, 6);
@@ -1842,7 +1957,7 @@ module l1d_tb;
     l1d_request  trigger;
 
     // Reset in mid-traffic with fills in flight, held requests waiting
-    lengths = '{6, 1, 3};
+    lengths = '{6, 3, 4};
     make_pool(4, 4, 0, 6);
     l2_timing(80, 20, 80, 100);
     for (int round = 0; round < 3; round++) begin
@@ -1909,15 +2024,20 @@ module l1d_tb;
     wait_idle();
 
     // In test mode the synchronizer is bypassed and only the region reset
-    // registers stand between rst_n and the cache, so the outputs are in
-    // reset two cycles after it falls
+    // registers stand between rst_n and the cache, so ready and
+    // l2_fill_reset are in reset one cycle after it falls and the other
+    // outputs two cycles after
     test_mode = 1;
     run(3);
     rst_n      = 0;
     reset_low  = 1;
     fall_cycle = now;
-    run(2);
+    run(1);
     if (req_ready[0] !== 0 || req_ready[1] !== 0 || req_ready[2] !== 0 || req_ready[3] !== 0 || l2_fill_reset !== 1)
+      model.fail("test mode: ready or l2_fill_reset not in reset one cycle after rst_n fell");
+    run(1);
+    if (ret_valid[0] !== 0 || ret_valid[1] !== 0 || ret_valid[2] !== 0 || ret_valid[3] !== 0 || l2_req_valid !== 0 ||
+        l2_fill_credit !== 0)
       model.fail("test mode: the cache was not in reset two cycles after rst_n fell");
     run(3);
     rst_n      = 1;
@@ -2499,7 +2619,7 @@ module l1d_tb;
     for (int round = 0; round < 3; round++) registers_between_hits(round, bank_sectors);
 
     // Reset while responses are on their way to the ports
-    lengths = '{1, 2, 3, 1};
+    lengths = '{3, 4, 5, 3};
     for (int trial = 0; trial < 8; trial++) reset_in_flight(lengths[trial % 4], trial / 4, trial == 3, bank_sectors);
   endtask
 
@@ -2653,7 +2773,7 @@ module l1d_tb;
       if (model.random.chance(40)) void'(config_access(0, REG_CTRL, 1, model.random.next(), 0));
       if (model.random.chance(25)) void'(config_access(0, REG_INVALIDATE, 1, model.random.next(), 0));
       random_traffic(1000, model.random.range(30, 95), model.random.range(5, 25), 6, model.random.range(1, 30));
-      if (round == 7) apply_reset(model.random.range(1, 6));
+      if (round == 7) apply_reset(model.random.range(3, 6));
     end
     l2.stray_percent = 0;
     wait_idle();

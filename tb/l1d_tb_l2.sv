@@ -22,6 +22,12 @@ module l1d_tb_l2 (
   } beat_t;
 
   typedef struct {
+    sector_t     addr;
+    int unsigned version;
+    longint      sent_edge;
+  } sent_t;
+
+  typedef struct {
     line_t      line;
     logic [3:0] sectors;
     logic       prefetch;
@@ -42,6 +48,10 @@ module l1d_tb_l2 (
   longint unsigned stray_tag     = 64'h3_FFFF_0000;
   bit              hold[sector_t];
 
+  // A beat built ahead of its sending carries the version read then. The
+  // fetch was accepted before that, so the data may predate later stores.
+  int unsigned     built[sector_t];
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -50,6 +60,7 @@ module l1d_tb_l2 (
   bit          pending[sector_t];
   int          fetch_count[sector_t];
   fetch_t      fetch_log[$];
+  sent_t       beat_log[$];
   longint      fetches             = 0;
   longint      beats_sent          = 0;
   longint      strays_sent         = 0;
@@ -108,6 +119,29 @@ module l1d_tb_l2 (
     if (hold.exists(address)) hold.delete(address);
   endfunction
 
+  // The beat of a fetched sector is built now and sent when its turn comes
+  function automatic void build_now(sector_t address);
+    built[address] = model.version_of(address);
+  endfunction
+
+  // Beats of a sector sent in the cycles from one edge to before another,
+  // so taken by the cache at the edges after the first up to the second
+  function automatic int beats_between(sector_t address, longint from_edge, longint to_edge);
+    int count;
+    count = 0;
+    foreach (beat_log[index])
+      if (beat_log[index].addr == address && beat_log[index].sent_edge >= from_edge && beat_log[index].sent_edge < to_edge) count++;
+    return count;
+  endfunction
+
+  // Whether one of those beats carried the given version
+  function automatic bit beat_carried(sector_t address, int unsigned version, longint from_edge, longint to_edge);
+    foreach (beat_log[index])
+      if (beat_log[index].addr == address && beat_log[index].version == version && beat_log[index].sent_edge >= from_edge &&
+          beat_log[index].sent_edge < to_edge) return 1;
+    return 0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // One cycle, called between edge n and n+1 with n = edge_number
   // ---------------------------------------------------------------------------
@@ -124,12 +158,16 @@ module l1d_tb_l2 (
           if (in_order) break;
         end
       if (candidates.size() != 0) begin
+        int unsigned version;
         pick           = candidates[model.random.range(0, candidates.size() - 1)];
+        version        = built.exists(beats[pick].addr) ? built[beats[pick].addr] : model.version_of(beats[pick].addr);
         l2_fill_valid  = 1;
         l2_fill_addr   = beats[pick].addr;
-        l2_fill_data   = sector_data(beats[pick].addr, model.version_of(beats[pick].addr));
+        l2_fill_data   = sector_data(beats[pick].addr, version);
         last_beat_edge = edge_number;
         last_beat_addr = beats[pick].addr;
+        beat_log.push_back('{addr: beats[pick].addr, version: version, sent_edge: edge_number});
+        built.delete(beats[pick].addr);
         pending.delete(beats[pick].addr);
         beats.delete(pick);
         credits--;
@@ -149,6 +187,7 @@ module l1d_tb_l2 (
       credits = 0;
       beats.delete();
       pending.delete();
+      built.delete();
       fill_reset_seen = 1;
       credit_window   = 0;
     end else begin
