@@ -371,3 +371,45 @@ Each RTL change was followed by the bench, coverage and mutants at the top.
        on top-route-13 and top-route-14: -2.7 and -4.4 ps on one top input
        port path, from its budget's reference (R8), and met inside the
        partitions; the B0 check was not run on a B0 of these
+   * - F13
+     - high
+     - A request held valid across the fall of ``rst_n`` is transferred at
+       the edge that clears its port buffer (test_mode low: rst_n falls in
+       cycle 14, the region reset register at edge 17, the transfer at edge
+       18; test_mode high: edges 13 and 14) and is never answered. A fill
+       beat sent in the third cycle is taken at the edge that clears the fill
+       unit, and its credit is not returned.
+     - Each port's registered ready is gated with its region reset register,
+       and ``l2_fill_reset`` is the fill unit's flag OR the inverted reset
+       register, so both are in their reset state from the edge at which the
+       cache enters reset (interface, section 2.8).
+     - test=reset,reset_entry (four cases, both test_mode settings; it
+       failed before the mend with 20 faults)
+   * - F14
+     - high
+     - A LOAD waiting on a pending sector is not answered while another port
+       stores to that sector at a steady rate: each STORE marks the fill D,
+       the fill writes nothing and wakes the load, and its REPLAY finds I and
+       fetches again (a STORE every 64 cycles at 100 cycles of L2 latency,
+       every 16 at 2 cycles, or an invalidate-all every 16 cycles).
+     - A fill writes the data SRAM for P and D alike. A waiting entry notes
+       whether it may take its fill's data, and a woken entry that may reads
+       the way, set and sector that it waited on without a compare (plan,
+       sections 2.3 and 2.4). A way that such an entry will read is
+       protected while its line is absent. A review of the change found the
+       protection first given to every waiting entry, which blocked a
+       four-line set, and three statements of the outcome that did not hold;
+       all were mended before layout.
+     - test=stores,store_starve (three cases; each failed before the mend);
+       message model
+   * - F15
+     - medium
+     - No check measured the transition of a net that crosses the partition
+       boundary with both its sides present: the partition loads each output
+       with 4 fF, and the top sees the output through the partition's model.
+     - Flat timing reports and fails on every slew, capacitance and fanout
+       violator at each corner in A0 and B0. The top's ECO can buffer each
+       partition output whose net takes more than the partition's
+       signed-off load, and each input with a slow edge.
+     - ``make check-flat`` and ``check-flat-b0``; ``check-flat-bad``
+       (tight_transition)
