@@ -49,7 +49,7 @@
       "+test=workload",
       "+test=prefetch",
       "+test=conflicts",
-      "+test=stores,store_starve",
+      "+test=stores,store_starve,replay_hit",
       "+test=invalidate",
       "+test=config",
       "+test=l2slow",

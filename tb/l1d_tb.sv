@@ -1550,6 +1550,124 @@ module l1d_tb;
                stream.size());
   endtask
 
+  // ---------------------------------------------------------------------------
+  // replay_hit: replays that look their sector up again and hit, each followed
+  // by a full load of misses in the same bank
+  // ---------------------------------------------------------------------------
+  // A load misses in bank 0 and its beat is built and held. A STORE, or in
+  // odd rounds an invalidate-all, marks the sector D, and twelve loads
+  // accepted after its response wait on it and may not take that fill. The
+  // beat's release wakes them all and the first replay fetches the sector
+  // again. A bank replays at most once every four cycles, so with the L2 at
+  // latency 1 the later replays find the sector V and hit. Each such replay
+  // must free its miss entry and return its credit, so after every round
+  // bank 0 must take sixteen misses at once, answer them, and then hit in
+  // 7 cycles. The model's bound on an unanswered request is lowered to
+  // REPLAY_BOUND, so that a lost entry fails the run within this test.
+  localparam int REPLAY_WAITERS = 12;
+  localparam int REPLAY_BOUND   = 400;
+  localparam int FULL_BOUND     = 100;
+
+  task automatic test_replay_hit();
+    write_register(REG_CTRL, 32'h20);
+    l2_timing(100, 1, 1, 100);
+    l2.spread = 0;
+    model.outstanding_bound = REPLAY_BOUND;
+    for (int round = 0; round < 4; round++) begin
+      replays_after_drop(round, round % 2);
+      full_load_of_misses(round);
+    end
+    model.outstanding_bound = 3000;
+    l2.spread = 6;
+    write_register(REG_CTRL, CTRL_RESET);
+  endtask
+
+  task automatic replays_after_drop(int round, bit invalidate);
+    sector_t     address;
+    l1d_request  first;
+    l1d_request  marker;
+    l1d_request  waiters[$];
+    int unsigned newest;
+    string       what;
+
+    wait_idle();
+    address = make_sector(fresh_tag(), 4 + round, 0, round % 4);
+    l2.hold[address] = 1;
+    first = load(0, address, fresh_pc());
+    while (l2.fetched(address) == 0) step();
+    l2.build_now(address);
+
+    // Mark the pending sector D
+    if (invalidate) begin
+      what   = "load after an invalidate-all of its pending sector";
+      newest = model.write(address);
+      marker = config_access(0, REG_INVALIDATE, 1, 32'h1);
+    end else begin
+      what   = "load after a STORE to its pending sector";
+      marker = store(1, address);
+      newest = marker.store_version;
+    end
+    wait_done(marker);
+
+    // Loads that find the sector D
+    for (int index = 0; index < REPLAY_WAITERS; index++) begin
+      l1d_request request;
+      request = load(index % 4, address, fresh_pc(), index / 4);
+      request.min_version = newest;
+      waiters.push_back(request);
+    end
+    foreach (waiters[index]) wait_accepted(waiters[index]);
+    run(10);
+
+    // Release the held beat
+    l2.release_sector(address);
+    wait_done(first);
+    wait_all(waiters);
+    expect_wait(first, 2, "load that found its sector pending before it was marked");
+    foreach (waiters[index]) expect_wait(waiters[index], 2, what);
+    if (l2.fetched(address) < 2)
+      model.fail($sformatf("round %0d: sector %h was not fetched again for the loads that found it D", round, address));
+  endtask
+
+  // Sixteen misses at once in bank 0 with their beats held: every credit and
+  // miss entry of the bank must be free again
+  task automatic full_load_of_misses(int round);
+    sector_t    held[$];
+    l1d_request misses[$];
+    l1d_request hit;
+    longint     start;
+    int         fetched;
+
+    wait_idle();
+    for (int index = 0; index < 16; index++) begin
+      held.push_back(make_sector(fresh_tag(), 16 + index, 0, index % 4));
+      l2.hold[held[index]] = 1;
+      misses.push_back(load(index % 4, held[index], fresh_pc(), index / 4));
+    end
+
+    // Every miss fetched while the others wait
+    start   = now;
+    fetched = 0;
+    while (fetched < 16 && now - start <= FULL_BOUND) begin
+      step();
+      fetched = 0;
+      foreach (held[index]) if (l2.fetched(held[index]) != 0) fetched++;
+    end
+    if (fetched < 16)
+      model.fail($sformatf("after round %0d of replays that hit: bank 0 fetched %0d of 16 misses held at the L2 within %0d edges, so request credits or miss entries were lost",
+                           round, fetched, FULL_BOUND));
+
+    foreach (held[index]) l2.release_sector(held[index]);
+    wait_all(misses);
+
+    // Hits alone on the bank
+    for (int index = 0; index < 4; index++) begin
+      hit = load(index, held[index], fresh_pc());
+      hit.expect_latency = HIT_LATENCY;
+      wait_done(hit);
+    end
+  endtask
+
   // Prefetches of one trigger by the distance in cycles from its acceptance
   // to that of an invalidate-all CONFIG
   logic [15:0] prefetched_by_distance[longint];
@@ -2807,6 +2925,7 @@ module l1d_tb;
       "r3":           return 30000;
       "reset_entry":  return 4000;
       "store_starve": return 8000;
+      "replay_hit":   return 4000;
       default:        return 20000;
     endcase
   endfunction
@@ -2818,6 +2937,7 @@ module l1d_tb;
       "conflicts":    test_conflicts();
       "stores":       test_stores();
       "store_starve": test_store_starve();
+      "replay_hit":   test_replay_hit();
       "invalidate":   test_invalidate();
       "config":       test_config();
       "l2slow":       test_l2slow();
