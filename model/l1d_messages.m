@@ -4,23 +4,30 @@
 -- -----------------------------------------------------------------------------
 --
 -- One bank with one set of two ways, three line tags of two sectors each and
--- three miss entries, with the top's request credits, fetch queue and fill
--- buffer, and an L2 that reads its memory for a beat when it sends it. Each
--- request does its whole B3 work in one step and is accepted in the step
--- that grants it. The cycle timing of the bank pipeline and of the replay
--- handshake is checked in l1d_pipeline.m.
+-- three miss entries, with the data SRAM of the set, the top's request
+-- credits, fetch queue and fill buffer, and an L2 that reads its memory for a
+-- beat when it sends it. Each request does its whole B3 work in one step and
+-- is accepted in the step that grants it. The cycle timing of the bank
+-- pipeline and of the replay handshake is checked in l1d_pipeline.m.
 --
--- Data is checked by age. Every copy of a sector (a cached sector or a beat)
--- counts the store writes that reached the L2 after it was read, up to two,
--- and one store is in flight at a time. No load may return, and the cache
--- may not hold, a copy that misses an acknowledged store.
+-- Data is checked by age. Every copy of a sector (a beat, or the data SRAM
+-- word of a V sector) counts the store writes that reached the L2 after it
+-- was read, up to two, and one store is in flight at a time. The cache may
+-- not hold a V sector that misses an acknowledged store, and a load that
+-- hits may not return one. A fill writes the data SRAM whether its sector is
+-- P or D. A load that its fill wakes with leave to take the data reads the
+-- data SRAM at the way and sector it waited on, whatever their state, and
+-- the word there must be of its own line and may miss only stores
+-- acknowledged after the load was accepted.
 --
 -- Progress is checked in two parts. While a miss entry is busy, or a store
--- or the fill link reset is in progress, some rule other than new traffic
--- must be enabled. Between two requests from the ports, no load is replayed
--- more than REPLAY_LIMIT times. Together they show that every load is
--- answered once new traffic stops. A load that new traffic to its set keeps
--- overtaking is not covered.
+-- or the fill link reset is in progress, some rule other than a new request
+-- from a port must be enabled. Between two LOAD, PREFETCH or CONFIG requests,
+-- no load is replayed more than REPLAY_LIMIT times, however many stores go
+-- on. Together they show that every load is answered once no new load,
+-- prefetch or CONFIG arrives, also while stores to its sector continue. Not
+-- covered: a load that new loads or prefetches to its set keep overtaking,
+-- and a ready load that the replay arbitration never grants.
 --
 -- To keep the run under five minutes, the reset of the cache alone and the
 -- two-sector prefetch are checked from a second start state with two miss
@@ -28,9 +35,10 @@
 --
 -- Not modelled: port buffers and crossbar arbitration, the order of requests
 -- inside the bank pipeline, the oldest-first order of replays (any ready
--- entry may be granted), eviction records with the touched and prefetched
--- bits, the prefetcher and history table, CONFIG other than invalidate-all,
--- the latency of the fill link, and more than one set or bank.
+-- entry may be granted), the ways held for blocked loads, eviction records
+-- with the touched and prefetched bits, the prefetcher and history table,
+-- CONFIG other than invalidate-all, the latency of the fill link, and more
+-- than one set or bank.
 
 -- -----------------------------------------------------------------------------
 -- Sizes and rules
@@ -45,9 +53,11 @@ const
   INVALIDATES   : 1;
   RESETS        : 1;
 
-  -- Without new traffic, each other entry can wake a blocked load at most
-  -- three times (a dropped fill, the second fill and its retire), which with
-  -- the load's own two replays gives 3 x (ENTRIES - 1) + 2.
+  -- Without new loads, prefetches or CONFIG requests, each other entry can
+  -- wake a blocked load at most three times (a fill whose data its load may
+  -- not take, the second fill and its retire), which with the load's own two
+  -- replays gives 3 x (ENTRIES - 1) + 2. Stores add none, since a woken load
+  -- that may take its fill's data does not fetch again.
   REPLAY_LIMIT  : 8;
 
   -- Protocol rules that the checks depend on. Each one set to its other value
@@ -66,19 +76,21 @@ type
   age_t     : 0 .. 2;
   epoch_t   : 0 .. RESETS;
   mask_t    : array [sector_t] of boolean;
+  loads_t   : array [entry_t] of boolean;
 
   sector_state : enum { I, V, P, D };
   entry_state  : enum { FREE, WAIT, BLOCKED, READY, ISSUED, PREFETCH };
   store_step   : enum { STORE_IDLE, DATA_DONE, REQUEST_DONE };
 
-  sector_rec : record
-    state : sector_state;
+  copy_rec : record
+    tag   : tag_t;
     age   : age_t;
+    stale : loads_t;
   end;
 
   line_rec : record
     tag     : tag_t;
-    sectors : array [sector_t] of sector_rec;
+    sectors : array [sector_t] of sector_state;
   end;
 
   entry_rec : record
@@ -87,6 +99,8 @@ type
     sector  : sector_t;
     mask    : mask_t;
     way     : way_t;
+    allowed : boolean;   -- may take its fill's data
+    answer  : boolean;   -- woken by a fill whose data it takes
     replays : 0 .. REPLAY_LIMIT;
   end;
 
@@ -100,6 +114,7 @@ type
     sector : sector_t;
     age    : age_t;
     epoch  : epoch_t;
+    stale  : loads_t;
   end;
 
   pending_rec : record
@@ -116,6 +131,7 @@ type
 var
   -- bank
   lines              : array [way_t] of line_rec;
+  data_sram          : array [way_t] of array [sector_t] of copy_rec;
   victim_pointer     : way_t;
   entries            : array [entry_t] of entry_rec;
   bank_fetches       : array [slot_t] of fetch_rec;
@@ -149,12 +165,12 @@ var
 
 function present(w : way_t) : boolean;
 begin
-  return exists s : sector_t do lines[w].sectors[s].state != I end;
+  return exists s : sector_t do lines[w].sectors[s] != I end;
 end;
 
 function pending(w : way_t; s : sector_t) : boolean;
 begin
-  return lines[w].sectors[s].state = P | lines[w].sectors[s].state = D;
+  return lines[w].sectors[s] = P | lines[w].sectors[s] = D;
 end;
 
 -- An entry woken from BLOCKED has no way yet.
@@ -162,15 +178,16 @@ function waits_on(e : entry_t; w : way_t) : boolean;
 begin
   return (entries[e].state = WAIT | entries[e].state = READY
           | entries[e].state = ISSUED | entries[e].state = PREFETCH)
-         & !isundefined(entries[e].way)
-         & entries[e].way = w & entries[e].tag = lines[w].tag;
+         & !isundefined(entries[e].way) & entries[e].way = w;
 end;
 
-function protected(w : way_t) : boolean;
+-- A way that an entry names stays protected when its line is absent, since a
+-- woken load may still read its data SRAM. The entry of a REPLAY in B3 does
+-- not protect a way against itself.
+function protected(w : way_t; self : entry_t) : boolean;
 begin
-  return present(w)
-         & ((exists s : sector_t do pending(w, s) end)
-            | (exists e : entry_t do waits_on(e, w) end));
+  return (exists s : sector_t do pending(w, s) end)
+         | (exists e : entry_t do e != self & waits_on(e, w) end);
 end;
 
 function find_line(t : tag_t) : way_pick;
@@ -183,13 +200,14 @@ begin
   return WAYS;
 end;
 
--- Lowest empty way, else first unprotected way from the rotating pointer
-procedure choose_victim(var victim : way_pick);
+-- Lowest unprotected absent way, else first unprotected way from the
+-- rotating pointer
+procedure choose_victim(self : entry_t; var victim : way_pick);
 var w : way_t;
 begin
   victim := WAYS;
   for candidate : way_t do
-    if victim = WAYS & !present(candidate) then
+    if victim = WAYS & !present(candidate) & !protected(candidate, self) then
       victim := candidate;
     end;
   end;
@@ -199,7 +217,7 @@ begin
 
   for step : way_t do
     w := (victim_pointer + step) % WAYS;
-    if victim = WAYS & !protected(w) then
+    if victim = WAYS & !protected(w, self) then
       victim := w;
     end;
   end;
@@ -208,18 +226,39 @@ begin
   end;
 end;
 
+-- Woken with leave to take the data of the fill of way w, sector s
+function answering(e : entry_t; w : way_t; s : sector_t) : boolean;
+begin
+  return (entries[e].state = READY | entries[e].state = ISSUED)
+         & entries[e].answer & entries[e].way = w & entries[e].sector = s;
+end;
+
+-- What no load can read any more is forgotten, so that states that differ
+-- only in dead data are one state. The age of a copy outside V serves no
+-- check, since a woken load never returns a copy that was in the data SRAM
+-- before it was accepted.
+procedure release_data(w : way_t; s : sector_t);
+begin
+  if lines[w].sectors[s] != V then
+    undefine data_sram[w][s].age;
+    if !(exists e : entry_t do answering(e, w, s) end) then
+      undefine data_sram[w][s];
+    end;
+  end;
+end;
+
 procedure clear_line(w : way_t);
 begin
   undefine lines[w].tag;
   for s : sector_t do
-    lines[w].sectors[s].state := I;
-    undefine lines[w].sectors[s].age;
+    lines[w].sectors[s] := I;
+    release_data(w, s);
   end;
 end;
 
-procedure allocate(w : way_t; t : tag_t);
+procedure allocate(w : way_t; t : tag_t; self : entry_t);
 begin
-  assert !protected(w) "victim is a protected line";
+  assert !protected(w, self) "victim is a protected line";
   assert find_line(t) = WAYS "a line is held in two ways";
   clear_line(w);
   lines[w].tag := t;
@@ -227,12 +266,12 @@ end;
 
 procedure invalidate_sector(w : way_t; s : sector_t);
 begin
-  switch lines[w].sectors[s].state
+  switch lines[w].sectors[s]
   case V:
-    lines[w].sectors[s].state := I;
-    undefine lines[w].sectors[s].age;
+    lines[w].sectors[s] := I;
+    release_data(w, s);
   case P:
-    lines[w].sectors[s].state := D;
+    lines[w].sectors[s] := D;
   end;
 end;
 
@@ -263,9 +302,9 @@ end;
 procedure age_copies(t : tag_t; s : sector_t);
 begin
   for w : way_t do
-    if present(w) & lines[w].tag = t & lines[w].sectors[s].state = V then
-      if lines[w].sectors[s].age < 2 then
-        lines[w].sectors[s].age := lines[w].sectors[s].age + 1;
+    if present(w) & lines[w].tag = t & lines[w].sectors[s] = V then
+      if data_sram[w][s].age < 2 then
+        data_sram[w][s].age := data_sram[w][s].age + 1;
       end;
     end;
   end;
@@ -275,6 +314,38 @@ begin
          & fill_buffer[slot].age < 2 then
         fill_buffer[slot].age := fill_buffer[slot].age + 1;
       end;
+    end;
+  end;
+end;
+
+-- A beat that misses an acknowledged store when a load takes miss entry e
+-- is marked stale for e, and so is the data SRAM copy that it writes. A
+-- woken load may not return a copy marked for it. Beats that the L2 reads
+-- later are not marked, which is exact while every STORE follows its data.
+procedure mark_stale(e : entry_t; t : tag_t; s : sector_t);
+begin
+  for slot : 0 .. FILL_SLOTS - 1 do
+    if slot < fill_count then
+      if fill_buffer[slot].tag = t & fill_buffer[slot].sector = s
+         & !fresh(t, s, fill_buffer[slot].age) then
+        fill_buffer[slot].stale[e] := true;
+      end;
+    end;
+  end;
+end;
+
+procedure clear_stale(e : entry_t);
+begin
+  for w : way_t do
+    for s : sector_t do
+      if !isundefined(data_sram[w][s].tag) then
+        data_sram[w][s].stale[e] := false;
+      end;
+    end;
+  end;
+  for slot : 0 .. FILL_SLOTS - 1 do
+    if slot < fill_count then
+      fill_buffer[slot].stale[e] := false;
     end;
   end;
 end;
@@ -319,11 +390,14 @@ procedure retire(e : entry_t);
 begin
   undefine entries[e];
   entries[e].state := FREE;
+  clear_stale(e);
   return_credit();
   wake_blocked();
 end;
 
--- New traffic from the ports restarts the replay count of every load.
+-- A LOAD, PREFETCH or CONFIG request restarts the replay count of every
+-- load. A store does not, so that the count also bounds the replays of a
+-- load while stores to its sector go on.
 procedure new_traffic();
 begin
   for e : entry_t do
@@ -401,7 +475,8 @@ end;
 -- B3 work of each request
 -- -----------------------------------------------------------------------------
 
--- LOAD on its first pass, with e a free entry, or REPLAY of entry e
+-- LOAD on its first pass, with e a free entry, or REPLAY of entry e that
+-- looks its sector up
 procedure demand(e : entry_t; t : tag_t; s : sector_t; replay : boolean);
 var w : way_pick;
 begin
@@ -409,8 +484,8 @@ begin
 
   -- Hit
   if w != WAYS then
-    if lines[w].sectors[s].state = V then
-      assert fresh(t, s, lines[w].sectors[s].age)
+    if lines[w].sectors[s] = V then
+      assert fresh(t, s, data_sram[w][s].age)
         "load returns data older than an acknowledged store";
       if replay then
         retire(e);
@@ -426,12 +501,17 @@ begin
     entries[e].tag := t;
     entries[e].sector := s;
     entries[e].replays := 0;
+    mark_stale(e, t, s);
   end;
+  entries[e].answer := false;
 
-  -- Line present, sector missing or pending
+  -- Line present, sector missing or pending. A first-pass LOAD that finds D
+  -- may be younger than the STORE_ACK of the store that marked it, so it
+  -- may not take that fill's data.
   if w != WAYS then
-    if lines[w].sectors[s].state = I then
-      lines[w].sectors[s].state := P;
+    entries[e].allowed := replay | lines[w].sectors[s] != D;
+    if lines[w].sectors[s] = I then
+      lines[w].sectors[s] := P;
       fetch_sector(t, s);
     end;
     entries[e].state := WAIT;
@@ -440,17 +520,36 @@ begin
   end;
 
   -- No line
-  choose_victim(w);
+  choose_victim(e, w);
   if w = WAYS then
     entries[e].state := BLOCKED;
     undefine entries[e].way;
+    undefine entries[e].allowed;
     return;
   end;
-  allocate(w, t);
-  lines[w].sectors[s].state := P;
+  allocate(w, t, e);
+  lines[w].sectors[s] := P;
   fetch_sector(t, s);
   entries[e].state := WAIT;
   entries[e].way := w;
+  entries[e].allowed := true;
+end;
+
+-- REPLAY of entry e woken with leave to take its fill's data. It reads the
+-- data SRAM at the way and sector it waited on, whatever their state now.
+procedure answer_replay(e : entry_t);
+var w : way_t;
+    s : sector_t;
+begin
+  w := entries[e].way;
+  s := entries[e].sector;
+  if isundefined(data_sram[w][s].tag) then
+    error "woken load reads a sector that no fill wrote";
+  end;
+  assert data_sram[w][s].tag = entries[e].tag "woken load returns data of another line";
+  assert !data_sram[w][s].stale[e] "woken load returns data older than an acknowledged store";
+  retire(e);
+  release_data(w, s);
 end;
 
 procedure store_request(t : tag_t; s : sector_t);
@@ -469,16 +568,16 @@ var w : way_pick;
 begin
   w := find_line(t);
   if w = WAYS then
-    choose_victim(w);
+    choose_victim(e, w);
     if w = WAYS then
       return_credit();
       return;
     end;
-    allocate(w, t);
+    allocate(w, t, e);
   end;
 
   for s : sector_t do
-    wanted[s] := mask[s] & lines[w].sectors[s].state = I;
+    wanted[s] := mask[s] & lines[w].sectors[s] = I;
   end;
   if !(exists s : sector_t do wanted[s] end) then
     return_credit();
@@ -487,7 +586,7 @@ begin
 
   for s : sector_t do
     if wanted[s] then
-      lines[w].sectors[s].state := P;
+      lines[w].sectors[s] := P;
     end;
   end;
   queue_fetch(t, wanted);
@@ -507,22 +606,28 @@ begin
   if w = WAYS then
     return;
   end;
-
-  switch lines[w].sectors[s].state
-  case P:
-    assert beat.epoch = epoch "beat fetched before the reset is written";
-    assert fresh(beat.tag, s, beat.age) "fill writes data older than an acknowledged store";
-    lines[w].sectors[s].state := V;
-    lines[w].sectors[s].age := beat.age;
-  case D:
-    lines[w].sectors[s].state := I;
-  else
+  if !pending(w, s) then
     return;
+  end;
+
+  -- Data written also when the sector was dropped
+  assert beat.epoch = epoch "beat fetched before the reset is written";
+  data_sram[w][s].tag := beat.tag;
+  data_sram[w][s].age := beat.age;
+  data_sram[w][s].stale := beat.stale;
+
+  -- Line state
+  if lines[w].sectors[s] = P then
+    assert fresh(beat.tag, s, beat.age) "fill writes data older than an acknowledged store";
+    lines[w].sectors[s] := V;
+  else
+    lines[w].sectors[s] := I;
   end;
 
   -- Waiters
   for e : entry_t do
     if entries[e].state = WAIT & entries[e].way = w & entries[e].sector = s then
+      entries[e].answer := entries[e].allowed;
       entries[e].state := READY;
     end;
   end;
@@ -537,6 +642,7 @@ begin
       end;
     end;
   end;
+  release_data(w, s);
   drop_empty_tag(w);
 end;
 
@@ -567,7 +673,6 @@ ruleset t : tag_t; s : sector_t do
     store.step = STORE_IDLE
   ==>
   begin
-    new_traffic();
     age_copies(t, s);
     store.step := DATA_DONE;
     store.tag := t;
@@ -578,7 +683,6 @@ ruleset t : tag_t; s : sector_t do
     !STORE_DATA_FIRST & store.step = STORE_IDLE
   ==>
   begin
-    new_traffic();
     store_request(t, s);
     store.step := REQUEST_DONE;
     store.tag := t;
@@ -614,7 +718,6 @@ rule "STORE after its data"
   store.step = DATA_DONE
 ==>
 begin
-  new_traffic();
   store_request(store.tag, store.sector);
   undefine store;
   store.step := STORE_IDLE;
@@ -628,7 +731,7 @@ begin
   age_copies(store.tag, store.sector);
   w := find_line(store.tag);
   if w != WAYS then
-    if lines[w].sectors[store.sector].state = V then
+    if lines[w].sectors[store.sector] = V then
       error "cache holds data older than an acknowledged store";
     end;
   end;
@@ -671,10 +774,14 @@ ruleset e : entry_t do
   ==>
   begin
     if entries[e].replays = REPLAY_LIMIT then
-      error "load replayed too often without new traffic";
+      error "load replayed too often without new loads";
     end;
     entries[e].replays := entries[e].replays + 1;
-    demand(e, entries[e].tag, entries[e].sector, true);
+    if entries[e].answer then
+      answer_replay(e);
+    else
+      demand(e, entries[e].tag, entries[e].sector, true);
+    end;
   end;
 end;
 
@@ -774,6 +881,9 @@ ruleset t : tag_t; s : sector_t do
       fill_buffer[fill_count].sector := s;
       fill_buffer[fill_count].age := 0;
       fill_buffer[fill_count].epoch := l2_pending[t][s].epoch;
+      for e : entry_t do
+        fill_buffer[fill_count].stale[e] := false;
+      end;
       fill_count := fill_count + 1;
     end;
     undefine l2_pending[t][s];
@@ -822,14 +932,14 @@ end;
 
 procedure reset_cache();
 begin
-  for w : way_t do
-    clear_line(w);
-  end;
-  victim_pointer := 0;
   for e : entry_t do
     undefine entries[e];
     entries[e].state := FREE;
   end;
+  for w : way_t do
+    clear_line(w);
+  end;
+  victim_pointer := 0;
   undefine bank_fetches;
   bank_fetch_count := 0;
   bank_fetch_credits := FETCH_SLOTS;
@@ -874,9 +984,8 @@ end;
 -- Start
 -- -----------------------------------------------------------------------------
 
--- To keep the run short, the reset of the cache alone and the two-sector
--- prefetch are checked from a start of their own, with one entry fewer and
--- no invalidate-all.
+-- The second start has one entry fewer, the reset and the two-sector
+-- prefetch, and no invalidate-all.
 ruleset with_reset : boolean do
   startstate "empty cache"
   begin

@@ -34,10 +34,11 @@
 --
 -- Not modelled: PREFETCH, which shares the LOAD compare and victim path, and
 -- the prediction record in the tag word; miss entries in the bank machine,
--- where a line is protected only by a pending sector; the data SRAM and fill
--- bus, whose accesses all fall at the edge that ends B3 and so keep request
--- order; touched and prefetched bits; more than one set; and the history
--- table's reset sweep.
+-- so a way is protected only by a pending sector and the REPLAY of a load
+-- woken with its fill's data, which writes no tag word or line state, is
+-- left out; the data SRAM and fill bus, whose accesses all fall at the edge
+-- that ends B3 and so keep request order; touched and prefetched bits; more
+-- than one set; and the history table's reset sweep.
 
 -- -----------------------------------------------------------------------------
 -- Sizes and rules
@@ -227,6 +228,8 @@ begin
     end;
     return;
 
+  -- A fill writes its data also when the sector was dropped, for the loads
+  -- that waited on it.
   case FILL:
     result.outcome := FILL_DROP;
     if w != WAYS then
@@ -234,6 +237,7 @@ begin
         result.outcome := FILL_WRITE;
         result.state[w][s] := V;
       elsif line_state[w][s] = D then
+        result.outcome := FILL_WRITE;
         result.state[w][s] := I;
       end;
     end;
@@ -580,7 +584,7 @@ end;
 --   c    top launches it and starts ignoring replay_valid
 --   c+1  bank pin register takes it (B2 in the next cycle)
 --   c+2  entry becomes ISSUED and the offer is refreshed
---   c+3  B3, after which the entry waits for its next fill
+--   c+3  B3, after which the entry retires or waits again
 -- A fill or a retire may make any waiting entry ready at an edge where no
 -- REPLAY completes B3.
 ruleset grant : boolean; wake : boolean; woken : entry_t do
