@@ -65,7 +65,7 @@ mutants: | rumur $(BUILD)
 	$(call mutant,8,l1d_pipeline,s/REPLAY_MASK     : 2/REPLAY_MASK     : 1/,REPLAY granted for an entry that is not ready)
 	$(call mutant,9,l1d_messages,s/replay | lines\[w\].sectors\[s\] != D/true/,woken load returns data older than an acknowledged store)
 	$(call mutant,10,l1d_messages,s/answer := entries\[e\].allowed/answer := false/,load replayed too often without new loads)
-	$(call mutant,11,l1d_messages,s/e != self & waits_on/e != self \& present(w) \& waits_on/,woken load returns data of another line)
+	$(call mutant,11,l1d_messages,s/e != self & exists s/false \& exists s/,woken load returns data of another line)
 	$(call mutant,12,l1d_messages,/^  -- Data written also/$(comma)/^$$/s/^  data_sram\(.*\);$$/  if lines[w].sectors[s] = P then data_sram\1; end;/,woken load reads a sector that no fill wrote)
 
 clean:

@@ -181,11 +181,24 @@ begin
          & !isundefined(entries[e].way) & entries[e].way = w;
 end;
 
--- A way that an entry names stays protected when its line is absent, since a
--- woken load may still read its data SRAM. The entry of a REPLAY in B3 does
--- not protect a way against itself.
+-- Woken with leave to take the data of the fill of way w, sector s
+function answering(e : entry_t; w : way_t; s : sector_t) : boolean;
+begin
+  return (entries[e].state = READY | entries[e].state = ISSUED)
+         & entries[e].answer & entries[e].way = w & entries[e].sector = s;
+end;
+
+-- A present way is protected by a pending sector or by any entry that names
+-- it. An absent way is protected only by an entry that will read its data
+-- SRAM without a compare; one that looks its sector up again needs none.
+-- The entry of a REPLAY in B3 does not protect a way against itself.
 function protected(w : way_t; self : entry_t) : boolean;
 begin
+  if !present(w) then
+    return exists e : entry_t do
+      e != self & exists s : sector_t do answering(e, w, s) end
+    end;
+  end;
   return (exists s : sector_t do pending(w, s) end)
          | (exists e : entry_t do e != self & waits_on(e, w) end);
 end;
@@ -224,13 +237,6 @@ begin
   if victim != WAYS then
     victim_pointer := (victim + 1) % WAYS;
   end;
-end;
-
--- Woken with leave to take the data of the fill of way w, sector s
-function answering(e : entry_t; w : way_t; s : sector_t) : boolean;
-begin
-  return (entries[e].state = READY | entries[e].state = ISSUED)
-         & entries[e].answer & entries[e].way = w & entries[e].sector = s;
 end;
 
 -- What no load can read any more is forgotten, so that states that differ
