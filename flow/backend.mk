@@ -87,6 +87,7 @@ detail-route-stage:
 # routed database (eco.tcl), timed on its own extraction, which a session of
 # its own writes first (extract.tcl). The stage's database then goes to fill.
 ECO_l1d_top := 1
+ECO_l1d_bank := 1
 # Detailed routing of the ECO is tried this many times; each DRT-1231 names
 # one more instance whose nets are routed anew (eco_route.tcl)
 ECO_ROUTE_TRIES := 1 2 3 4 5 6

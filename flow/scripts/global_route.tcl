@@ -35,6 +35,8 @@ set route_hold_margin   15
 set clock_route_layers  M4-$top_layer
 set layer_adjustments   [list $bottom_layer-$top_layer 0.25]
 set global_route_options {}
+set clock_split_slew 0
+set clock_split_cell BUFx16f_ASAP7_75t_SL
 if {[file exists $::env(LEVEL_DIR)/route_settings.tcl]} {
   source $::env(LEVEL_DIR)/route_settings.tcl
 }
@@ -60,6 +62,54 @@ pin_access
 global_route {*}$global_route_options -congestion_iterations 50 \
   -congestion_report_file $out/reports/5_3_congestion.rpt \
   -verbose
+
+# -----------------------------------------------------------------------------
+# Clock nets slow on their routes
+# -----------------------------------------------------------------------------
+
+# The tree is built on placement estimates, which take a straight line from a
+# driver to its loads. Where a tree net's route must go round a macro, its
+# far loads see a slow edge. With clock_split_slew set, each clock net with
+# two or more loads over that slew on the global routes gets one
+# clock_split_cell at the centre of those loads, driving them alone, before
+# the repair below.
+proc split_slow_clock_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach dbnet [$block getNets] {
+    if {[$dbnet getSigType] ne "CLOCK"} continue
+    set slow {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set worst 0.0
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $::clock_split_slew} continue
+      lappend slow $pin
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    # A lone slow load sits at the end of a slow wire, which a buffer beside
+    # it would not make faster.
+    if {[llength $slow] < 2} continue
+    set name [$dbnet getName]
+    set location [list [expr {$sum_x / [llength $slow] / $dbu}] [expr {$sum_y / [llength $slow] / $dbu}]]
+    incr split
+    insert_buffer -buffer_cell $::clock_split_cell -net [get_nets -of_objects [lindex $slow 0]] \
+      -load_pins $slow -location $location -buffer_name clock_split_$split -net_name clock_split_net_$split
+    # insert_buffer may give the new net another name, so it is found as the
+    # net of the first load.
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $slow 0]]] setSigType CLOCK
+    puts [format "global_route: clock net %s split, %d loads up to %.1f ps" $name [llength $slow] $worst]
+  }
+  puts "global_route: $split clock nets split"
+}
 
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -119,6 +169,19 @@ if {$global_route_repair == 2} {
   set slew_margin  30
   set route_margin 25
   set hold_margin  $route_hold_margin
+
+  # The new clock nets are routed before the repair, so that hold repair
+  # sees the tree's real arrivals.
+  if {$clock_split_slew > 0} {
+    global_route -start_incremental
+    # The legalizer that insert_buffer calls divides by zero (signal 8 in
+    # Opendp::pointOffMacro) until detailed placement has set up its grid.
+    detailed_placement
+    split_slow_clock_nets
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_split.rpt
+    estimate_parasitics -global_routing
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin [expr {$setup_margin + $route_margin}] -repair_tns $repair_tns
