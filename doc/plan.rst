@@ -92,11 +92,11 @@ Code  State    Meaning
 3     D        pending, and the fill is not to be kept
 ===== ======== ==============================================================
 
-A line is present in a way when any of its sectors is not I. A way is
-protected, and is never chosen as a victim, while any of its sectors is P
-or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names it,
-present or not, and an absent way also while a woken entry will read its
-data SRAM without a compare. Touched is set by a LOAD or REPLAY that hits,
+A line is present in a way when any of its sectors is not I. A present line
+is protected, and is never chosen as a victim, while any of its sectors is P
+or D or any miss entry in state WAIT, READY, ISSUED or PREFETCH names its
+way. An absent way is protected while an entry woken by its fill will read
+its data SRAM without a compare. Touched is set by a LOAD or REPLAY that hits,
 and by a woken REPLAY that finds its sector V. Prefetched is set for each
 sector that a PREFETCH fetches. Both are cleared when a new line is allocated
 in the way and by invalidate-all.
@@ -195,8 +195,9 @@ LOAD and REPLAY
    keeps its own. A REPLAY woken by a fill whose data it may take reads the
    data SRAM at the way, set and sector it waited on, without a compare, and
    returns DATA whatever the sector's state is now: the data of its fill, or
-   of a later fill of the same sector. Touched is set if the sector is still
-   V.
+   of a later fill of the same sector. Touched is set on the line of its tag
+   if that sector is V, which may be another way where the line came back
+   after the one it waited on fell absent.
 STORE
    Sector V becomes I and P becomes D. STORE_ACK is returned in every case.
 PREFETCH

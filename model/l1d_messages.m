@@ -29,7 +29,7 @@
 -- covered: a load that new loads or prefetches to its set keep overtaking,
 -- and a ready load that the replay arbitration never grants.
 --
--- To keep the run under five minutes, the reset of the cache alone and the
+-- To keep the run near five minutes, the reset of the cache alone and the
 -- two-sector prefetch are checked from a second start state with two miss
 -- entries and no invalidate-all.
 --
