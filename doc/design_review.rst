@@ -319,12 +319,13 @@ Each RTL change was followed by the bench, coverage and mutants at the top.
        edge and is cleared at the second, rst_n is low for at least three
        cycles, entry 0 is FREE after reset, and the first LOAD or PREFETCH
        that takes entry 0 rewrites wait_way[0] before any set can fill.
-     - none possible
+     - no longer a survivor from commit d25ad52 (run fn_top2)
    * - F9
      - low
-     - With F5, mutant 98 (rtl/l1d_bank.sv, ``b4_respond || b4_miss`` stuck
-       at 1, so a bank's ret_status register loads in every cycle) survives
-       (run s_ret_cov); before F5 the command proved it equivalent.
+     - With F5, the mutant of rtl/l1d_bank.sv with ``b4_respond || b4_miss``
+       stuck at 1, so that a bank's ret_status register loads in every
+       cycle, survives (98 in run s_ret_cov, 100 in fn_top2); before F5 the
+       command proved it equivalent.
      - Equivalent at the top's ports: the return registers take a bank's
        status only in a slot that the top reserved for that bank, where the
        bank's B4 stage holds the reserved request; a dropped REPLAY or a
@@ -334,10 +335,11 @@ Each RTL change was followed by the bench, coverage and mutants at the top.
      - none at the top
    * - F11
      - low
-     - Mutant 100 (rtl/l1d_bank_miss.sv, ``set_prefetch`` stuck at 1 in the
-       condition that loads ``wait_sectors`` of entry 8, so the mask also
-       loads when the entry is claimed by a hit or a dropped PREFETCH, or
-       replayed to a hit or to BLOCKED) survives (run bmut-final).
+     - The mutant of rtl/l1d_bank_miss.sv with ``set_prefetch`` stuck at 1
+       in the condition that loads ``wait_sectors`` of entry 8, so the mask
+       also loads when the entry is claimed by a hit or a dropped PREFETCH,
+       or replayed to a hit or to BLOCKED, survives (100 in run bmut-final,
+       106 in fn_bank2).
      - Equivalent at the partition's ports: those outcomes leave the entry
        FREE or BLOCKED, and the mask is read only in state PREFETCH or while
        the entry's fetch-pending bit is set. Both are reached only through a
