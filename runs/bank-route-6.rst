@@ -1,0 +1,77 @@
+==========================================================================
+bank-route-6: the partition on the mended RTL
+==========================================================================
+
+The first builds of the partition after the RTL change of commit f8ae53e
+(design review F13 and F14: 16 answer bits and their offer, way and
+protection registers in the miss entries, and a write of every handled fill
+into the data SRAM). Each ran ``make LEVEL=l1d_bank gds abstract`` in the
+build folder of this machine, at the default threads (4, and 8 for detailed
+routing), the later ones from the tree stage's database of the first, whose
+synthesis, placement and tree they share. The synthesized netlist has
+9,095.5 um2 of cells.
+
+Four builds
+===========
+
+Stage figures from the flow's reports, at SS with derate and uncertainty
+(hold at FF)::
+
+    build  change                         global route      6_final           tree after routing
+    a      none (flow of 98d43c7)         -45.1 / -20.8     -46.5 / -18.6     201.2 to 274.9 ps, skew 73.6 ps
+    b      clock split at 90 ps           -24.3 / +1.5      -45.2 / +0.3      202.2 to 258.9 ps, skew 56.7 ps
+    c      split at 120 ps, routed        -8.6 / +1.5       -33.1 / -1.5      202.2 to 243.6 ps, skew 41.4 ps
+           before the repair
+    d      c, hold margin 0 at global     +21.6 / +0.1      see below
+           route, and the ECO stage
+
+Build a. The tree stage read 192.5 to 221.3 ps (skew 28.8 ps) on its wire
+estimate. After routing, clknet_4_8__leaf_clk_regs ran from its driver,
+clkbuf_4_8__f_clk_regs at (120.4, 49.7) east of u_data2, to five leaf
+buffers west of that SRAM at x = 90 to 98 um, round the SRAM's north end
+at y = 86 um: about 110 um of route for 30 um of distance, 3.6 kOhm on the
+net. Its far loads saw 182 to 191 ps at SS (limit 150 ps), their
+registers were clocked late, and a shift path into them (b2_tag_word[47]_reg
+to b2_tag_word[137]_reg/SI) missed hold by 57.5 ps at FF before repair.
+Hold repair on the global routes then put hold buffers on the tag SRAMs'
+read address, and setup missed by 46.5 ps from req_set[2] to
+u_tag3.u_ram.
+
+Build b. The global routing stage gives each clock net with two or more
+loads over clock_split_slew on its global routes a BUFx16f at the centre of
+those loads. At 90 ps it cut five nets. The leaf buffers behind the detour
+then saw 22 ps, but one of the five, clknet_1_1__leaf_clk at 106 ps, lies
+ahead of the clock gates, whose gated registers (the fill buffer among
+them) then came 49 ps after the input budget's reference pin
+(b4_data[507]_reg) at FF. Hold repair gave each fill_data input seven RVT
+BUFx2, and setup missed by 45.2 ps on fill_data[108] (budget 620 ps). The
+routed path kept 66 ps of hold slack with those seven buffers.
+
+Build c. At 120 ps the split cuts only the two slow leaf nets
+(clknet_4_8 and clknet_4_9, 196 and 152 ps), and the new nets are routed in
+an incremental session of their own before the repair, so that hold repair
+times the tree as built. The tree came out at 41.4 ps of skew, but hold
+repair with the partition's 25 ps margin still gave the fill_data inputs
+seven buffers each, and setup missed by 33.1 ps on fill_data[31]; four
+signal pins were over 150 ps (place8954/A 167 ps).
+
+Build d. Hold repair on the global routes works to no margin, and the ECO
+stage, until now the top's alone, runs on the partition: BUFx2 chains for
+the last hold misses on the extracted wires, setup by resizing and
+threshold swaps, and slow nets sized or split (flow/l1d_bank/eco_settings.tcl).
+
+Build d, the flow's figures::
+
+    5_3_global_route  worst slack max +21.6 ps, min +0.1 ps
+    5_4_route         0 violations
+    5_5_eco           before: hold -9.59 ps, setup +14.51 ps (extracted);
+                      139 BUFx2 inserted, 276 nets cut and routed again
+                      (one retry: fill_buffer[228]_reg/SE had no access
+                      point); after: hold +7.66 ps, setup +13.10 ps
+    6_final           worst slack max +14.42 ps, min +7.66 ps; no pin over
+                      150 ps; tree 202.0 to 240.8 ps, mean 223.1 ps,
+                      skew 38.8 ps
+
+Stage times: global placement 214 s, placement 35 s, tree 136 s, global
+routing 686 s, detailed routing 918 s, ECO 57 s and its routing, fill and
+views 76 s, GDS 6 s.
