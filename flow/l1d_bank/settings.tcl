@@ -22,6 +22,12 @@ set utilization   0.53
 set aspect_ratio  [expr {2.0 / 3.0}]
 set core_margin   2.16
 
+# The outline is held at its size at RTL freeze, within the specification's
+# 19,020 um2. Sized from its cells at 53%, the netlist with the miss
+# entries' answer bits came out at 168.05 x 113.67 um (19,102 um2,
+# bank-route-6); at this size it starts at about 52.6%.
+set die_size {167.73 113.40}
+
 # Channel between the two data SRAMs of a pair, pins facing in
 set channel_width 30.0
 
