@@ -75,3 +75,45 @@ Build d, the flow's figures::
 Stage times: global placement 214 s, placement 35 s, tree 136 s, global
 routing 686 s, detailed routing 918 s, ECO 57 s and its routing, fill and
 views 76 s, GDS 6 s.
+
+Sign-off of build d
+===================
+
+``signoff run signoff/l1d_bank.toml`` (-j 4) on build d::
+
+    SIGNOFF FAIL l1d_bank (not signed off): 27 passed; failed: clocks,
+    goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    fail slew/func/TT: 79.571 ps (at most 60), b2_tag[3]_reg/CLK; 1 of
+    4978 pins over (the same in capture and shift)
+    fail die_area_um2: 19102 (at most 19020)
+
+Setup +13.7 ps and hold +7.7 ps passed in every mode and corner (slack, 54
+items), as did electrical, equivalence, gate simulation, bench, coverage,
+mutants (survivor 106, design review F11), DRC, LVS, grid and IR drop.
+Power on the workload: 80.8 mW.
+
+Both misses have causes of their own. The floorplan sized the die from the
+grown cell area at 53% (168.05 x 113.67 um), where the specification's
+goal is the outline at RTL freeze; the partition now gives that outline as
+its die size. b2_tag[3]_reg sits west of u_data2 on a leaf net whose
+driver lies east of it, and the split rule leaves a single slow load alone;
+such a load (over 85 ps on the global routes) now moves to the nearest leaf
+net of its tree. A probe of both steps on build d's tree database split the
+same two nets and moved b2_tag[3]_reg to clknet_leaf_179_clk_regs.
+
+B0 of build d
+=============
+
+``make LEVEL=l1d_bank b0`` on build d (before the misses above were
+known), for its figures only: two rounds, 10 cells added and 273 resized
+(28 moved). Setup went from +14.42 ps to -14.17 ps at SS, on
+ret_data[157]_reg to the output ret_data[157]; hold +3.1 ps at FF; 1,339
+pins over 100 ps at SS before the edit. Its B0 is not signed off.
+
+Build e
+=======
+
+The partition from its floorplan at the frozen outline, with the clock
+load move, started at commit 28894e2. It had not finished when this record
+was written; its figures belong to the next record.

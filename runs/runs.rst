@@ -390,3 +390,13 @@ record of each run follows the table, in a file of its own.
      - 0 (sign-off drc and router)
      - partition SIGNOFF PASS in A0 (28 passed) and B0 (29 passed) with bank-route-5's and bank-b0-1's figures; top SIGNOFF PASS (29 passed); flat setup -4.4 on one top port path, flat hold +9.2 at FF; insertion 607.8, 125.5 across levels; scan-sim passes; record runs/top-route-14.rst
      - 98d43c7
+   * - bank-route-6
+     - l1d_bank
+     - four builds of the mended RTL to GDS (a to d); full sign-off of d: SIGNOFF FAIL, 27 passed (clocks: one clock pin 79.6 ps at TT over 60 ps; goals: die 19,102 um2 over 19,020); B0 of d made, not signed off
+     - a -46.5, b -45.2, c -33.1, d +14.4 (sign-off +13.7)
+     - d 0
+     - a -18.6, b +0.3, c -1.5, d +7.7 (FF)
+     - 0
+     - d: 0 (router and sign-off drc)
+     - d: tree skew 38.8 ps (a 73.6 ps), 80.8 mW; die 168.05 x 113.67 um; record runs/bank-route-6.rst
+     - f8ae53e to 02c7409
