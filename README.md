@@ -48,7 +48,7 @@ when it is missing.
 | `make b0 LEVEL=...` | revision B0 by timing ECO from the level's routed A0 database: transition repair to 100 ps, hold with 10 ps of uncertainty, rerouting, final views and GDS in build/LEVEL_b0; the top times the partition's B0 views and merges its B0 GDS |
 | `make b0-abstract LEVEL=l1d_bank` | the abstract LEF, clock table and Liberty at SS, TT and FF of the B0 partition in build/l1d_bank_b0/views, as `make abstract` writes A0's; it never starts the ECO |
 | `make check-b0 LEVEL=...` | the B0 counts on a routed database (hold with 10 ps of uncertainty, transitions over 100 ps) against 5% of its instances; `check-b0-bad` must fail |
-| `make check-flat` | flat timing of the whole hierarchy in sta from each level's final netlist and SPEF: setup at SS, hold at SS and FF, every mode; `check-flat-bad` must fail |
+| `make check-flat` | flat timing of the whole hierarchy in sta from each level's final netlist and SPEF: setup at SS, hold at SS and FF, and the slew, capacitance and fanout violators of every net (the nets across the partition boundary included), every mode; `check-flat-bad` must fail |
 | `make check-insertion` | clock insertion from the clk port to every register and SRAM clock pin, flat at SS with derate, and skew within each partition and across levels; `check-insertion-bad` must fail |
 | `make check-flat-b0`, `make check-insertion-b0`, `make scan-sim-b0 LEVEL=...` | the same checks on revision B0: both levels' B0 sign-off netlists and parasitics, each mode's SDC with the B0 rules; the B0 netlists with A0's chain lists |
 | `make reset-sim` | four-state Icarus simulation of both levels: no control output unknown after reset; `reset-sim-bad` drops a reset and must fail |
@@ -60,15 +60,27 @@ checkout. A stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures come from the runs named, each with its commit in runs/runs.rst,
-which has the records. The newest is top-route-14: the machine that held
-the build folder was replaced, and every stage of both levels' A0 and of
-the partition's B0 was built again from an empty build folder with the
-committed flow (commit 98d43c7, default threads), then signed off
-(runs/top-route-14.rst). The earlier top runs (top-route-13, top-b0-6)
-are recorded but their databases are gone. The bench and mutant runs are
-at c43e4f8. These figures were brought into this README with the record of
-top-route-14. Only `SIGNOFF PASS` is signed off.
+The RTL changed at commit f8ae53e, for two faults that bench tests show
+(design review F13 and F14): a request or fill beat taken at the edge that
+clears its logic on reset entry, and a waiting load starved by stores to its
+sector. No layout of the current RTL is closed yet. Every layout and
+sign-off figure below and in the table is of the RTL before that commit
+(top-route-14, built at 98d43c7, with the partition of bank-route-5), and
+says so; those databases are gone with their machine. The partition's
+fourth build on the current RTL (bank-route-6, build d, commit 02c7409;
+runs/bank-route-6.rst) meets setup (+13.7 ps at SS) and hold (+7.7 ps at
+FF) at sign-off in every mode, but `signoff run signoff/l1d_bank.toml`
+reads SIGNOFF FAIL (27 passed): one clock pin at 79.6 ps at TT against
+60 ps, and a die of 19,102 um2 against 19,020 um2. Both causes are mended
+in the flow at commit 28894e2 (the outline held at its size at RTL freeze,
+and a lone slow clock load moved to the nearest leaf net); that build (e)
+had not finished when these figures were written. The top is not built on
+the current RTL. The bench, coverage,
+mutant and model figures are of the current RTL (commit d25ad52 for the
+bench and mutants, f0579d6 for the models). Only `SIGNOFF PASS` is signed
+off.
+
+The earlier figures, on the RTL before f8ae53e, follow.
 
 The partition is signed off, and its rebuild reproduces it: `signoff run
 signoff/l1d_bank.toml` reads SIGNOFF PASS (28 passed) and
@@ -128,18 +140,26 @@ its machine was shut down (runs/top-b0-7.rst).
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and CI runs coverage with the bench and the mutants at both levels.
-Three changes followed path reports since, each reviewed and listed in
+Three changes followed path reports, each reviewed and listed in
 doc/design_review.rst (F2, F4, F5): a reset register beside each region of
 the top, the replay offers registered before the grant, and the return
-select taken from the top's own grants.
+select taken from the top's own grants. Two followed failing tests (F13,
+F14, commit f8ae53e): ready and ``l2_fill_reset`` gated with the region
+reset registers (test=reset_entry), and a woken load answered from the data
+that its fill wrote (test=store_starve), reviewed before layout.
+
+The table gives each target with its figure. The bench, mutant, coverage
+and model rows are of the current RTL; every layout, timing, power and
+sign-off row is of the RTL before commit f8ae53e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 128 B/cycle | 128 B/cycle | ci, test=workload |
 | Hit latency | at most 8 cycles | 7 cycles | ci, test=workload |
-| Bench | every run passes | partition 11 of 11 runs, top 12 of 12 runs (test=returns added) | runs h_mut_so_bank and h_mut_so_top (commit c43e4f8) |
-| Mutants, all modules / control | 85% / 70% | 100% / 95% partition, 100% / 90% top; survivors partition 100, top 98 and 109, each argued equivalent in doc/design_review.rst (F11, F9, F8) | runs h_mut_so_bank and h_mut_so_top (commit c43e4f8) |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels | bank-route-5; top: h_mut_so_top |
+| Bench | every run passes | partition 11 of 11 runs, top 12 of 12 runs (reset_entry, store_starve and replay_hit run in the lists of test=reset and test=stores) | runs fn_bank2 and fn_top2 (commit f0579d6) |
+| Mutants, all modules / control | 85% / 70% | 100% / 95% at both levels; survivors partition 106, top 100, each argued equivalent in doc/design_review.rst (F11, F9) | runs fn_bank2 and fn_top2 (commit f0579d6) |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels (415 and 1,101 lines) | runs fn_bank2 and fn_top2 (commit f0579d6) |
+| Protocol models | no error, every mutant caught | message model 34,776,012 states (about 320 s), pipeline model 1,170,599 states; 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of commit feb5fe3 (b76b78d changes only a header line) |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-5, rebuilt in top-route-14 |
 | Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-5, rebuilt in top-route-14 |
 | Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +15.1 ps at SS, hold +10.0 ps at FF | top-route-14 (full sign-off, 98d43c7) |
@@ -218,7 +238,35 @@ partition's B0 rebuild from committed files in an empty build folder
 (top-route-14): the partition comes out with bank-route-5's and
 bank-b0-1's figures and byte-identical timing views, and the top reads SIGNOFF PASS again (29 passed).
 
+Also closed in this round: the reset entry and store starvation faults
+(design review F13 and F14), each shown by a bench test that failed before
+the RTL change (test=reset_entry, test=store_starve) and passes after it,
+with the specification, the plan and the message model following the new
+rules (model mutants 9 to 12 added, all caught); a test that kills the
+partition mutant left by the change (test=replay_hit); the partition's
+mutants in CI again (`make ci` runs them at both levels); outcomes that the
+documents had left open; flat timing's report of slew, capacitance and
+fanout violators on every net at each corner (design review F15).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
+
+- No layout of the current RTL is signed off. The partition: build e of
+  bank-route-6 (frozen outline, clock load move) is to finish, then its
+  sign-off, its B0 (build d's B0 edit went from +14.4 ps to -14.2 ps of
+  setup on ret_data[157]), the B0 sign-off and the partition's own checks
+  (scan shift, four-state reset on gates, shares, B0 counts). The top: its
+  A0 on the new partition (about four hours), sign-off, B0, flat timing
+  with the new electrical report at both revisions, insertion, scan shift;
+  then the repair of whatever boundary net the electrical report finds
+  (the ECO stage's eco_pin_out_load and eco_pin_in_any are written for it
+  and not yet set for the top), the README, datasheet and run table.
+- The new `check-flat-bad` case tight_transition has not run, since it
+  needs both levels' sign-off netlists and parasitics; the electrical
+  section itself was run on a two-inverter netlist, where it reported two
+  slew and one capacitance violator and failed.
+- The top's ECO settings name clock gates of top-route-7 for port skew
+  (eco_clock_delay) and its B0 configuration names top-b0-6's resized clock
+  buffers under [frozen]; both must be checked against the next top build.
 
 - Revision A0 is not closed as a whole: flat timing misses setup by 4.4
   ps on one top input port path and insertion runs to 607.8 ps with 125.5
@@ -261,7 +309,14 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   resistance-aware global routing the return data closes with +30.4 ps at
   global route without it (runs/top-route-6.rst).
 
-Known weaknesses: the top's drop analysis in sign-off draws each
+Known weaknesses: the message model's run is about 320 s, near its
+five-minute budget, and it does not hold the bound of two fills a load
+directly (a version that did passed at 65.6 million states in 598 s and
+was left out for time; the bench checks the bound on its cases); the
+pipeline model has no miss entries, so the protection of ways and the
+answered REPLAY are not checked cycle by cycle; a woken REPLAY sets touched
+on its line's sector where that line now lies, which may be another way
+than the one whose data it returned (plan, section 2.3); the top's drop analysis in sign-off draws each
 partition's whole power at one node at its centre, not over its supply pins
 (top-route-2); both levels are over their cell estimates, a queued
 eviction record can end a newer generation of its region and a prediction
