@@ -669,6 +669,13 @@ top-b0-6). On top-route-14, B0's rules flag 766 of 51,018 instances
 9.1 Sign-off state
 ------------------
 
+The RTL changed at commit f8ae53e (sections 5.1 and 5.3, and the miss
+handling of the interface specification). No layout of the current RTL is
+signed off: the partition's build on it (bank-route-6, build d) met setup
+and hold at sign-off but failed one clock pin's transition at TT and the
+die size, and a build with both causes mended had not finished; the top is
+not built on it. The figures below are of the RTL before that commit.
+
 Both levels were built again from an empty build folder with the committed
 flow (top-route-14). The partition reads SIGNOFF PASS in A0 and B0, with
 the figures of bank-route-5 and bank-b0-1. The top level's A0 reads SIGNOFF PASS on top-route-14 (29 groups passed). The top's B0 is
