@@ -114,6 +114,16 @@ pins over 100 ps at SS before the edit. Its B0 is not signed off.
 Build e
 =======
 
-The partition from its floorplan at the frozen outline, with the clock
-load move, started at commit 28894e2. It had not finished when this record
-was written; its figures belong to the next record.
+The partition from its floorplan at the frozen outline (167.72 x 113.40 um,
+52.6% at the floorplan), with the clock load move, at commit 28894e2. Its
+global routing stage split no net and moved one load,
+g_read_register[2].u_gate.enable_reg/CLK at 95.4 ps, from
+clknet_leaf_174_clk_regs to clknet_leaf_175_clk_regs, and then stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+at the end of the incremental route that follows the move (the probe on
+build d's database had estimated the parasitics again before that point).
+The stage now does so, and build e started again from global routing on
+that change; it had not finished when this record was written, and its
+figures belong to the next record.

@@ -237,7 +237,10 @@ if {$global_route_repair == 2} {
     # Opendp::pointOffMacro) until detailed placement has set up its grid.
     detailed_placement
     split_slow_clock_nets
-    detailed_placement
+    # A load moved by hand leaves the estimator inconsistent (EST-0104) for
+    # the router's own update at the end of the session, unless the
+    # parasitics are estimated again first.
+    estimate_parasitics -global_routing
     global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_split.rpt
     estimate_parasitics -global_routing
   }
