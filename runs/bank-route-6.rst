@@ -115,15 +115,21 @@ Build e
 =======
 
 The partition from its floorplan at the frozen outline (167.72 x 113.40 um,
-52.6% at the floorplan), with the clock load move, at commit 28894e2. Its
-global routing stage split no net and moved one load,
-g_read_register[2].u_gate.enable_reg/CLK at 95.4 ps, from
-clknet_leaf_174_clk_regs to clknet_leaf_175_clk_regs, and then stopped::
+52.6% at the floorplan), with a move of a lone slow clock load to the
+nearest leaf net, at commit 28894e2. Its global routing stage split no net
+and moved one load, g_read_register[2].u_gate.enable_reg/CLK at 95.4 ps,
+from clknet_leaf_174_clk_regs to clknet_leaf_175_clk_regs, and then
+stopped::
 
     [ERROR EST-0104] inconsistent parasitics state
 
-at the end of the incremental route that follows the move (the probe on
-build d's database had estimated the parasitics again before that point).
-The stage now does so, and build e started again from global routing on
-that change; it had not finished when this record was written, and its
-figures belong to the next record.
+at the end of the incremental route that follows the move, and again at
+the estimate placed before that point (ba98858); the probe on build d's
+database, which also split two nets, had not stopped. The load move is
+taken out again: a load moved with odb's disconnect and connect leaves the
+estimator inconsistent here, and moving it through the network edit
+commands is left for the next build. Build e started again from global
+routing with the split alone; it had not finished when this record was
+written. The clock pin of build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps
+at TT) is therefore not mended yet, and the new placement may or may not
+show it.

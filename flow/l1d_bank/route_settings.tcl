@@ -22,9 +22,3 @@ set route_hold_margin 0
 # whose registers then came 49 ps after the input budget's reference at FF,
 # and hold repair gave the fill data inputs seven buffers (setup -45.2 ps).
 set clock_split_slew 120
-
-# A lone register across a data SRAM from its leaf buffer: on bank-route-6,
-# b2_tag[3]_reg (west of u_data2) on clknet_leaf_147_clk_regs (driver east
-# of it) read 91.6 ps on the global routes and 79.6 ps at TT after routing,
-# where sign-off holds a clock pin to 60 ps at TT.
-set clock_rehome_slew 85

@@ -36,7 +36,6 @@ set clock_route_layers  M4-$top_layer
 set layer_adjustments   [list $bottom_layer-$top_layer 0.25]
 set global_route_options {}
 set clock_split_slew 0
-set clock_rehome_slew 1e9
 set clock_split_cell BUFx16f_ASAP7_75t_SL
 if {[file exists $::env(LEVEL_DIR)/route_settings.tcl]} {
   source $::env(LEVEL_DIR)/route_settings.tcl
@@ -73,45 +72,14 @@ global_route {*}$global_route_options -congestion_iterations 50 \
 # far loads see a slow edge. With clock_split_slew set, each clock net with
 # two or more loads over that slew on the global routes gets one
 # clock_split_cell at the centre of those loads, driving them alone, before
-# the repair below. A leaf net with one load over clock_rehome_slew gives
-# that load to the nearest leaf driver of the same tree.
-proc rehome_clock_load {dbnet pin slew} {
-  set block [ord::get_db_block]
-  if {![regexp {^clknet_leaf_\d+_(.+)$} [$dbnet getName] -> tree]} return
-  set load [sta::sta_to_db_pin $pin]
-  set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
-  lassign [$load getAvgXY] ok x y
-  set best NULL
-  set best_distance 0
-  foreach other [$block getNets] {
-    if {$other eq $dbnet || [$other getSigType] ne "CLOCK"} continue
-    if {![regexp {^clknet_leaf_\d+_(.+)$} [$other getName] -> other_tree] || $other_tree ne $tree} continue
-    set driver [$other getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] ok dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} return
-  $load disconnect
-  $load connect $best
-  puts [format "global_route: clock load %s at %.1f ps moved from %s to %s" \
-    $load_name $slew [$dbnet getName] [$best getName]]
-}
-
+# the repair below.
 proc split_slow_clock_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
 
-  # Every net is judged before any is changed: a load moved by hand leaves
-  # the estimator's parasitics inconsistent for the next timing query
-  # (EST-0104).
+  # Every net is judged before any is changed
   set splits {}
-  set moves {}
   foreach dbnet [$block getNets] {
     if {[$dbnet getSigType] ne "CLOCK"} continue
     set loads {}
@@ -127,17 +95,9 @@ proc split_slow_clock_nets {} {
     set name [$dbnet getName]
 
     # A lone slow load sits at the end of a slow wire, which a buffer beside
-    # it would not make faster. It moves to the nearest leaf net of the same
-    # tree instead.
-    set over_rehome [lmap load $loads { expr {[lindex $load 1] > $::clock_rehome_slew ? $load : [continue]} }]
-    set over_split  [lmap load $loads { expr {[lindex $load 1] > $::clock_split_slew ? $load : [continue]} }]
-    if {[llength $over_split] < 2} {
-      if {[llength $over_rehome] == 1} {
-        lassign [lindex $over_rehome 0] pin slew
-        lappend moves [list $dbnet $pin $slew]
-      }
-      continue
-    }
+    # it would not make faster.
+    set over_split [lmap load $loads { expr {[lindex $load 1] > $::clock_split_slew ? $load : [continue]} }]
+    if {[llength $over_split] < 2} continue
     lappend splits [list $name $over_split]
   }
 
@@ -164,10 +124,7 @@ proc split_slow_clock_nets {} {
     [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
     puts [format "global_route: clock net %s split, %d loads up to %.1f ps" $name [llength $pins] $worst]
   }
-  foreach move $moves {
-    rehome_clock_load {*}$move
-  }
-  puts "global_route: $split clock nets split, [llength $moves] clock loads moved"
+  puts "global_route: $split clock nets split"
 }
 
 # -----------------------------------------------------------------------------
@@ -237,10 +194,7 @@ if {$global_route_repair == 2} {
     # Opendp::pointOffMacro) until detailed placement has set up its grid.
     detailed_placement
     split_slow_clock_nets
-    # A load moved by hand leaves the estimator inconsistent (EST-0104) for
-    # the router's own update at the end of the session, unless the
-    # parasitics are estimated again first.
-    estimate_parasitics -global_routing
+    detailed_placement
     global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_split.rpt
     estimate_parasitics -global_routing
   }
