@@ -673,8 +673,8 @@ The RTL changed at commit f8ae53e (sections 5.1 and 5.3, and the miss
 handling of the interface specification). No layout of the current RTL is
 signed off: the partition's build on it (bank-route-6, build d) met setup
 and hold at sign-off but failed one clock pin's transition at TT and the
-die size, and a build with both causes mended had not finished; the top is
-not built on it. The figures below are of the RTL before that commit.
+die size, and a build at the frozen outline had not finished; the top is not
+built on it. The figures below are of the RTL before that commit.
 
 Both levels were built again from an empty build folder with the committed
 flow (top-route-14). The partition reads SIGNOFF PASS in A0 and B0, with

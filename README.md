@@ -71,10 +71,11 @@ fourth build on the current RTL (bank-route-6, build d, commit 02c7409;
 runs/bank-route-6.rst) meets setup (+13.7 ps at SS) and hold (+7.7 ps at
 FF) at sign-off in every mode, but `signoff run signoff/l1d_bank.toml`
 reads SIGNOFF FAIL (27 passed): one clock pin at 79.6 ps at TT against
-60 ps, and a die of 19,102 um2 against 19,020 um2. Both causes are mended
-in the flow at commit 28894e2 (the outline held at its size at RTL freeze,
-and a lone slow clock load moved to the nearest leaf net); that build (e)
-had not finished when these figures were written. The top is not built on
+60 ps, and a die of 19,102 um2 against 19,020 um2. The die is mended at
+commit 28894e2 (the outline held at its size at RTL freeze); the clock pin
+is not: a move of such a lone register to the nearest leaf net stopped the
+global routing stage (EST-0104) and was taken out (5df08e8). Build e, at
+the frozen outline, had not finished when these figures were written. The top is not built on
 the current RTL. The bench, coverage,
 mutant and model figures are of the current RTL (commit d25ad52 for the
 bench and mutants, f0579d6 for the models). Only `SIGNOFF PASS` is signed
@@ -251,7 +252,9 @@ fanout violators on every net at each corner (design review F15).
 Open (sign-off misses also stand in signoff/pending with their figures):
 
 - No layout of the current RTL is signed off. The partition: build e of
-  bank-route-6 (frozen outline, clock load move) is to finish, then its
+  bank-route-6 (frozen outline) is to finish, the lone late clock pin of
+  build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps at TT, a register across
+  u_data2 from its leaf buffer) is to be mended if it recurs, then its
   sign-off, its B0 (build d's B0 edit went from +14.4 ps to -14.2 ps of
   setup on ret_data[157]), the B0 sign-off and the partition's own checks
   (scan shift, four-state reset on gates, shares, B0 counts). The top: its
