@@ -129,7 +129,8 @@ database, which also split two nets, had not stopped. The load move is
 taken out again: a load moved with odb's disconnect and connect leaves the
 estimator inconsistent here, and moving it through the network edit
 commands is left for the next build. Build e started again from global
-routing with the split alone; it had not finished when this record was
-written. The clock pin of build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps
+routing with the split alone (no net over 120 ps at this placement, so
+none split); its global routing read setup +15.8 ps and hold -0.2 ps, and
+detailed routing had started when this record was written. The clock pin of build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps
 at TT) is therefore not mended yet, and the new placement may or may not
 show it.
