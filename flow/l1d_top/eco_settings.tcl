@@ -70,16 +70,10 @@ set eco_wire_margin 25.0
 # 33 return registers (lsu_ret*_data[180:190]) behind seven copies of the
 # return ports' clock gates, clocked 47 to 56 ps before the mean of the port
 # registers. One RVT BUFx2 ahead of each of those gates delays them by about
-# 15 to 20 ps.
-set eco_clock_delay {
-  u_return.g_port[0].u_gate.u_icg_copy_53
-  u_return.g_port[0].u_gate.u_icg_copy_54
-  u_return.g_port[1].u_gate.u_icg_copy_51
-  u_return.g_port[1].u_gate.u_icg_copy_52
-  u_return.g_port[1].u_gate.u_icg_copy_53
-  u_return.g_port[2].u_gate.u_icg_copy_48
-  u_return.g_port[3].u_gate.u_icg_copy_53
-}
+# 15 to 20 ps. The tree builder names its copies of a gate anew on every
+# build, so the gates are found by rule: each port register more than 35 ps
+# before the mean names the nearest clock gate above it.
+set eco_clock_early 35.0
 
 # Partition pins (eco.tcl): make check-flat on top-route-12b read setup
 # -32.3 ps where sign-off with the partition's model read +10.0 ps. Part of
@@ -102,6 +96,17 @@ set eco_pin_passes {1}
 set eco_pin_in_slew 40.0
 set eco_pin_setup 60.0
 set eco_pin_hold 0.0
+
+# The partition is signed off with 4 fF on each output and a BUFx4 driving
+# each input (its functional constraints), and the top's sessions see its
+# pins through the timing model only, which leaves out the partition's own
+# wire to the pin (F12 in the design review: 132.7 ps flat from
+# u_bank3/ret_data[43] where the model gave 59 ps). So every output whose
+# net at the top takes more than those 4 fF, and every input whose edge at
+# the pin is over eco_pin_in_slew, gets a buffer at the pin, whatever its
+# slack: the partition's sign-off then covers its side of each boundary net.
+set eco_pin_out_load 4.0
+set eco_pin_in_any 1
 
 # The second pass repairs setup by resizing, and the cells that change width
 # move and are routed again: on a trial of top-route-13 with the views

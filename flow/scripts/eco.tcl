@@ -74,6 +74,7 @@ set eco_split_span 70.0
 set eco_split_cell BUFx4f_ASAP7_75t_SL
 set eco_sdc_overlay {}
 set eco_clock_delay {}
+set eco_clock_early 0.0
 set eco_upper 0
 set eco_upper_layer M5
 set eco_upper_length 40.0
@@ -162,8 +163,81 @@ set touched {}
 # Clock gates whose registers on port paths are clocked too early against
 # the mean of all port registers (the specification's port skew) get one
 # clock buffer in front of their clock pin, placed beside it, which delays
-# every register behind them. The level's settings name the gates and say
-# why.
+# every register behind them. The level's settings name the gates
+# (eco_clock_delay), or give eco_clock_early: each port register (a register
+# that a port's path starts or ends at) clocked more than that many ps
+# before the mean of the port registers at the slow corner then names the
+# nearest clock gate on its tree, since the tree builder's copies of a gate
+# are named anew by every build.
+proc clock_gate_of {pin} {
+  # Up the tree from a register's clock pin to the first clock gate
+  set dbnet [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 32 && $dbnet ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match *ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    set dbnet $next
+  }
+  return ""
+}
+if {$eco_pass == 1 && $eco_clock_early > 0} {
+  set port_regs {}
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+  }
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_sources} { lappend data_inputs $port }
+  }
+  # Each timed path from a data input and to an output, one for each end:
+  # the register at its other end is a port register.
+  foreach path [find_timing_paths -from $data_inputs -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach cell [get_cells -quiet -of_objects [$path pin]] { dict set port_regs [get_full_name $cell] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    set data_path [$path path]
+    if {$data_path eq "" || $data_path eq "NULL"} { continue }
+    set start_path [$data_path start_path]
+    if {$start_path eq "" || $start_path eq "NULL"} { continue }
+    foreach cell [get_cells -quiet -of_objects [$start_path pin]] { dict set port_regs [get_full_name $cell] 1 }
+  }
+  set arrivals {}
+  foreach name [dict keys $port_regs] {
+    set clk_pin [sta::find_pin $name/CLK]
+    if {$clk_pin eq "" || $clk_pin eq "NULL"} { continue }
+    set arrival [get_property $clk_pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { continue }
+    lappend arrivals [list $clk_pin $arrival]
+  }
+  if {![llength $arrivals]} { error "clock delay: no port register with a clock arrival" }
+  set sum 0.0
+  foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 1]}] }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set early_gates {}
+  foreach entry $arrivals {
+    lassign $entry clk_pin arrival
+    if {$arrival >= $mean - $eco_clock_early} { continue }
+    set gate [clock_gate_of $clk_pin]
+    puts $report [format "clock early: %s at %.1f ps, mean %.1f ps, gate %s" \
+      [get_full_name $clk_pin] $arrival $mean [expr {$gate eq "" ? "none" : $gate}]]
+    if {$gate ne "" && $gate ni $early_gates && $gate ni $eco_clock_delay} { lappend early_gates $gate }
+  }
+  puts $report "clock early: [llength $arrivals] port registers, mean [format %.1f $mean] ps, [llength $early_gates] gates"
+  lappend eco_clock_delay {*}$early_gates
+}
 set clock_delayed 0
 # In the first pass only: a later one finds the buffers in place.
 foreach name [expr {$eco_pass == 1 ? $eco_clock_delay : {}}] {
