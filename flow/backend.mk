@@ -14,8 +14,12 @@ backend: gds
 
 back_scripts = $(or_scripts) $(FLOW_DIR)/scripts/corners.tcl
 
-# Detailed routing runs on more threads than the other stages
-ROUTE_THREADS ?= 8
+# Detailed routing runs on more threads than the other stages: 8 for the
+# partition, 12 for the top, whose detailed routing is the longest stage of
+# a build (5,874 s on 8 threads in top-route-14). It is a level's own
+# setting, so that the top's make, which brings the partition's views up to
+# date, does not hand its count to the partition's stamps.
+ROUTE_THREADS ?= $(if $(filter l1d_top,$(LEVEL)),12,8)
 
 # -----------------------------------------------------------------------------
 # Scan chains
