@@ -21,3 +21,13 @@ set eco_setup_margin 5
 set eco_slew_size  1
 set eco_slew_split 1
 set eco_split_cell BUFx6f_ASAP7_75t_SL
+
+# A lone clock pin on a slow edge: in bank-route-6, build d signed off with
+# b2_tag[3]_reg/CLK at 79.6 ps at TT and build e with
+# g_read_register[2].u_gate.enable_reg/CLK at 77.2 ps (limit 60 ps), each a
+# register on a leaf net whose driver lies across an SRAM from it. On build
+# e's extracted wires the pin read 80.4 ps at SS, 38.6 um from its leaf
+# driver, where clkbuf_leaf_175_clk_regs lies 10.0 um from it; the stage
+# moves such a pin to the nearest leaf net of its tree. The margin under the
+# 60 ps covers the step from SS to TT and the new wire.
+set eco_clock_rehome_slew 55.0

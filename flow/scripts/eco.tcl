@@ -75,6 +75,8 @@ set eco_split_cell BUFx4f_ASAP7_75t_SL
 set eco_sdc_overlay {}
 set eco_clock_delay {}
 set eco_clock_early 0.0
+set eco_clock_rehome_slew 0.0
+set eco_clock_rehome_ratio 0.5
 set eco_upper 0
 set eco_upper_layer M5
 set eco_upper_length 40.0
@@ -260,6 +262,83 @@ foreach name [expr {$eco_pass == 1 ? $eco_clock_delay : {}}] {
   if {[$buffer getName] ne "eco_clock_$clock_delayed"} { $buffer rename eco_clock_$clock_delayed }
   lappend touched [[sta::sta_to_db_net $load_net] getName]
   puts $report "clock delay: $eco_clock_cell in front of $name/CLK"
+}
+
+# -----------------------------------------------------------------------------
+# Lone slow clock loads
+# -----------------------------------------------------------------------------
+
+# The tree is built on placement estimates. A leaf net whose route must go
+# round a macro can leave one far load on a slow edge that the split at
+# global routing (two or more slow loads) does not take. With
+# eco_clock_rehome_slew set, each register or clock gate clock pin over that
+# edge at SS on the extracted wires moves to the leaf net of the same tree
+# (the leaf nets whose names differ only in the leaf's number) whose driver
+# is nearest to it, where that driver lies within eco_clock_rehome_ratio of
+# the old driver's distance. The network edit commands keep the timer's
+# netlist in step; both nets are cut and routed again.
+set clock_rehomed 0
+if {$eco_pass == 1 && $eco_clock_rehome_slew > 0} {
+  proc net_driver_point {dbnet} {
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lassign [$iterm getAvgXY] ok x y
+        return [list $x $y]
+      }
+    }
+    return {}
+  }
+  # The leaf nets of each tree, with their drivers' points
+  set leaves {}
+  foreach dbnet [$block getNets] {
+    if {[$dbnet getSigType] ne "CLOCK"} { continue }
+    if {![regexp {^(.*leaf_)[0-9]+(_.*)$} [$dbnet getName] -> head tail]} { continue }
+    set point [net_driver_point $dbnet]
+    if {[llength $point]} { dict lappend leaves "$head|$tail" [list $dbnet $point] }
+  }
+  set moves {}
+  dict for {tree nets} $leaves {
+    foreach entry $nets {
+      lassign $entry dbnet from
+      set name [$dbnet getName]
+      foreach iterm [$dbnet getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+        if {$pin eq "" || $pin eq "NULL"} { continue }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $eco_clock_rehome_slew} { continue }
+        lassign [$iterm getAvgXY] ok x y
+        set here [expr {(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])) / double($dbu)}]
+        set best ""
+        set best_distance $here
+        foreach other $nets {
+          lassign $other other_db point
+          if {$other_db eq $dbnet} { continue }
+          set distance [expr {(abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu)}]
+          if {$distance < $best_distance} { set best $other_db; set best_distance $distance }
+        }
+        set line [format "clock load: %s at %.1f ps, %.1f um from the driver of %s" [get_full_name $pin] $slew $here $name]
+        if {$best eq "" || $best_distance > $eco_clock_rehome_ratio * $here} {
+          puts $report "$line; no nearer leaf net"
+          continue
+        }
+        puts $report [format "%s; to %s, %.1f um from its driver" $line [$best getName] $best_distance]
+        lappend moves [list $pin $name [$best getName]]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move pin old new
+    set old_net [get_nets -quiet $old]
+    set new_net [get_nets -quiet $new]
+    if {[llength $old_net] != 1 || [llength $new_net] != 1} { error "clock load: nets $old, $new not found" }
+    disconnect_pin $old_net $pin
+    connect_pin $new_net $pin
+    if {[[[sta::sta_to_db_pin $pin] getNet] getName] ne $new} { error "clock load: [get_full_name $pin] not moved to $new" }
+    lappend touched $old $new
+    incr clock_rehomed
+  }
+  puts $report "$clock_rehomed lone slow clock loads moved"
 }
 
 # -----------------------------------------------------------------------------
