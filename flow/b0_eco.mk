@@ -24,7 +24,7 @@ B0_OVERLAY_SDC := $(wildcard constraints/$(LEVEL)_eco_test.sdc)
 # Each round edits the last round's routing, timed on its extraction. Each
 # DRT-1231 names one more instance whose nets are routed anew, in that round
 # and the ones after it.
-B0_ROUNDS_l1d_bank := 1 2
+B0_ROUNDS_l1d_bank := 1 2 3
 B0_ROUNDS_l1d_top  := 1 2 3 4
 B0_ROUNDS      := $(B0_ROUNDS_$(LEVEL))
 B0_ROUTE_TRIES := 1 2 3 4 5 6
