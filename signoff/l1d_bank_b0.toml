@@ -22,19 +22,8 @@ gds = "$build/l1d_bank_b0/6_final.gds"
 [frozen]
 start = "$build/l1d_bank/6_final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
-except = [
-  "clkbuf_4_*_0_g_fill_buffer*",
-  "clkbuf_leaf_12_clk_regs",
-  "clkbuf_leaf_14_clk_regs",
-  "clkbuf_leaf_15_clk_regs",
-  "clkbuf_leaf_16_clk_regs",
-  "clkbuf_leaf_50_clk_regs",
-  "clkbuf_leaf_73_clk_regs",
-  "clkbuf_leaf_75_clk_regs",
-  "clkbuf_leaf_78_clk_regs",
-  "sram_clock_buffer_2",
-]
-reason = "resized in place, BUFx16f to BUFx12, which cuts the load on the net that drives them: the sixteen branch buffers below the fill-buffer clock gate, whose net reached 114 ps at SS, and the eight leaf buffers and SRAM clock buffer on clknet_4_3__leaf_clk_regs, which reached 103 ps at FF"
+except = []
+reason = "no clock cell is excepted: no round of the B0 edit of bank-route-6 mends a clock net, so every clock cell keeps its master, place and connections"
 
 # -----------------------------------------------------------------------------
 # Modes
