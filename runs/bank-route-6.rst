@@ -130,7 +130,66 @@ taken out again: a load moved with odb's disconnect and connect leaves the
 estimator inconsistent here, and moving it through the network edit
 commands is left for the next build. Build e started again from global
 routing with the split alone (no net over 120 ps at this placement, so
-none split); its global routing read setup +15.8 ps and hold -0.2 ps, and
-detailed routing had started when this record was written. The clock pin of build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps
-at TT) is therefore not mended yet, and the new placement may or may not
-show it.
+none split); its global routing read setup +15.8 ps and hold -0.2 ps.
+
+Build e went on from there at commit 88b62a9 (``make LEVEL=l1d_bank gds
+abstract``, detailed routing 1,036 s on 8 threads, 0 violations)::
+
+    5_5_eco           before: setup +7.09 ps, hold -4.33 ps (extracted)
+    6_final           setup +7.04 ps, hold +9.94 ps; tree 196.6 to
+                      229.3 ps, mean 209.9 ps, skew 32.7 ps; GDS 0 errors
+
+``signoff run signoff/l1d_bank.toml`` (-j 4)::
+
+    SIGNOFF FAIL l1d_bank (not signed off): 27 passed; failed: clocks
+    fail slew/func/TT: 77.188 ps (at most 60),
+    g_read_register[2].u_gate.enable_reg/CLK; 1 of 4978 pins over (the
+    same in capture and shift)
+
+Every other group passed, the die (19,019.9 um2) among them. The late pin
+is the register that build e's first global routing had tried to move: it
+sits 38.6 um from the driver of clknet_leaf_174_clk_regs, across an SRAM,
+where clkbuf_leaf_175_clk_regs lies 10.0 um from it.
+
+The B0 of build e (``make LEVEL=l1d_bank b0``, two rounds) met setup
+(+12.94 ps) and hold (+4.72 ps at FF), with no clock net changed, but two
+pins stayed over 100 ps at SS once routed: _24814_/C2 at 102.67 ps and
+_25951_/B1 at 100.05 ps. The second round's edit had read every pin within
+its 6 ps margin on the old wires; nets cut around its resized cells came
+back longer.
+
+Build f
+=======
+
+Build e's routing with the ECO stage run again, at commit b4f7787:
+
+- the ECO stage moves a lone slow clock load to the nearest leaf net of its
+  tree (eco_clock_rehome_slew 55 ps at SS, commit 63bb165), through the
+  network edit commands, which keep the timer's netlist in step (odb's own
+  calls had left the estimator inconsistent, EST-0104);
+- the B0 edit gets a third, late round that swaps threshold voltage alone
+  and keeps wires, with a repeater for a net that no swap mends (b4f7787).
+
+::
+
+    5_5_eco           clock load: g_read_register[2].u_gate.enable_reg/CLK
+                      at 80.4 ps, 38.6 um from the driver of
+                      clknet_leaf_174_clk_regs; to clknet_leaf_175_clk_regs,
+                      10.0 um from its driver; 270 hold buffers before
+                      264 endpoints in the window (-4.33 to +10 ps at
+                      FF); after: setup +7.31 ps, hold +5.51 ps
+    6_final           setup +7.31 ps, hold +5.51 ps; tree 193.3 to
+                      229.3 ps, mean 209.8 ps, skew 36.0 ps; GDS 0 errors
+
+``signoff run signoff/l1d_bank.toml -j 4 --record``::
+
+    SIGNOFF PASS l1d_bank: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    setup +7.3 ps at SS (b1_entry[0]_reg to b2_tag_match[3]_reg), hold
+    +5.5 ps at FF, every mode; clock slew 40.7 ps at TT; port skew
+    19.5 ps at SS (limit 47.15 ps); tree skew 36.0 ps; no pin over
+    150 ps (worst 138.1 ps at SS); IR drop 0.52% (3.6 mV); 80.8 mW;
+    die 167.72 x 113.40 um (19,019.9 um2); utilization 58.2%;
+    mutants 100% and 95% (control)
+
+The run took 1,515 s.

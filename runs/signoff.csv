@@ -2,18 +2,18 @@ name,figure,value
 l1d_bank,bench_hit_bytes_per_cycle,128
 l1d_bank,bench_hit_latency_cycles,7
 l1d_bank,bench_prefetch_under_load_pct,63
-l1d_bank,cell_area_um2,4296.29
+l1d_bank,cell_area_um2,4260.16
 l1d_bank,core_area_um2,17824.1
 l1d_bank,die_area_um2,19019.9
 l1d_bank,excepted_endpoints,0
 l1d_bank,exceptions,6
-l1d_bank,hold_slack_ns,0.005986
+l1d_bank,hold_slack_ns,0.005514
 l1d_bank,period_ns,0.943
-l1d_bank,power_mw,80.7124
-l1d_bank,setup_slack_ns,0.009897
-l1d_bank,synth_cells,23870
-l1d_bank,timed_endpoints,33138
-l1d_bank,wire_length_um,273112
+l1d_bank,power_mw,80.7973
+l1d_bank,setup_slack_ns,0.007309
+l1d_bank,synth_cells,24214
+l1d_bank,timed_endpoints,33402
+l1d_bank,wire_length_um,274858
 l1d_bank_b0,bench_hit_bytes_per_cycle,128
 l1d_bank_b0,bench_hit_latency_cycles,7
 l1d_bank_b0,bench_prefetch_under_load_pct,63
