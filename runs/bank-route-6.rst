@@ -193,3 +193,53 @@ Build e's routing with the ECO stage run again, at commit b4f7787:
     mutants 100% and 95% (control)
 
 The run took 1,515 s.
+
+The B0 of build f (``make LEVEL=l1d_bank b0 b0-abstract``, three rounds,
+commit b4f7787)::
+
+    round 1           275 drivers sized, 45 nets slow in their wires
+                      routed again on M5 and above; 2 cells added, 275
+                      resized (22 moved); setup +7.47 ps, hold +3.50 ps
+                      at FF on the old wires
+    round 2           11 drivers sized, 1 cell added, 1 net on M5 and
+                      above; setup +13.11 ps, hold +4.88 ps on the old
+                      wires; 6 pins within 2 ps of 100 ps
+    round 3           1 threshold-voltage swap (place10172 to SL), no
+                      repeater, no net cut; 0 pins within 2 ps of 100 ps
+    6_final           setup +13.11 ps, hold +4.88 ps at FF with 10 ps of
+                      uncertainty, no pin over 100 ps; tree 192.3 to
+                      228.0 ps, skew 35.6 ps
+
+No round mended a clock net, so the B0 configuration excepts no clock cell
+from the frozen check (commit 074fedf).
+``signoff run signoff/l1d_bank_b0.toml -j 4 --record``::
+
+    SIGNOFF PASS l1d_bank_b0: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+    setup +13.1 ps at SS, hold +4.9 ps at FF, every mode; worst pin
+    98.0 ps at SS (limit 100 ps); clock slew 40.8 ps at TT; port skew
+    19.1 ps; frozen: 0 changes to logic, ports, pins, outline and clock
+    tree; IR drop 0.52%; 80.8 mW
+
+The partition's own checks on build f and its B0::
+
+    make LEVEL=l1d_bank scan-sim        SCAN PASS, 4 chains (1,244 and
+                                        1,245 flops), 1,026 bits
+                                        compared, none wrong
+    make LEVEL=l1d_bank check-shares    SLVT 1,328 of 27,923 cells
+                                        (4.76%), hold buffers 148.0 of
+                                        4,260.2 um2 (3.47%), utilization
+                                        58.21%
+    make reset-sim-gates                RESET PASS on the sign-off netlist
+    make LEVEL=l1d_bank scan-sim-b0     SCAN PASS, the same 1,026 bits
+    make LEVEL=l1d_bank check-b0        261 of 27,923 instances to touch
+                                        for B0 (0.93%, limit 5%)
+    make reset-sim-gates-b0             RESET PASS on the B0 sign-off
+                                        netlist
+
+As made, the B0 adds 3 cells, resizes 286 and swaps one (1.04% of 27,923),
+23 of them moved (0.08%).
+
+``make LEVEL=l1d_bank handoff`` and ``make LEVEL=l1d_bank handoff
+REVISION=B0`` wrote both revisions' hand-off views, each with its sign-off
+summary (verdict PASS) and manifest.

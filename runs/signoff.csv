@@ -17,18 +17,18 @@ l1d_bank,wire_length_um,274858
 l1d_bank_b0,bench_hit_bytes_per_cycle,128
 l1d_bank_b0,bench_hit_latency_cycles,7
 l1d_bank_b0,bench_prefetch_under_load_pct,63
-l1d_bank_b0,cell_area_um2,4295.98
+l1d_bank_b0,cell_area_um2,4261.43
 l1d_bank_b0,core_area_um2,17824.1
 l1d_bank_b0,die_area_um2,19019.9
 l1d_bank_b0,excepted_endpoints,0
 l1d_bank_b0,exceptions,6
-l1d_bank_b0,hold_slack_ns,0.003863
+l1d_bank_b0,hold_slack_ns,0.00486
 l1d_bank_b0,period_ns,0.943
-l1d_bank_b0,power_mw,80.548
-l1d_bank_b0,setup_slack_ns,0.007787
-l1d_bank_b0,synth_cells,23870
-l1d_bank_b0,timed_endpoints,33138
-l1d_bank_b0,wire_length_um,272501
+l1d_bank_b0,power_mw,80.7983
+l1d_bank_b0,setup_slack_ns,0.013105
+l1d_bank_b0,synth_cells,24214
+l1d_bank_b0,timed_endpoints,33402
+l1d_bank_b0,wire_length_um,274489
 l1d_top,bench_hit_bytes_per_cycle,128
 l1d_top,bench_hit_latency_cycles,7
 l1d_top,bench_prefetch_under_load_pct,63

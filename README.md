@@ -10,9 +10,9 @@ links and the configuration registers. It is built on the ASAP7 kit for
 
 ![l1d_bank routed](doc/images/l1d_bank_route.png)
 
-The partition routed (bank-route-3): the four data SRAMs stand in two
-mirrored pairs with the sector's output registers in the channels between
-them, the tag SRAMs in the centre column, pins on the north edge. The routed
+The partition routed (bank-route-6, build f, the current RTL): the four
+data SRAMs stand upright, two at the west and east edges and two inside,
+the tag SRAMs in the centre column, pins on the north edge. The routed
 top (top-route-14) is in `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
