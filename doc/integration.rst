@@ -320,14 +320,16 @@ it names another corner.
      - port skew 46.9 ps (limit 47.15 ps), clock slew 45.7 ps
      - top-route-14
    * - Partition's own insertion from its pin
-     - 182.0 to 198.0 ps for 0 to 150 ps of slew at the pin
-     - bank-route-5
+     - 179.5 to 195.5 ps for 0 to 150 ps of slew at the pin (mean over
+       its register clock pins, SS)
+     - bank-route-6, build f
    * - Partition alone, from its port
-     - mean 212.8 ps, skew 61.4 ps, port skew 30.9 ps
-     - bank-route-3
+     - mean 209.8 ps, skew 36.0 ps (flow, SS); port skew 19.5 ps, clock
+       slew 40.7 ps (sign-off)
+     - bank-route-6, build f
    * - Partition B0, sign-off
-     - skew 45.9 ps, clock slew 39.3 ps
-     - bank-b0-1
+     - skew 35.6 ps (flow), port skew 19.1 ps, clock slew 40.8 ps
+     - bank-route-6, build f
 
 The port delays of section 2.2 refer to the clock pin of a block register
 near the mean arrival, so the chip's registers at the other end of each port
@@ -486,11 +488,11 @@ figures.
      - 47.6 mW
      - top-route-4
    * - ``l1d_bank``, A0
-     - 80.7 mW (80.9 mW in bank-route-3 and bank-route-4)
-     - bank-route-5
+     - 80.8 mW
+     - bank-route-6, build f
    * - ``l1d_bank``, B0
-     - 80.5 mW
-     - bank-b0-1
+     - 80.8 mW
+     - bank-route-6, build f
    * - ``l1d_top`` as built now (A0)
      - 372.0 mW
      - top-route-14
@@ -507,7 +509,7 @@ block sets no share for it. The table gives the measured shares.
 ============== ===== ======================== ============
 Share          Limit Measured                 Run
 ============== ===== ======================== ============
-Partition      1%    0.52%                    bank-route-3
+Partition      1%    0.52%                    bank-route-6 f
 Top            2%    1.11% (7.8 mV)           top-route-4
 Top, as built  2%    1.11% (7.8 mV)           top-route-14
 ============== ===== ======================== ============
@@ -563,39 +565,41 @@ the layout and is given by the final netlist. The table gives the lengths.
      - Run
    * - 0
      - top
-     - 2,018
-     - 3,781
-     - top-route-5
+     - 2,051
+     - 4,499
+     - top-route-15
    * - 1
      - top
-     - 2,019
-     - 3,440
-     - top-route-5
+     - 2,052
+     - 3,416
+     - top-route-15
    * - 2
      - top
-     - 2,018
-     - 4,073
-     - top-route-5
+     - 2,051
+     - 4,372
+     - top-route-15
    * - 3
      - top
-     - 2,019
-     - 6,338
-     - top-route-5
+     - 2,052
+     - 4,913
+     - top-route-15
    * - 4b+4, 4b+6
      - ``u_bank`` b, chains 0 and 2
-     - 1,233
-     - 1,830 and 1,745 inside the partition
-     - bank-route-5
+     - 1,244
+     - 1,811 and 1,833 inside the partition
+     - bank-route-6, build f
    * - 4b+5, 4b+7
      - ``u_bank`` b, chains 1 and 3
-     - 1,234
-     - 1,787 and 1,813 inside the partition
-     - bank-route-5
+     - 1,245
+     - 2,116 and 1,819 inside the partition
+     - bank-route-6, build f
 
 ASAP7 scan flip-flops have an inverting output, so a chain with an odd number
-of flip-flops inverts the data that it shifts. That holds for top chains 1
-and 3 and for partition chains 0 and 2 in the runs above. The longest chain
-takes 2,019 shift cycles to load, which is 20.2 us at the 10 ns shift clock.
+of flip-flops inverts the data that it shifts. That holds for top chains 0
+and 2 and for partition chains 1 and 3 in the runs above. The longest chain
+takes 2,052 shift cycles to load, which is 20.5 us at the 10 ns shift clock.
+The top's chains are those of its scan stage on the current RTL
+(top-route-15); the top is not signed off on it (section 9.1).
 
 7.3 Shift timing
 ----------------
@@ -639,16 +643,20 @@ differences are listed below.
      - as built
      - unchanged, cells resized in place only
    * - Partition
-     - SIGNOFF PASS, setup +9.9 ps, hold +6.0 ps at FF (bank-route-5)
-     - SIGNOFF PASS, setup +7.8 ps, hold +3.9 ps at FF with 10 ps of
-       uncertainty (bank-b0-1)
+     - SIGNOFF PASS, setup +7.3 ps, hold +5.5 ps at FF (bank-route-6,
+       build f)
+     - SIGNOFF PASS, setup +13.1 ps, hold +4.9 ps at FF with 10 ps of
+       uncertainty (B0 of bank-route-6, build f)
    * - Partition changes
      - none
-     - 296 of 28,873 instances added or resized (1.03%), 33 moved (0.11%),
-       25 of the resized cells clock buffers (bank-b0-1)
+     - 290 of 27,923 instances added, resized or swapped (1.04%), 23
+       moved (0.08%), no clock cell among them (B0 of bank-route-6,
+       build f)
    * - Top
-     - SIGNOFF PASS, setup +15.1 ps at SS, hold +10.0 ps at FF, no pin over 150 ps (top-route-14); flat timing and insertion fail (section 9)
-     - not made on the current A0; on top-route-12b (top-b0-6): SIGNOFF
+     - not signed off on the current RTL (section 9.1); on the RTL before
+       f8ae53e: SIGNOFF PASS, setup +15.1 ps at SS, hold +10.0 ps at FF,
+       no pin over 150 ps (top-route-14), flat timing and insertion fail
+     - not made on the current RTL; on top-route-12b (top-b0-6): SIGNOFF
        PASS, setup +10.0 ps at SS, hold +3.4 ps at FF with 10 ps of
        uncertainty, no pin over 100 ps
    * - Top changes
@@ -659,8 +667,8 @@ differences are listed below.
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
-and pass sign-off's equivalence and frozen-design checks (bank-b0-1,
-top-b0-6). On top-route-14, B0's rules flag 766 of 51,018 instances
+and pass sign-off's equivalence and frozen-design checks (the partition
+on bank-route-6 build f; the top on top-b0-6, of the RTL before f8ae53e). On top-route-14, B0's rules flag 766 of 51,018 instances
 (1.50%) for repair (``make check-b0``).
 
 9 Known limitations
@@ -670,19 +678,21 @@ top-b0-6). On top-route-14, B0's rules flag 766 of 51,018 instances
 ------------------
 
 The RTL changed at commit f8ae53e (sections 5.1 and 5.3, and the miss
-handling of the interface specification). No layout of the current RTL is
-signed off: the partition's build on it (bank-route-6, build d) met setup
-and hold at sign-off but failed one clock pin's transition at TT and the
-die size, and a build at the frozen outline had not finished; the top is not
-built on it. The figures below are of the RTL before that commit.
+handling of the interface specification). The partition of the current RTL
+is signed off in both revisions (bank-route-6, build f): SIGNOFF PASS in
+A0 (28 groups passed) and in B0 (29 groups passed), and its own scan
+shift, four-state reset, shares and B0 counts pass on both netlists. The
+top of the current RTL (top-route-15) is not signed off in either
+revision, and flat timing, insertion and the top's scan shift have not run
+on it.
 
-Both levels were built again from an empty build folder with the committed
-flow (top-route-14). The partition reads SIGNOFF PASS in A0 and B0, with
-the figures of bank-route-5 and bank-b0-1. The top level's A0 reads SIGNOFF PASS on top-route-14 (29 groups passed). The top's B0 is
-not made on this A0; the last B0 of the top that was signed off is
-top-b0-6, the B0 of top-route-12b (SIGNOFF PASS, 30 groups passed). Two of
-the project's own checks fail on A0, and on that B0; each is listed below
-with its run.
+The rest of this section is of the RTL before f8ae53e. Both levels were
+built again from an empty build folder with the committed flow
+(top-route-14). The top level's A0 read SIGNOFF PASS on top-route-14 (29
+groups passed). The last B0 of the top that was signed off is top-b0-6,
+the B0 of top-route-12b (SIGNOFF PASS, 30 groups passed). Two of the
+project's own checks failed on that A0, and on that B0; each is listed
+below with its run.
 
 .. list-table:: Open items of the top
    :header-rows: 1
@@ -746,8 +756,8 @@ The items below are open as well.
 The items below have no figure yet.
 
 - The four-state reset simulation on the top's netlist. It passes on the RTL
-  of both levels and on the partition's A0 and B0 netlists (bank-route-5,
-  bank-b0-1).
+  of both levels and on the partition's A0 and B0 netlists (bank-route-6,
+  build f).
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
 - A gate-level reset simulation of the top in either revision.
@@ -790,12 +800,11 @@ The state of each revision is given below.
 ======== ===================================================================
 Revision Hand-off state
 ======== ===================================================================
-A0       Written for both levels from top-route-14's databases; each
-         summary says PASS. The manifests are in runs/top-route-14.rst.
-         The partition's Liberty views are byte-identical to those of
-         bank-route-5 (runs/top-route-13.rst).
-B0       Written for the partition from the rebuilt bank-b0-1 database
-         (summary PASS, Liberty byte-identical to the earlier hand-off).
-         The top's B0 hand-off of top-b0-6 (runs/top-b0-6.rst) is the B0
-         of top-route-12b; none is written for the current A0.
+A0       Written for the partition from bank-route-6 build f (summary
+         PASS). The top's hand-off of top-route-14 (runs/top-route-14.rst)
+         is of the RTL before f8ae53e; none is written for the current RTL.
+B0       Written for the partition from the B0 of bank-route-6 build f
+         (summary PASS). The top's B0 hand-off of top-b0-6
+         (runs/top-b0-6.rst) is the B0 of top-route-12b; none is written
+         for the current RTL.
 ======== ===================================================================

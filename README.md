@@ -63,23 +63,27 @@ checkout. A stage is redone when the content of its inputs changes.
 The RTL changed at commit f8ae53e, for two faults that bench tests show
 (design review F13 and F14): a request or fill beat taken at the edge that
 clears its logic on reset entry, and a waiting load starved by stores to its
-sector. No layout of the current RTL is closed yet. Every layout and
-sign-off figure below and in the table is of the RTL before that commit
-(top-route-14, built at 98d43c7, with the partition of bank-route-5), and
-says so; those databases are gone with their machine. The partition's
-fourth build on the current RTL (bank-route-6, build d, commit 02c7409;
-runs/bank-route-6.rst) meets setup (+13.7 ps at SS) and hold (+7.7 ps at
-FF) at sign-off in every mode, but `signoff run signoff/l1d_bank.toml`
-reads SIGNOFF FAIL (27 passed): one clock pin at 79.6 ps at TT against
-60 ps, and a die of 19,102 um2 against 19,020 um2. The die is mended at
-commit 28894e2 (the outline held at its size at RTL freeze); the clock pin
-is not: a move of such a lone register to the nearest leaf net stopped the
-global routing stage (EST-0104) and was taken out (5df08e8). Build e, at
-the frozen outline, had not finished when these figures were written. The top is not built on
-the current RTL. The bench, coverage,
-mutant and model figures are of the current RTL (commit d25ad52 for the
-bench and mutants, f0579d6 for the models). Only `SIGNOFF PASS` is signed
-off.
+sector.
+
+The partition of the current RTL is signed off in both revisions
+(bank-route-6, build f, commits 63bb165 to 2f73ee8; runs/bank-route-6.rst):
+`signoff run signoff/l1d_bank.toml` reads SIGNOFF PASS (28 passed; setup
++7.3 ps at SS, hold +5.5 ps at FF, clock slew 40.7 ps, port skew 19.5 ps,
+die 19,019.9 um2) and signoff/l1d_bank_b0.toml SIGNOFF PASS (29 passed;
+setup +13.1 ps, hold +4.9 ps with 10 ps of uncertainty, worst pin 98.0 ps
+against 100 ps, frozen design unchanged but for 3 cells added and 287
+resized or swapped, 1.04%). Its own checks pass on both netlists: scan
+shift, four-state reset on gates, shares, B0 counts; both hand-offs are
+written.
+
+The top is not yet built on the current RTL and its partition, so neither
+revision of the top, nor flat timing, insertion or the top's scan shift, is
+signed off on the current RTL; see Open items. Every top-level figure below
+and in the table that names top-route-14, top-b0-6 or an earlier top run is
+of the RTL before f8ae53e, and those databases are gone with their machine.
+The bench, coverage, mutant and model figures are of the current RTL
+(commit d25ad52 for the bench and mutants, f0579d6 for the models). Only
+`SIGNOFF PASS` is signed off.
 
 The earlier figures, on the RTL before f8ae53e, follow.
 
@@ -150,8 +154,9 @@ reset registers (test=reset_entry), and a woken load answered from the data
 that its fill wrote (test=store_starve), reviewed before layout.
 
 The table gives each target with its figure. The bench, mutant, coverage
-and model rows are of the current RTL; every layout, timing, power and
-sign-off row is of the RTL before commit f8ae53e.
+and model rows, and every row that names bank-route-6, are of the current
+RTL; every row that names a top run (top-route-14, top-b0-6 and earlier) is
+of the RTL before commit f8ae53e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -161,29 +166,29 @@ sign-off row is of the RTL before commit f8ae53e.
 | Mutants, all modules / control | 85% / 70% | 100% / 95% at both levels; survivors partition 106, top 100, each argued equivalent in doc/design_review.rst (F11, F9) | runs fn_bank2 and fn_top2 (commit f0579d6) |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels (415 and 1,101 lines) | runs fn_bank2 and fn_top2 (commit f0579d6) |
 | Protocol models | no error, every mutant caught | message model 34,776,012 states (about 320 s), pipeline model 1,170,599 states; 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of commit feb5fe3 (b76b78d changes only a header line) |
-| Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +9.9 ps routed | bank-route-5, rebuilt in top-route-14 |
-| Hold at FF, l1d_bank | at least 0 | +6.0 ps | bank-route-5, rebuilt in top-route-14 |
+| Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +7.3 ps at sign-off in every mode (B0: +13.1 ps) | bank-route-6, build f (full sign-off of A0 and B0) |
+| Hold at FF, l1d_bank | at least 0 | +5.5 ps (B0, with 10 ps of uncertainty: +4.9 ps) | bank-route-6, build f |
 | Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +15.1 ps at SS, hold +10.0 ps at FF | top-route-14 (full sign-off, 98d43c7) |
-| Maximum transition, l1d_bank | 150 ps | no pin over | bank-route-3 |
+| Maximum transition, l1d_bank | 150 ps (B0: 100 ps) | no pin over at SS, TT or FF; worst 138.1 ps (B0: 98.0 ps) | bank-route-6, build f |
 | Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF (electrical 19 of 19 items passed) | top-route-14 (full sign-off) |
-| Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 212.8 ps mean from the port (about 185 ps from the pin), 61.4 ps; port skew 30.9 ps | bank-route-3 |
+| Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 209.8 ps mean from the port (flow, SS), 36.0 ps; port skew 19.5 ps, clock slew 40.7 ps at TT (sign-off) | bank-route-6, build f |
 | Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 482.2 to 607.8 ps flat at SS (631 partition sinks over 590 ps), 125.5 ps across levels, 63.4 ps inside each partition, 98.9 ps among the top's registers (top-route-13: 607.8 ps, 113.8 ps across) | `make check-insertion` on top-route-14 |
 | Top tree | | flow: 451.8 to 540.7 ps, mean 493.9 ps, skew 88.9 ps; sign-off port skew 46.9 ps (limit 47.15 ps), clock slew 45.7 ps | top-route-14 |
-| IR drop, partition share | 1% | 0.52% | bank-route-3 |
+| IR drop, partition share | 1% | 0.52% (3.6 mV) | bank-route-6, build f |
 | IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-14 (full sign-off) |
-| SLVT share | at most 28% | 4.49% bank, 7.57% top (3,864 of 51,018 cells) | `make check-shares`, bank-route-5 rebuilt, top-route-14 |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 5.77% bank, 4.45% top (4,692 buffers, 342.0 of 7,684.2 um2) | `make check-shares`, bank-route-5 rebuilt, top-route-14 |
-| Partition utilization | 53% at start | 52.4% at floorplan, 58.4% routed | bank-place-2, bank-route-3 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | no net above M6 in the partition; the top's clock tree above its leaves on M5 to M7 | bank-route-3, top-route-2 |
-| DRC, LVS, l1d_bank | clean | pass, 0 router violations | bank-route-3 |
+| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 7.57% top (3,864 of 51,018 cells) | `make check-shares`, bank-route-6 build f, top-route-14 |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.45% top (4,692 buffers, 342.0 of 7,684.2 um2) | `make check-shares`, bank-route-6 build f, top-route-14 |
+| Partition utilization | 53% at start | 52.6% at floorplan, 58.2% routed | bank-route-6, build f |
+| Routing layers | M1 to M6 partition, M1 to M7 top | no wire above M6 in the partition (sign-off wire lengths: M7 0 um); the top's clock tree above its leaves on M5 to M7 | bank-route-6 build f, top-route-2 |
+| DRC, LVS, l1d_bank | clean | pass, 0 router violations, A0 and B0 | bank-route-6, build f |
 | DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-14 (full sign-off) |
-| Equivalence, gate simulation | pass | pass at both levels | bank-route-5 rebuilt; top-route-14 (full sign-off) |
-| Scan shift | no bit lost or flipped | 4 partition chains; all 20 chains through the top (18,218 bits compared, none wrong), in A0 of both levels and B0 of the partition; the top's B0 on top-b0-6 | `make scan-sim` and `scan-sim-b0`, top-route-14 (both levels); `make scan-sim-b0` on top-b0-6 |
-| Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0`, top-route-14 |
+| Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-14 (full sign-off) |
+| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top, on the RTL before f8ae53e: all 20 chains (18,218 bits), A0 on top-route-14, B0 on top-b0-6 | `make scan-sim` and `scan-sim-b0` |
+| Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 sign-off netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f |
 | Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup by 4.4 ps at SS in func and capture on one top input port path, whose budget's reference the flat session takes 18.3 ps later (top-route-13: -2.7 ps; top-route-12b: -32.3 ps on 115 endpoints); +9.8 ps inside the partitions; hold met at SS (+15.1 ps) and FF (+9.2 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-14 |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.89% bank (256 of 28,871), 1.50% top (766 of 51,018); as made by B0: bank 1.03% changed, 0.11% moved; top (on top-route-12b) 1.64% changed, 0.17% moved | `make check-b0`, top-route-14; sign-off goals of bank-b0-1 (rebuilt) and top-b0-6 |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.50% top (766 of 51,018; top-route-14); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top (on top-route-12b) 1.64% changed, 0.17% moved | `make check-b0`; the B0 edits' change lists |
 | B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not made on the current A0 (top-route-14); on top-route-12b: SIGNOFF PASS (30 passed), setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps; flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
-| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-5; top-route-14 |
+| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-14 |
 
 ## Open items
 
