@@ -1,0 +1,83 @@
+==========================================================================
+top-route-15: the top of the current RTL on the signed-off partition
+==========================================================================
+
+The first top of the RTL of commit f8ae53e on (design review F13 and
+F14), built from an empty top build folder on the partition of
+bank-route-6 build f (SIGNOFF PASS in A0 and B0), at commit 56c30f2 for the
+stages up to global routing and 2c169cd to 074fedf for the ECO settings:
+
+    make LEVEL=l1d_top gds
+
+with 4 threads for every stage and 12 for detailed routing and the ECO
+(the top's own ROUTE_THREADS, commit 56c30f2; top-route-14 ran 8). Two
+starts before this one were stopped: the first at 11 minutes, when
+ROUTE_THREADS given on the command line reached the partition's make and
+restarted its detailed routing under its running sign-off (nothing of the
+partition was overwritten; its route stamp was put back), the second in
+its tree stage, when the partition's views changed with build f.
+
+What the ECO stage does new at the top (commit 2c169cd):
+
+- eco_clock_early 35 ps: each port register clocked more than 35 ps
+  before the port registers' mean at SS names the nearest clock gate
+  above it, which gets a clock buffer; this replaces top-route-7's list
+  of seven gate copies by name, which a new tree does not keep;
+- eco_pin_out_load 4 fF and eco_pin_in_any: every partition output whose
+  net at the top takes more than the 4 fF of the partition's sign-off, and
+  every partition input whose edge is over 40 ps, gets a buffer at the pin,
+  so that the partition's sign-off covers its side of each boundary net
+  (issue 26, part 3).
+
+Stages
+======
+
+From the flow's stage reports (SS with derate and uncertainty)::
+
+    1_synth           5,606.3 um2 of top logic (the partitions as black
+                      boxes)
+    4_place           setup -6.81 ps (top-route-14: +4.00 ps)
+    5_1_scan          4 top chains of 2,051 and 2,052 flops (4,499,
+                      3,416, 4,372 and 4,913 um)
+    5_2_cts           tree 537.9 to 595.7 ps, mean 564.3 ps, skew 57.7 ps
+                      on the stage's wire model; setup -70.40 ps, hold
+                      +6.33 ps after the stage's repair (top-route-14:
+                      -79.77 ps, +7.25 ps); the trunk's balance added no
+                      delay cell (top registers 563.2 ps, partition
+                      registers 559.6 ps)
+    5_3_global_route  0 overflow; setup -2.21 ps (TNS -5.09 ps), hold
+                      +4.18 ps; 2 pins over 150 ps on the global routes
+                      (_24522_/A at 198.5 ps) (top-route-14: -19.83 ps,
+                      19 pins)
+
+Stage times: global placement 560 s, placement 89 s, tree 1,424 s, global
+routing 4,194 s.
+
+A flat probe after the tree
+===========================
+
+With the partition's sign-off netlist and parasitics (build f) and the
+top's tree database estimated from placement (``make check-flat
+TOP_SPEF_OPTIONAL=1 TOP_DB=build/l1d_top/5_2_cts.odb``, and
+``check-insertion`` the same way), before the top's repair on global
+routes::
+
+    func SS           setup -4.2 ps on one endpoint, l2_req_ready to
+                      u_l2_req.count[4]_reg (the budget reference of
+                      top-route-14's flat miss); inside the partitions
+                      +7.3 ps; hold +10.6 ps
+    func FF           hold +0.9 ps
+    capture SS, FF    hold -54.5 and -64.6 ps on rst_n into
+                      u_reset_sync.stage1_n_reg and the reset registers
+                      (the timed reset that the ECO's overlay repairs)
+    electrical        130 pins over 150 ps at SS, 83 at FF, all on the
+                      top's own placement-estimated nets (place33867/A at
+                      244.1 ps the worst); no partition pin among them
+    insertion         partitions 577.3 to 621.7 ps (skew 42.6 ps inside
+                      each), top registers 574.3 to 636.3 ps; 62.0 ps
+                      across levels; 24,937 sinks over 590 ps
+
+These are estimates, for the direction of the tree only. The same session
+ran ``make check-flat-bad`` on these inputs: all five bad cases failed as
+they must, the new tight_transition case with 471,109 slew violators at a
+20 ps limit (CHECK FAIL electrical).
