@@ -4,8 +4,9 @@ top-route-15: the top of the current RTL on the signed-off partition
 
 The first top of the RTL of commit f8ae53e on (design review F13 and
 F14), built from an empty top build folder on the partition of
-bank-route-6 build f (SIGNOFF PASS in A0 and B0), at commit 56c30f2 for the
-stages up to global routing and 2c169cd to 074fedf for the ECO settings:
+bank-route-6 build f (SIGNOFF PASS in A0 and B0), started at commit
+b4f7787 (its ECO stage reads eco.tcl of 63bb165 and the top's ECO settings
+of 2c169cd, unchanged since):
 
     make LEVEL=l1d_top gds
 
