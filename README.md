@@ -254,27 +254,34 @@ mutants in CI again (`make ci` runs them at both levels); outcomes that the
 documents had left open; flat timing's report of slew, capacitance and
 fanout violators on every net at each corner (design review F15).
 
+Also closed in this session: the partition of the current RTL, signed
+off in A0 and B0 (bank-route-6 build f: SIGNOFF PASS, 28 and 29 passed),
+with its scan shift, four-state reset on gates, shares, B0 counts and
+hand-offs; the lone slow clock load that failed builds d and e at TT, by
+a move to the nearest leaf net in the ECO stage; the B0 edit's last slow
+pins, by a third round of threshold-voltage swaps; the top's port-skew
+clock gates found by rule instead of by a tree's names (the named list of
+top-route-7's gates is in the top's ECO settings up to commit 88b62a9, and
+the partition's B0 list of bank-b0-1's clock buffers in its B0
+configuration up to commit b4f7787; neither runs on the current layout);
+`check-flat-bad`'s tight_transition case, seen to fail (CHECK FAIL
+electrical, top-route-15's flat probe).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- No layout of the current RTL is signed off. The partition: build e of
-  bank-route-6 (frozen outline) is to finish, the lone late clock pin of
-  build d's sign-off (b2_tag[3]_reg/CLK, 79.6 ps at TT, a register across
-  u_data2 from its leaf buffer) is to be mended if it recurs, then its
-  sign-off, its B0 (build d's B0 edit went from +14.4 ps to -14.2 ps of
-  setup on ret_data[157]), the B0 sign-off and the partition's own checks
-  (scan shift, four-state reset on gates, shares, B0 counts). The top: its
-  A0 on the new partition (about four hours), sign-off, B0, flat timing
-  with the new electrical report at both revisions, insertion, scan shift;
-  then the repair of whatever boundary net the electrical report finds
-  (the ECO stage's eco_pin_out_load and eco_pin_in_any are written for it
-  and not yet set for the top), the README, datasheet and run table.
-- The new `check-flat-bad` case tight_transition has not run, since it
-  needs both levels' sign-off netlists and parasitics; the electrical
-  section itself was run on a two-inverter netlist, where it reported two
-  slew and one capacitance violator and failed.
-- The top's ECO settings name clock gates of top-route-7 for port skew
-  (eco_clock_delay) and its B0 configuration names top-b0-6's resized clock
-  buffers under [frozen]; both must be checked against the next top build.
+- The top is not signed off on the current RTL. top-route-15, its first
+  build on it, on the signed-off partition, is described in
+  runs/top-route-15.rst with the stage it reached; its sign-off, its B0
+  and the B0 sign-off, flat timing with the electrical report at both
+  revisions, insertion and skew, the top's scan shift and shares, and the
+  hand-offs of the top have not run on the current RTL. Its ECO buffers
+  every partition output over 4 fF and every partition input over 40 ps
+  (the boundary repair of issue 26, part 3); no flat report of routed
+  wires has yet measured what that leaves.
+- The top's B0 configuration names top-b0-6's resized clock buffers under
+  [frozen]; the next top B0 must check that list against its own edit.
+  (The partition's list was checked: build f's B0 resizes no clock cell,
+  and the list is empty.)
 
 - Revision A0 is not closed as a whole: flat timing misses setup by 4.4
   ps on one top input port path and insertion runs to 607.8 ps with 125.5
