@@ -13,7 +13,8 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-6, build f, the current RTL): the four
 data SRAMs stand upright, two at the west and east edges and two inside,
 the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-14) is in `doc/images/l1d_top_route.png` and both placements in
+top (top-route-14, of the RTL before f8ae53e) is in
+`doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
 and scaled to 700 pixels with ImageMagick.
