@@ -51,8 +51,29 @@ From the flow's stage reports (SS with derate and uncertainty)::
                       (_24522_/A at 198.5 ps) (top-route-14: -19.83 ps,
                       19 pins)
 
+    5_4_route         0 violations after its iterations, 3,990 s on 12
+                      threads (top-route-14: 5,874 s on 8)
+    5_5_eco pass 1    before: hold -35.57 ps, setup -81.84 ps (extracted;
+                      top-route-14: -37.17 ps, -94.90 ps); clock early:
+                      2,125 port registers, mean 523.7 ps, 25 more than
+                      35 ps early, none behind a clock gate, so no clock
+                      buffer; 2,394 partition pins buffered (1,289
+                      outputs over 4 fF, 863 inputs over 40 ps, 59
+                      outputs within 60 ps of setup, 183 inputs for
+                      hold); setup +14.11 ps after repair by resizing,
+                      -24.64 ps after 22 drivers sized for slew (the new
+                      pin buffers' nets are not yet extracted); 266 hold
+                      buffers; 5,167 nets cut (top-route-14: 1,397)
+
 Stage times: global placement 560 s, placement 89 s, tree 1,424 s, global
-routing 4,194 s.
+routing 4,194 s, detailed routing 3,990 s, ECO pass 1 edit about 4
+minutes.
+
+The ECO's routing of pass 1 began with 21,984 violations after its first
+iteration (top-route-14's first pass routed 1,397 cut nets in 10 to 15
+minutes): the pin buffers stand at the partitions' pins, and their 4,800
+or so new and cut nets are routed again where the partitions' pins
+crowd.
 
 A flat probe after the tree
 ===========================
