@@ -77,9 +77,12 @@ resized or swapped, 1.04%). Its own checks pass on both netlists: scan
 shift, four-state reset on gates, shares, B0 counts; both hand-offs are
 written.
 
-The top is not yet built on the current RTL and its partition, so neither
-revision of the top, nor flat timing, insertion or the top's scan shift, is
-signed off on the current RTL; see Open items. Every top-level figure below
+The top's first build on the current RTL and its partition, top-route-15
+(runs/top-route-15.rst), met global routing with no overflow (setup -2.2
+ps, hold +4.2 ps) and detailed routing with no violation, and its ECO stage
+had not finished when this session ended; neither revision of the top, nor
+flat timing, insertion or the top's scan shift, is signed off on the
+current RTL; see Open items. Every top-level figure below
 and in the table that names top-route-14, top-b0-6 or an earlier top run is
 of the RTL before f8ae53e, and those databases are gone with their machine.
 The bench, coverage, mutant and model figures are of the current RTL
