@@ -392,11 +392,21 @@ record of each run follows the table, in a file of its own.
      - 98d43c7
    * - bank-route-6
      - l1d_bank
-     - four builds of the mended RTL to GDS (a to d); full sign-off of d: SIGNOFF FAIL, 27 passed (clocks: one clock pin 79.6 ps at TT over 60 ps; goals: die 19,102 um2 over 19,020); B0 of d made, not signed off
-     - a -46.5, b -45.2, c -33.1, d +14.4 (sign-off +13.7)
-     - d 0
-     - a -18.6, b +0.3, c -1.5, d +7.7 (FF)
+     - six builds of the mended RTL (a to f); full sign-off of d and e: SIGNOFF FAIL (a clock pin over 60 ps at TT; d also the die); f (e's routing, ECO with the clock load move): SIGNOFF PASS in A0 (28 passed) and B0 (29 passed, three rounds); scan shift, reset on gates, shares, B0 counts and hand-offs pass
+     - a -46.5, b -45.2, c -33.1, d +14.4, f +7.3 at SS (sign-off; B0 +13.1)
+     - f 0
+     - a -18.6, b +0.3, c -1.5, d +7.7, f +5.5 at FF (sign-off; B0 +4.9 with 10 ps of uncertainty)
      - 0
-     - d: 0 (router and sign-off drc)
-     - d: tree skew 38.8 ps (a 73.6 ps), 80.8 mW; die 168.05 x 113.67 um; record runs/bank-route-6.rst
-     - f8ae53e to 02c7409
+     - f: 0 (router and sign-off drc, A0 and B0)
+     - f: 167.72 x 113.40 um (19,019.9 um2), 58.2% utilization, tree skew 36.0 ps, port skew 19.5 ps, 80.8 mW; record runs/bank-route-6.rst
+     - f8ae53e to 2f73ee8
+   * - top-route-15
+     - l1d_top
+     - the top of the mended RTL on bank-route-6 f: global and detailed routing, ECO pass 1 routed (2,394 partition pins buffered); pass 2 running at the session's end; not signed off
+     - global route -2.2; after ECO pass 1 -185.9 (extracted)
+     - global route -5.1; after ECO pass 1 -6,437.6
+     - global route +4.2; after ECO pass 1 +1.5
+     - 0
+     - detailed routing 0 violations; ECO pass 1 0
+     - flat probe on the tree database: setup -4.2 on the l2_req_ready path, insertion to 636.3 on estimates; record runs/top-route-15.rst
+     - b4f7787 (ECO settings 2c169cd)

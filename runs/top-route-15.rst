@@ -71,35 +71,30 @@ minutes.
 
 The ECO's routing of pass 1 began with 21,984 violations after its first
 iteration (top-route-14's first pass routed 1,397 cut nets in 10 to 15
-minutes): the pin buffers stand at the partitions' pins, and their 4,800
-or so new and cut nets are routed again where the partitions' pins
-crowd.
+minutes): the pin buffers stand at the partitions' pins, and the 5,167 cut
+nets are routed again where the partitions' pins crowd. It ended with 0
+violations after 23 iterations, in about 55 minutes::
 
-A flat probe after the tree
-===========================
+    5_5_eco pass 1    after routing: hold +1.54 ps, setup -185.94 ps (TNS
+                      -6,437.6 ps, 143 endpoints), top-route-14: +3.42 ps,
+                      -24.98 ps
 
-With the partition's sign-off netlist and parasitics (build f) and the
-top's tree database estimated from placement (``make check-flat
-TOP_SPEF_OPTIONAL=1 TOP_DB=build/l1d_top/5_2_cts.odb``, and
-``check-insertion`` the same way), before the top's repair on global
-routes::
+A timing session on pass 1's database and extraction
+(``make run-script LEVEL=l1d_top``) gives the worst path as a fill data
+chain into u_bank0, fill_data[160]_reg to u_bank0/fill_data[160]: among
+its eleven repeaters, wire40049 (BUFx6f) drives 44.9 fF and the next one,
+wire40048, takes 205.9 ps; the chain ends in its pin buffer eco_pin_151.
+The nets that the pass cut around the new pin buffers came back longer on
+the crowded tracks beside the partitions' pins, the hazard that the top's
+ECO settings record for top-route-8 and top-route-9. Buffering every
+partition pin by load after detailed routing therefore costs setup that
+the pass itself cannot see, and the boundary repair belongs before
+detailed routing (at global routing, where every net is routed from
+scratch) or on the nets that the flat electrical report names; that is
+for the next build.
 
-    func SS           setup -4.2 ps on one endpoint, l2_req_ready to
-                      u_l2_req.count[4]_reg (the budget reference of
-                      top-route-14's flat miss); inside the partitions
-                      +7.3 ps; hold +10.6 ps
-    func FF           hold +0.9 ps
-    capture SS, FF    hold -54.5 and -64.6 ps on rst_n into
-                      u_reset_sync.stage1_n_reg and the reset registers
-                      (the timed reset that the ECO's overlay repairs)
-    electrical        130 pins over 150 ps at SS, 83 at FF, all on the
-                      top's own placement-estimated nets (place33867/A at
-                      244.1 ps the worst); no partition pin among them
-    insertion         partitions 577.3 to 621.7 ps (skew 42.6 ps inside
-                      each), top registers 574.3 to 636.3 ps; 62.0 ps
-                      across levels; 24,937 sinks over 590 ps
-
-These are estimates, for the direction of the tree only. The same session
-ran ``make check-flat-bad`` on these inputs: all five bad cases failed as
-they must, the new tight_transition case with 471,109 slew violators at a
-20 ps limit (CHECK FAIL electrical).
+Pass 2's edit read setup -185.94 ps and hold +6.02 ps on pass 1's wires
+and brought setup to -11.23 ps by resizing on the old wires; its routing
+was running when the session ended, which ends the run. The stages up to
+detailed routing stand in the build folder (5_4_route.odb); the ECO stage
+starts again from them.
