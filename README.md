@@ -72,8 +72,8 @@ The partition of the current RTL is signed off in both revisions
 +7.3 ps at SS, hold +5.5 ps at FF, clock slew 40.7 ps, port skew 19.5 ps,
 die 19,019.9 um2) and signoff/l1d_bank_b0.toml SIGNOFF PASS (29 passed;
 setup +13.1 ps, hold +4.9 ps with 10 ps of uncertainty, worst pin 98.0 ps
-against 100 ps, frozen design unchanged but for 3 cells added and 287
-resized or swapped, 1.04%). Its own checks pass on both netlists: scan
+against 100 ps; the frozen check finds no change to logic, ports, pins,
+outline or clock tree; 3 cells added and 287 resized or swapped, 1.04%). Its own checks pass on both netlists: scan
 shift, four-state reset on gates, shares, B0 counts; both hand-offs are
 written.
 
