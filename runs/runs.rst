@@ -402,7 +402,7 @@ record of each run follows the table, in a file of its own.
      - f8ae53e to 2f73ee8
    * - top-route-15
      - l1d_top
-     - the top of the mended RTL on bank-route-6 f: global and detailed routing, ECO pass 1 routed (2,394 partition pins buffered); pass 2 running at the session's end; not signed off
+     - the top of the mended RTL on bank-route-6 f: global and detailed routing, ECO pass 1 routed (2,394 partition pins buffered); pass 2 stopped in legalization (DPL-0033); no final database, not signed off
      - global route -2.2; after ECO pass 1 -185.9 (extracted)
      - global route -5.1; after ECO pass 1 -6,437.6
      - global route +4.2; after ECO pass 1 +1.5

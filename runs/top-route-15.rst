@@ -94,7 +94,15 @@ scratch) or on the nets that the flat electrical report names; that is
 for the next build.
 
 Pass 2's edit read setup -185.94 ps and hold +6.02 ps on pass 1's wires
-and brought setup to -11.23 ps by resizing on the old wires; its routing
-was running when the session ended, which ends the run. The stages up to
-detailed routing stand in the build folder (5_4_route.odb); the ECO stage
-starts again from them.
+and brought setup to -11.23 ps by resizing on the old wires; its
+legalization then stopped the stage::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+
+on 18 cells it lists, among them eco_pin_994 to eco_pin_1687 (pin buffers
+of the first pass) and repeaters resized in place (place37686, wire40302,
+wire43118 and others): the cells that the pass widens beside the
+partitions' pins find no legal site among the first pass's pin buffers.
+The stage ended there (make: error in eco-stage), so top-route-15 has no
+final database. The stages up to detailed routing stand in the build
+folder (5_4_route.odb); the ECO stage starts again from them.

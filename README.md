@@ -81,7 +81,8 @@ The top's first build on the current RTL and its partition, top-route-15
 (runs/top-route-15.rst), met global routing with no overflow (setup -2.2
 ps, hold +4.2 ps) and detailed routing with no violation; its ECO stage's
 first pass buffered 2,394 partition pins and read setup -185.9 ps once
-routed, and the stage had not finished when this session ended; neither revision of the top, nor
+routed, and its second pass stopped in legalization (DPL-0033) beside
+those buffers, so it has no final database; neither revision of the top, nor
 flat timing, insertion or the top's scan shift, is signed off on the
 current RTL; see Open items. Every top-level figure below
 and in the table that names top-route-14, top-b0-6 or an earlier top run is
@@ -285,7 +286,8 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   2,394 pins and 5,167 cut nets, whose routing came back longer beside the
   partitions' pins and left setup at -185.9 ps after the first pass
   (fill data into u_bank0; the second pass's resizing reached -11.2 ps on
-  the old wires and was stopped with the session). The boundary repair is
+  the old wires, and its legalization then failed, DPL-0033, on cells
+  beside the pin buffers). The boundary repair is
   to move before detailed routing, or to the nets that the flat
   electrical report names; no flat report of routed wires has yet
   measured the boundary.
