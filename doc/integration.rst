@@ -9,10 +9,9 @@ partitions hold the tag and data SRAMs, and the top level holds the crossbar,
 the footprint prefetcher with its four history SRAMs, the L2 links and the
 configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 
-The partition is signed off in revisions A0 and B0. The top level's A0 reads SIGNOFF PASS (top-route-14, built from an empty build folder). Two of
-the project's own checks still fail on it, flat timing over both levels and
-clock insertion. The top's B0 is not made on the current A0; section 9
-lists what is open.
+The partition of the current RTL is signed off in revisions A0 and B0, and
+the top of the current RTL is not signed off in either revision (section
+9.1).
 
 1 Outline and layers
 ====================
@@ -743,9 +742,8 @@ The items below are open as well.
 - Release 1.0 is not done: A0's and B0's flat timing and insertion fail,
   the top's B0 is not made on the current A0, and no clean-checkout ``make
   signoff`` of both revisions has run as one command.
-- Partition mutant 100 and top mutants 98 and 109 survive, each argued
-  equivalent in the design review (findings F11, F9 and F8; runs
-  h_mut_so_bank and h_mut_so_top).
+- Partition mutant 106 and top mutant 100 survive, each argued equivalent
+  in the design review (findings F11 and F9; runs fn_bank2 and fn_top2).
 - The prefetcher has the limitations given in the plan, section 11, and a
   burst of triggers with a full active-region table loses footprints. Neither
   affects the data returned.
