@@ -97,16 +97,11 @@ set eco_pin_in_slew 40.0
 set eco_pin_setup 60.0
 set eco_pin_hold 0.0
 
-# The partition is signed off with 4 fF on each output and a BUFx4 driving
-# each input (its functional constraints), and the top's sessions see its
-# pins through the timing model only, which leaves out the partition's own
-# wire to the pin (F12 in the design review: 132.7 ps flat from
-# u_bank3/ret_data[43] where the model gave 59 ps). So every output whose
-# net at the top takes more than those 4 fF, and every input whose edge at
-# the pin is over eco_pin_in_slew, gets a buffer at the pin, whatever its
-# slack: the partition's sign-off then covers its side of each boundary net.
-set eco_pin_out_load 4.0
-set eco_pin_in_any 1
+# Every partition output over 4 fF and every input over 30 ps already has
+# its buffer from the global routing stage (route_settings.tcl), so the ECO
+# buffers pins by slack alone.
+set eco_pin_out_load 0.0
+set eco_pin_in_any 0
 
 # The second pass repairs setup by resizing, and the cells that change width
 # move and are routed again: on a trial of top-route-13 with the views
