@@ -53,7 +53,7 @@
       "+test=invalidate",
       "+test=config",
       "+test=l2slow",
-      "+test=reset,reset_entry",
+      "+test=reset,reset_entry,reset_fetch",
       "+test=r1",
       "+test=r3",
       "+test=returns",

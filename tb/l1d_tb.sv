@@ -2331,6 +2331,90 @@ module l1d_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // reset_fetch: a fetch held on the L2 request link as the cache enters reset
+  // ---------------------------------------------------------------------------
+  task automatic test_reset_fetch();
+    l2_timing(0, 4, 4, 100);
+    l2.spread             = 0;
+    l2.drop_reset_fetches = 1;
+    for (int mode = 0; mode < 2; mode++) reset_fetch_case(mode);
+    l2_timing(100, 12, 30, 100);
+    l2.spread             = 6;
+    l2.drop_reset_fetches = 0;
+    judge_cases();
+  endtask
+
+  // The L2 holds ready low until the first cycle in which l2_fill_reset is
+  // high, the cycle in which it drops its fetches, and raises it there. A
+  // fetch transferred at the next edge would outlive the reset, so
+  // l2_req_valid must already be low in that cycle.
+  task automatic reset_fetch_case(bit in_test_mode);
+    sector_t    address;
+    l1d_request after;
+    longint     entry_edge;
+    longint     reset_end;
+    int         waited;
+    string      what;
+
+    what = $sformatf("test_mode %0d", in_test_mode);
+    wait_idle();
+    write_register(REG_CTRL, 32'h20);
+
+    // Fetch held on the link
+    l2.ready_percent = 0;
+    address = make_sector(fresh_tag(), 12, 2, 1);
+    void'(load(0, address, fresh_pc()));
+    waited = 0;
+    while (l2_req_valid !== 1 && waited < 40) begin
+      step();
+      waited++;
+    end
+    run(2);
+    if (l2_req_valid !== 1 || l2.fetched(address) != 0)
+      model.fail($sformatf("bench: %s: no fetch held on the L2 request link as rst_n fell", what));
+
+    // Fall of rst_n, ready raised in the entry cycle. test_mode rises with
+    // rst_n's fall and not before: a held fetch keeps its fields only in
+    // functional mode.
+    if (in_test_mode) test_mode = 1;
+    rst_n      = 0;
+    reset_low  = 1;
+    fall_cycle = now;
+    entry_edge = fall_cycle + (in_test_mode ? 1 : 3);
+    while (now < fall_cycle + 4) begin
+      if (now == entry_edge - 1) l2.ready_percent = 100;
+      step();
+      watch_fetch(entry_edge, what);
+    end
+    rst_n      = 1;
+    reset_low  = 0;
+    rise_cycle = now;
+    reset_end  = rise_cycle + (in_test_mode ? 1 : 3);
+    while (now <= reset_end + 1) begin
+      step();
+      watch_fetch(entry_edge, what);
+    end
+
+    // Same sector after reset
+    wait_ready();
+    test_mode = 0;
+    after = load(1, address, fresh_pc());
+    wait_done(after);
+  endtask
+
+  // Checks of one cycle on the L2 request link
+  function automatic void watch_fetch(longint entry_edge, string what);
+    string reset_edges;
+    if (l2_fill_reset !== 1 || l2_req_valid === 0) return;
+    reset_edges = $sformatf("rst_n low from cycle %0d, the cache in reset from edge %0d", fall_cycle, entry_edge);
+    if (l2_req_ready === 1)
+      case_fault($sformatf("%s: fetch of line %h sectors %b transferred at edge %0d, l2_fill_reset high in cycle %0d; %s",
+                           what, l2_req_addr, l2_req_sectors, now + 1, now, reset_edges));
+    else
+      case_fault($sformatf("%s: l2_req_valid high in cycle %0d with l2_fill_reset high; %s", what, now, reset_edges));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // r1: loads to one absent line, store then load, load behind a fill
   // ---------------------------------------------------------------------------
   task automatic test_r1();
@@ -2924,6 +3008,7 @@ module l1d_tb;
       "prefetch":     return 45000;
       "r3":           return 30000;
       "reset_entry":  return 4000;
+      "reset_fetch":  return 2000;
       "store_starve": return 8000;
       "replay_hit":   return 4000;
       default:        return 20000;
@@ -2943,6 +3028,7 @@ module l1d_tb;
       "l2slow":       test_l2slow();
       "reset":        test_reset();
       "reset_entry":  test_reset_entry();
+      "reset_fetch":  test_reset_fetch();
       "r1":           test_r1();
       "r3":           test_r3();
       "returns":      test_returns();

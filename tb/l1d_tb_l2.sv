@@ -48,6 +48,11 @@ module l1d_tb_l2 (
   longint unsigned stray_tag     = 64'h3_FFFF_0000;
   bit              hold[sector_t];
 
+  // A fetch transferred while l2_fill_reset is high breaks the link's
+  // rules. With this set the L2 drops it unchecked and leaves the report to
+  // the test, so that the test can finish every case.
+  bit              drop_reset_fetches = 0;
+
   // A beat built ahead of its sending carries the version read then. The
   // fetch was accepted before that, so the data may predate later stores.
   int unsigned     built[sector_t];
@@ -221,8 +226,9 @@ module l1d_tb_l2 (
     offered      = 0;
     l2_req_ready = model.random.chance(ready_percent);
     if (l2_req_valid) begin
-      if (l2_req_ready) take_fetch(edge_number + 1);
-      else begin
+      if (l2_req_ready) begin
+        if (!(drop_reset_fetches && l2_fill_reset)) take_fetch(edge_number + 1);
+      end else begin
         offered          = 1;
         offered_addr     = l2_req_addr;
         offered_sectors  = l2_req_sectors;
