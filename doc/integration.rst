@@ -364,7 +364,7 @@ region of the top. The table counts edges from the first edge after
      - ``test_mode`` low
      - ``test_mode`` high
    * - Reset registers take ``rst_n`` low, the block enters reset, ready
-       low and ``l2_fill_reset`` high
+       and ``l2_req_valid`` low and ``l2_fill_reset`` high
      - edge 3
      - edge 1
    * - Registers first cleared, the other outputs in their reset state
@@ -379,24 +379,26 @@ region of the top. The table counts edges from the first edge after
 
 With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` reaches
 only the reset registers. The request ports raise ready at most four cycles
-after ``rst_n`` rises. Requests accepted before the reset are never
-answered, and a request accepted in the first cycle of ready is served
-normally. After reset the history table is cleared by a 256-cycle sweep,
+after ``rst_n`` rises. A request accepted before the reset is answered in
+the cycle in which the block enters reset or not at all, and a request
+accepted in the first cycle of ready is served normally. After reset the history table is cleared by a 256-cycle sweep,
 during which no prefetch is predicted, and demand traffic is not held up by
 it.
 
 The outputs take the states below while the block is in reset, each from
-the edge given after the fall of ``rst_n``. Ready and ``l2_fill_reset`` are
-gated with the reset registers of their regions, so no request and no fill
-beat is taken at the edge that clears the logic behind them.
+the edge given after the fall of ``rst_n``. Ready, ``l2_req_valid`` and
+``l2_fill_reset`` are gated with the reset registers of their regions, so
+they change at the edge where the block enters reset, and no request, fetch
+or fill beat is transferred at the edge that clears the logic behind them.
+``lsu_ret{p}_valid`` and ``l2_fill_credit`` change at the next edge.
 
 ========================== =============== =============== ===============
 Port                       State in reset  ``test_mode`` 0 ``test_mode`` 1
 ========================== =============== =============== ===============
 ``lsu_req{p}_ready``       low             edge 3          edge 1
 ``l2_fill_reset``          high            edge 3          edge 1
+``l2_req_valid``           low             edge 3          edge 1
 ``lsu_ret{p}_valid``       low             edge 4          edge 2
-``l2_req_valid``           low             edge 4          edge 2
 ``l2_fill_credit``         low             edge 4          edge 2
 ``l2_fill_valid`` (input)  ignored         edge 3          edge 1
 ========================== =============== =============== ===============

@@ -215,10 +215,11 @@ whose output is registered once more beside each bank and each region of the
 top. The cache enters reset at the edge where these region reset registers
 take ``rst_n`` low, the third edge after ``rst_n`` falls, and starts to leave
 it at the third edge after ``rst_n`` rises. With ``test_mode`` high the
-synchronizer is bypassed and both are the next edge. Ready and
-``l2_fill_reset`` are gated with the region reset registers, so no request
-and no fill beat is taken at the edge that clears the logic behind them. The
-other outputs are cleared at the edge after the cache enters reset. The
+synchronizer is bypassed and both are the next edge. Ready, ``l2_req_valid``
+and ``l2_fill_reset`` are gated with the region reset registers, so they take
+their reset states at the edge where the cache enters reset, and no request, fetch or fill beat is
+transferred at the edge that clears the logic behind them.
+``lsu_ret{p}_valid`` and ``l2_fill_credit`` are cleared at the next edge. The
 table gives the edge after the fall of ``rst_n`` from which each output is in
 its reset state.
 
@@ -227,13 +228,16 @@ Output                 Reset state ``test_mode`` 0 ``test_mode`` 1
 ====================== =========== =============== ================
 ``lsu_req{p}_ready``   low         3               1
 ``l2_fill_reset``      high        3               1
+``l2_req_valid``       low         3               1
 ``lsu_ret{p}_valid``   low         4               2
-``l2_req_valid``       low         4               2
 ``l2_fill_credit``     low         4               2
 ====================== =========== =============== ================
 
-``rst_n`` must stay low for at least three cycles. Requests accepted before the
-reset are never answered, and ``l2_req_valid`` may fall without a transfer.
+``rst_n`` must stay low for at least three cycles. A request accepted before
+the reset is answered in the cycle in which the cache enters reset or not at
+all, and ``l2_req_valid`` may fall without a transfer. A credit pulse in that
+cycle counts for nothing, since the L2 holds its count at zero while
+``l2_fill_reset`` is high.
 ``l2_fill_valid`` is ignored while ``l2_fill_reset`` is high. Reset empties the cache, every queue and every
 miss entry, and sets the configuration registers to their reset values. The
 request ports raise ready at most four cycles after ``rst_n`` rises, and a

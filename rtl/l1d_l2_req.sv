@@ -64,6 +64,8 @@ module l1d_l2_req (
   logic [3:0][1:0][3:0]  queue_sectors;
   logic [3:0][1:0]       queue_prefetch;
 
+  logic                  request_valid;
+
   logic [40:0]           next_addr;
   logic [3:0]            next_sectors;
   logic                  next_prefetch;
@@ -114,7 +116,7 @@ module l1d_l2_req (
   // The pick depends on flops only, so l2_req_ready reaches nothing but the
   // load enables below.
   assign pick    = rotate_pick(occupied, last);
-  assign advance = !l2_req_valid || l2_req_ready;
+  assign advance = !request_valid || l2_req_ready;
   assign move    = advance && (occupied != 4'd0);
   assign pop     = {4{move}} & pick;
 
@@ -155,7 +157,7 @@ module l1d_l2_req (
       read_select  <= 4'd0;
       last         <= 2'd3;
       fetch_credit <= 4'd0;
-      l2_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (fetch_valid[bank] && !pop[bank]) begin
@@ -170,8 +172,15 @@ module l1d_l2_req (
         last <= encode(pick);
       end
       fetch_credit <= pop;
-      l2_req_valid <= move || (l2_req_valid && !l2_req_ready);
+      request_valid <= move || (request_valid && !l2_req_ready);
     end
   end
+
+  // The region reset register falls at the edge where the queue enters reset,
+  // one edge before it clears request_valid, and l2_fill_reset rises at that
+  // edge. Gated with it, l2_req_valid is low in every cycle in which
+  // l2_fill_reset is high, so that no fetch is transferred at the clearing
+  // edge.
+  assign l2_req_valid = request_valid & rst_n;
 
 endmodule
