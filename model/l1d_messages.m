@@ -29,9 +29,14 @@
 -- covered: a load that new loads or prefetches to its set keep overtaking,
 -- and a ready load that the replay arbitration never grants.
 --
--- To keep the run near five minutes, the reset of the cache alone and the
--- two-sector prefetch are checked from a second start state with two miss
--- entries and no invalidate-all.
+-- Two start states keep the run within five minutes. The first has three
+-- miss entries and one-sector prefetches, and neither the reset nor
+-- invalidate-all, so a sector turns D there only under a store. The second
+-- has two entries and adds the reset of the cache alone, invalidate-all and
+-- the two-sector prefetch. A prefetch needs PREFETCH_FREE free credits, so
+-- there a two-sector prefetch starts only while no miss entry is busy. Left
+-- out: the reset, invalidate-all and the two-sector prefetch with three
+-- entries.
 --
 -- Not modelled: port buffers and crossbar arbitration, the order of requests
 -- inside the bank pipeline, the oldest-first order of replays (any ready
@@ -990,8 +995,8 @@ end;
 -- Start
 -- -----------------------------------------------------------------------------
 
--- The second start has one entry fewer, the reset and the two-sector
--- prefetch, and no invalidate-all.
+-- The second start has one entry fewer, the reset, invalidate-all and the
+-- two-sector prefetch.
 ruleset with_reset : boolean do
   startstate "empty cache"
   begin
@@ -1010,7 +1015,7 @@ ruleset with_reset : boolean do
     l2_sees_reset := false;
     undefine store;
     store.step := STORE_IDLE;
-    invalidates_left := with_reset ? 0 : INVALIDATES;
+    invalidates_left := with_reset ? INVALIDATES : 0;
     resets_left := with_reset ? RESETS : 0;
   end;
 end;

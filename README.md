@@ -152,12 +152,15 @@ RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and CI runs coverage with the bench and the mutants at both levels.
 Three changes followed path reports, each reviewed and listed in
-doc/design_review.rst (F2, F4, F5): a reset register beside each region of
+the design review (F2, F4, F5): a reset register beside each region of
 the top, the replay offers registered before the grant, and the return
 select taken from the top's own grants. Two followed failing tests (F13,
 F14, commit f8ae53e): ready and ``l2_fill_reset`` gated with the region
 reset registers (test=reset_entry), and a woken load answered from the data
-that its fill wrote (test=store_starve), reviewed before layout.
+that its fill wrote (test=store_starve), reviewed before layout. One
+followed a failing test (commit a588b35): l2_req_valid gated with the L2
+request queue's region reset register, so that no fetch is transferred
+while l2_fill_reset is high (test=reset_fetch).
 
 The table gives each target with its figure. The bench, mutant, coverage
 and model rows, and every row that names bank-route-6, are of the current
@@ -168,10 +171,10 @@ of the RTL before commit f8ae53e.
 |---|---|---|---|
 | Hit throughput | at least 128 B/cycle | 128 B/cycle | ci, test=workload |
 | Hit latency | at most 8 cycles | 7 cycles | ci, test=workload |
-| Bench | every run passes | partition 11 of 11 runs, top 12 of 12 runs (reset_entry, store_starve and replay_hit run in the lists of test=reset and test=stores) | runs fn_bank2 and fn_top2 (commit f0579d6) |
-| Mutants, all modules / control | 85% / 70% | 100% / 95% at both levels; survivors partition 106, top 100, each argued equivalent in doc/design_review.rst (F11, F9) | runs fn_bank2 and fn_top2 (commit f0579d6) |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels (415 and 1,101 lines) | runs fn_bank2 and fn_top2 (commit f0579d6) |
-| Protocol models | no error, every mutant caught | message model 34,776,012 states (about 320 s), pipeline model 1,170,599 states; 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of commit feb5fe3 (b76b78d changes only a header line) |
+| Bench | every run passes | partition 11 of 11 runs, top 12 of 12 runs (reset_entry, reset_fetch, store_starve and replay_hit run in the lists of test=reset and test=stores) | runs fn_bank2 (commit f0579d6) and fn_top3 (commit a588b35) |
+| Mutants, all modules / control | 85% / 70% | 100% / 95% at both levels; survivors partition 106, top 100, each argued equivalent in the design review (F11, F9) | runs fn_bank2 (commit f0579d6) and fn_top3 (commit a588b35) |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels (415 and 1,101 lines) | runs fn_bank2 (commit f0579d6) and fn_top3 (commit a588b35) |
+| Protocol models | no error, every mutant caught; each model within five minutes | message model 18,409,657 states in 165 s, pipeline model 1,170,599 states in 79 s (4 threads); 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of the commit that cut the message model (issue 33) |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +7.3 ps at sign-off in every mode (B0: +13.1 ps) | bank-route-6, build f (full sign-off of A0 and B0) |
 | Hold at FF, l1d_bank | at least 0 | +5.5 ps (B0, with 10 ps of uncertainty: +4.9 ps) | bank-route-6, build f |
 | Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +15.1 ps at SS, hold +10.0 ps at FF | top-route-14 (full sign-off, 98d43c7) |
@@ -211,7 +214,7 @@ at SS and FF (top-route-5); the capture-mode reset path, the scan chain
 ends at the west-edge pins and the unbuffered input ports of top-route-4;
 the partition trunk's detours (finding F6, top-route-6 at global route);
 the partition's B0 revision (SIGNOFF PASS, bank-b0-1), its B0 views (`make
-b0-abstract`) and the B0 hand-off target; doc/integration.rst; the
+b0-abstract`) and the B0 hand-off target; the integration datasheet; the
 partition's mutant survivors (seven killed by new tests, one argued
 equivalent).
 
@@ -337,8 +340,10 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   resistance-aware global routing the return data closes with +30.4 ps at
   global route without it (runs/top-route-6.rst).
 
-Known weaknesses: the message model's run is about 320 s, near its
-five-minute budget, and it does not hold the bound of two fills a load
+Known weaknesses: the message model checks invalidate-all, the reset of
+the cache alone and the two-sector prefetch only from its second start
+state, with two miss entries (so that its run stays within five minutes),
+and it does not hold the bound of two fills a load
 directly (a version that did passed at 65.6 million states in 598 s and
 was left out for time; the bench checks the bound on its cases); the
 pipeline model has no miss entries, so the protection of ways and the
