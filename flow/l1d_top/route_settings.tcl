@@ -56,7 +56,10 @@ set global_route_options {-resistance_aware}
 # so that the routes and the repair below take the new nets in. Done after
 # detailed routing (top-route-15's ECO), the 5,167 nets that it cut came
 # back longer beside the partitions' pins and setup fell from -81.8 to
-# -185.9 ps. The buffers are kept from the repair's buffer removal.
+# -185.9 ps. They are not held dont_touch, because repair_design then stops
+# (RSZ-3006) on a net that it would buffer ahead of one of them. The repair
+# may remove one on a path that misses setup, and the ECO buffers again each
+# pin within 60 ps of its setup check.
 set boundary_out_load  4.0
 set boundary_in_slew   30.0
 set boundary_near      10.0
@@ -144,7 +147,6 @@ if {[llength [get_cells -quiet boundary_*]] == 0} {
     if {$buffer eq "NULL"} { error "partition pin: no driver after insert_buffer on [get_full_name $pin]" }
     set buffer [$buffer getInst]
     if {[$buffer getName] ne $name} { $buffer rename $name }
-    $buffer setDoNotTouch 1
   }
   detailed_placement
   check_placement -verbose
