@@ -679,13 +679,14 @@ on bank-route-6 build f; the top on top-b0-6, of the RTL before f8ae53e). On top
 ------------------
 
 The RTL changed at commit f8ae53e (sections 5.1 and 5.3, and the miss
-handling of the interface specification). The partition of the current RTL
+handling of the interface specification), and at commit a588b35 in the
+top's L2 request queue alone (section 5.1). The partition of the current RTL
 is signed off in both revisions (bank-route-6, build f): SIGNOFF PASS in
 A0 (28 groups passed) and in B0 (29 groups passed), and its own scan
 shift, four-state reset, shares and B0 counts pass on both netlists. The
-top of the current RTL (top-route-15) is not signed off in either
-revision, and flat timing, insertion and the top's scan shift have not run
-on it.
+top of the current RTL (top-route-16, routed to a final database) is not
+signed off in either revision, and flat timing, insertion and the top's
+scan shift have not run on it.
 
 The rest of this section is of the RTL before f8ae53e. Both levels were
 built again from an empty build folder with the committed flow

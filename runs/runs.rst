@@ -410,3 +410,13 @@ record of each run follows the table, in a file of its own.
      - detailed routing 0 violations; ECO pass 1 0
      - flat probe on the tree database: setup -4.2 on the l2_req_ready path, insertion to 636.3 on estimates; record runs/top-route-15.rst
      - b4f7787 (ECO settings 2c169cd)
+   * - top-route-16
+     - l1d_top
+     - the top of the RTL of a588b35 on bank-route-6 f, partition pins buffered before global routing (2,475): global and detailed routing, three ECO passes, final database and GDS; not signed off
+     - global route -12.4; final +4.2
+     - global route -40.7; final 0
+     - global route +12.4; final +10.0
+     - 0
+     - detailed routing 0 violations; ECO passes 0
+     - record runs/top-route-16.rst
+     - a588b35 (RTL), 41ca529 (flow)

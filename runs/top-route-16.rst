@@ -1,0 +1,91 @@
+==========================================================================
+top-route-16: the top on the mended L2 request link, pins buffered early
+==========================================================================
+
+The top of the RTL of commit a588b35 (l2_req_valid gated with the L2
+request queue's region reset register, issue 32) on the partition of
+bank-route-6 build f (SIGNOFF PASS in A0 and B0), in the top's build
+folder of top-route-15, whose stages it replaced:
+
+    make LEVEL=l1d_top gds
+
+with 4 threads for every stage and 12 for detailed routing and the ECO.
+Every stage read the flow of commit 41ca529 (the commits after 78c5627
+change only the top's routing and ECO settings, which the stages before
+global routing do not read).
+
+What changed against top-route-15 (commits 5e0310f and 41ca529):
+
+- the partition pins are buffered in the global routing stage, ahead of its
+  first route, instead of in the ECO's first pass: every partition output
+  whose top net takes more than 4 fF gets a BUFx4f at the pin, and every
+  partition input over 30 ps on the placement estimate a BUFx6f that
+  drives it alone (the top's route_settings.tcl). The ECO's
+  eco_pin_out_load and eco_pin_in_any are off; it buffers pins by slack
+  alone, as on top-route-14;
+- the first start held the buffers dont_touch, and the stage's
+  repair_design stopped 15 minutes in (RSZ-3006, ODB-1211 on
+  boundary_in_458/A); the buffers are no longer held, and global routing
+  started again from the tree database.
+
+Stages
+======
+
+From the flow's stage reports (SS with derate and uncertainty)::
+
+    1_synth           5,606.9 um2 of top logic, 27,175 cells (the
+                      partitions as black boxes)
+    4_place           setup +18.30 ps (top-route-15: -6.81 ps)
+    5_2_cts           tree 538.0 to 601.2 ps, mean 566.1 ps, skew 63.2 ps
+                      on the stage's wire model; setup -71.92 ps, hold
+                      +8.53 ps after the stage's repair (top-route-15:
+                      -70.40 ps, +6.33 ps)
+    5_3_global_route  2,475 partition pins buffered before the first route
+                      (1,354 outputs over 4 fF, 1,121 inputs over 30 ps,
+                      28 outputs that already drove one cell beside the
+                      pin); the router stopped in repair_design with
+                      GRT-0183 after 43,000 of 53,550 drivers, and the
+                      second session repaired from the saved database
+                      (576 buffers for slew, 198 cells resized, 888 hold
+                      buffers at a 15 ps margin, no boundary buffer
+                      removed); 0 overflow; setup -12.40 ps (TNS
+                      -40.66 ps), hold +12.41 ps; 5 pins over 150 ps
+                      on the global routes, all on one net (_16108_,
+                      NAND2x2 with 5 loads over 40 um, 253.1 ps)
+
+The worst setup path at global route is a fill data chain into u_bank0
+(fill_data[40]_reg to u_bank0/fill_data[40], fifteen repeaters, the last
+one boundary_in_183 at the pin).
+
+After global routing::
+
+    5_4_route         0 violations, 2,755 s on 12 threads (top-route-15:
+                      3,990 s)
+    5_5_eco pass 1    before: hold -35.43 ps, setup -162.52 ps
+                      (extracted, with the capture-mode overlay);
+                      17 partition pins buffered (1 output within 60 ps of
+                      setup, 16 inputs for hold), 194 hold buffers, 2 slow
+                      nets cut by a repeater (_16108_ and net40684), 68
+                      threshold-voltage swaps, 29 cells to a new width;
+                      setup +4.31 ps on the old wires; 459 nets cut
+                      (top-route-15: 5,167); after routing: hold +1.98 ps,
+                      setup +8.78 ps
+    5_5_eco pass 2    before: hold +6.03 ps, setup +4.17 ps; 9 hold
+                      buffers, 6 swaps, 18 nets cut; after routing: hold
+                      +6.25 ps, setup +8.78 ps
+    5_5_eco pass 3    threshold-voltage swaps alone: 1 swap, no net cut
+    6_final           setup +4.17 ps (l2_req_ready to
+                      u_l2_req.count[4]_reg, a port budget path), hold
+                      +10.01 ps; tree 450.1 to 535.0 ps, mean 497.4 ps,
+                      skew 85.0 ps; GDS 0 errors
+
+Setup read 150 ps worse on the extracted wires than at global route before
+the ECO's first pass, and the pass's resizing on the old wires took it to
++4.3 ps; the ECO's routing of 459 cut nets left +8.8 ps. The setup margin
+of the ECO (15 ps) is not reached: the worst path is the L2 ready port
+into the L2 request queue's counters, which resizing does not move further.
+
+Stage times: global placement 532 s, placement 103 s, tree 1,590 s, global
+routing 5,318 s in two sessions, detailed routing 2,755 s, ECO sessions
+151, 142 and 139 s with about 10 minutes of routing each, fill and final
+views 214 s, GDS 47 s.

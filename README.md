@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-6, build f, the current RTL): the four
 data SRAMs stand upright, two at the west and east edges and two inside,
 the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-14, of the RTL before f8ae53e) is in
+top (top-route-16, the current RTL) is in
 `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
@@ -64,7 +64,10 @@ checkout. A stage is redone when the content of its inputs changes.
 The RTL changed at commit f8ae53e, for two faults that bench tests show
 (design review F13 and F14): a request or fill beat taken at the edge that
 clears its logic on reset entry, and a waiting load starved by stores to its
-sector.
+sector. It changed again at commit a588b35, in the top's L2 request queue
+alone: l2_req_valid is gated with the queue's region reset register, so
+that no fetch is transferred while l2_fill_reset is high (test=reset_fetch
+failed before it). The partition's layout is not affected.
 
 The partition of the current RTL is signed off in both revisions
 (bank-route-6, build f, commits 63bb165 to 2f73ee8; runs/bank-route-6.rst):
@@ -77,19 +80,26 @@ outline or clock tree; 3 cells added and 287 resized or swapped, 1.04%). Its own
 shift, four-state reset on gates, shares, B0 counts; both hand-offs are
 written.
 
-The top's first build on the current RTL and its partition, top-route-15
-(runs/top-route-15.rst), met global routing with no overflow (setup -2.2
-ps, hold +4.2 ps) and detailed routing with no violation; its ECO stage's
-first pass buffered 2,394 partition pins and read setup -185.9 ps once
-routed, and its second pass stopped in legalization (DPL-0033) beside
-those buffers, so it has no final database; neither revision of the top, nor
-flat timing, insertion or the top's scan shift, is signed off on the
-current RTL; see Open items. Every top-level figure below
+The top of the current RTL is not signed off in either revision.
+top-route-16 (runs/top-route-16.rst), on the RTL of a588b35, the
+signed-off partition and the flow of 41ca529, buffers the partition pins
+that the partition's sign-off does not cover (2,475 pins) before global
+routing, and was routed and closed by its ECO to a final database:
+FINAL_FIGURES. Its sign-off, its B0 and the B0 sign-off,
+flat timing with the electrical report at both revisions, insertion and
+skew, the top's scan shift, four-state reset on gates and the hand-offs
+have not run on it; see Open items. top-route-15, the first build on the
+RTL of f8ae53e, buffered those pins in its ECO after detailed routing,
+lost setup on the cut nets (-185.9 ps) and stopped in legalization
+(DPL-0033); that ECO rule (eco_pin_out_load, eco_pin_in_any) stays in
+flow/scripts/eco.tcl, switched off by the top's ECO settings from commit
+5e0310f, and ran at commit b4f7787 with the ECO settings of 2c169cd.
+Every top-level figure below
 and in the table that names top-route-14, top-b0-6 or an earlier top run is
 of the RTL before f8ae53e, and those databases are gone with their machine.
-The bench, coverage, mutant and model figures are of the current RTL
-(commit d25ad52 for the bench and mutants, f0579d6 for the models). Only
-`SIGNOFF PASS` is signed off.
+The bench, coverage and mutant figures are of the current RTL (commit
+a588b35 for the top, f0579d6 for the partition), and the model figures of
+the current model files. Only `SIGNOFF PASS` is signed off.
 
 The earlier figures, on the RTL before f8ae53e, follow.
 
@@ -182,11 +192,11 @@ of the RTL before commit f8ae53e.
 | Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF (electrical 19 of 19 items passed) | top-route-14 (full sign-off) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 209.8 ps mean from the port (flow, SS), 36.0 ps; port skew 19.5 ps, clock slew 40.7 ps at TT (sign-off) | bank-route-6, build f |
 | Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 482.2 to 607.8 ps flat at SS (631 partition sinks over 590 ps), 125.5 ps across levels, 63.4 ps inside each partition, 98.9 ps among the top's registers (top-route-13: 607.8 ps, 113.8 ps across) | `make check-insertion` on top-route-14 |
-| Top tree | | flow: 451.8 to 540.7 ps, mean 493.9 ps, skew 88.9 ps; sign-off port skew 46.9 ps (limit 47.15 ps), clock slew 45.7 ps | top-route-14 |
+| Top tree | | flow: 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps (top-route-14: 451.8 to 540.7 ps; sign-off port skew 46.9 ps against 47.15 ps, clock slew 45.7 ps) | top-route-16 final report; sign-off not run |
 | IR drop, partition share | 1% | 0.52% (3.6 mV) | bank-route-6, build f |
 | IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-14 (full sign-off) |
-| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 7.57% top (3,864 of 51,018 cells) | `make check-shares`, bank-route-6 build f, top-route-14 |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.45% top (4,692 buffers, 342.0 of 7,684.2 um2) | `make check-shares`, bank-route-6 build f, top-route-14 |
+| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 11.25% top (6,027 of 53,569 cells) | `make check-shares`, bank-route-6 build f, top-route-16 (flow database, not signed off) |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.33% top (4,758 buffers, 346.9 of 8,013.6 um2) | `make check-shares`, bank-route-6 build f, top-route-16 (flow database) |
 | Partition utilization | 53% at start | 52.6% at floorplan, 58.2% routed | bank-route-6, build f |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no wire above M6 in the partition (sign-off wire lengths: M7 0 um); the top's clock tree above its leaves on M5 to M7 | bank-route-6 build f, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations, A0 and B0 | bank-route-6, build f |
@@ -278,22 +288,13 @@ electrical, top-route-15's flat probe).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- The top is not signed off on the current RTL. top-route-15, its first
-  build on it, on the signed-off partition, is described in
-  runs/top-route-15.rst with the stage it reached; its sign-off, its B0
-  and the B0 sign-off, flat timing with the electrical report at both
-  revisions, insertion and skew, the top's scan shift and shares, and the
-  hand-offs of the top have not run on the current RTL. Its ECO buffers
-  every partition output over 4 fF and every partition input over 40 ps
-  (the boundary repair of issue 26, part 3): on top-route-15 that was
-  2,394 pins and 5,167 cut nets, whose routing came back longer beside the
-  partitions' pins and left setup at -185.9 ps after the first pass
-  (fill data into u_bank0; the second pass's resizing reached -11.2 ps on
-  the old wires, and its legalization then failed, DPL-0033, on cells
-  beside the pin buffers). The boundary repair is
-  to move before detailed routing, or to the nets that the flat
-  electrical report names; no flat report of routed wires has yet
-  measured the boundary.
+- The top is not signed off on the current RTL. top-route-16 (on the RTL
+  of a588b35) has a final database (runs/top-route-16.rst); its sign-off,
+  its B0 and the B0 sign-off, flat timing with the electrical report at
+  both revisions (the boundary nets with both sides present), insertion
+  and skew, the top's scan shift, four-state reset on gates and the
+  hand-offs of the top are still to run on it; the top's sign-off (about
+  two hours) did not fit the time left after the build.
 - The top's B0 configuration names top-b0-6's resized clock buffers under
   [frozen]; the next top B0 must check that list against its own edit.
   (The partition's list was checked: build f's B0 resizes no clock cell,
