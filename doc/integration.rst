@@ -567,23 +567,23 @@ the layout and is given by the final netlist. The table gives the lengths.
    * - 0
      - top
      - 2,051
-     - 4,499
-     - top-route-15
+     - 4,529
+     - top-route-16
    * - 1
      - top
      - 2,052
-     - 3,416
-     - top-route-15
+     - 3,363
+     - top-route-16
    * - 2
      - top
      - 2,051
-     - 4,372
-     - top-route-15
+     - 4,115
+     - top-route-16
    * - 3
      - top
      - 2,052
-     - 4,913
-     - top-route-15
+     - 4,303
+     - top-route-16
    * - 4b+4, 4b+6
      - ``u_bank`` b, chains 0 and 2
      - 1,244
@@ -600,7 +600,7 @@ of flip-flops inverts the data that it shifts. That holds for top chains 0
 and 2 and for partition chains 1 and 3 in the runs above. The longest chain
 takes 2,052 shift cycles to load, which is 20.5 us at the 10 ns shift clock.
 The top's chains are those of its scan stage on the current RTL
-(top-route-15); the top is not signed off on it (section 9.1).
+(top-route-16); the top is not signed off on it (section 9.1).
 
 7.3 Shift timing
 ----------------

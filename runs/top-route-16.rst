@@ -89,3 +89,37 @@ Stage times: global placement 532 s, placement 103 s, tree 1,590 s, global
 routing 5,318 s in two sessions, detailed routing 2,755 s, ECO sessions
 151, 142 and 139 s with about 10 minutes of routing each, fill and final
 views 214 s, GDS 47 s.
+
+Checks on the final database
+============================
+
+``make check-shares LEVEL=l1d_top`` on 6_final.odb::
+
+    ok   slvt: 6027 of 53569 cells, 11.25%, limit 28%
+    ok   hold: 4758 buffers, 346.9 of 8013.6 um2, 4.33%, limit under 8%
+    ok   utilization: 85810.3 of 154508.7 um2, 55.54%, window none
+    CHECK PASS: shares and utilization met on build/l1d_top/6_final.odb
+
+A flat probe, not the sign-off check: ``make check-flat FLAT_MODES=func``
+with the top's netlist and SPEF from the flow's final stage (6_final.v and
+6_final.spef for both corners, in place of sign-off's netlist and
+extraction of each corner) and the partition's sign-off netlist and SPEF
+(bank-route-6 build f)::
+
+    FLAT func SS setup wns_ps=-13.6 tns_ps=-35.3 violations=5
+    FLAT func SS hold wns_ps=21.8 tns_ps=0.0 violations=0
+    FLAT func SS electrical max_slew_limit_ps=150.0 slew=0 capacitance=0 fanout=0
+    FLAT func FF hold wns_ps=5.5 tns_ps=0.0 violations=0
+    FLAT func FF electrical max_slew_limit_ps=150.0 slew=0 capacitance=0 fanout=0
+
+No net of either level, the boundary nets with both sides present among
+them, is over 150 ps or its capacitance or fanout limit at SS or FF on the
+flow's extraction. The five setup misses are all l2_req_ready into
+u_l2_req.count (-13.6 ps to count[4]_reg), the port budget path whose
+reference the flat session takes over the partitions' registers too (the
+flow reads +4.17 ps). Capture and shift mode, sign-off's extraction, and
+B0's 100 ps limit were not run.
+
+Not run on top-route-16: sign-off (``signoff run signoff/l1d_top.toml``,
+about two hours at the top), flat timing and insertion on sign-off's data,
+the top's scan shift, four-state reset on gates, B0 and the hand-offs.

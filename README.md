@@ -85,9 +85,15 @@ top-route-16 (runs/top-route-16.rst), on the RTL of a588b35, the
 signed-off partition and the flow of 41ca529, buffers the partition pins
 that the partition's sign-off does not cover (2,475 pins) before global
 routing, and was routed and closed by its ECO to a final database:
-FINAL_FIGURES. Its sign-off, its B0 and the B0 sign-off,
-flat timing with the electrical report at both revisions, insertion and
-skew, the top's scan shift, four-state reset on gates and the hand-offs
+setup +4.17 ps and hold +10.01 ps in the
+flow's final report, tree 450.1 to 535.0 ps, 0 router violations, GDS 0
+errors. A flat probe in func mode on the flow's extraction finds no slew,
+capacitance or fanout violator on any net at SS or FF, the boundary nets
+with both sides present included, and misses setup by 13.6 ps on five
+endpoints of the l2_req_ready port budget path, which the flow reads at
++4.17 ps. Its sign-off, its B0 and the B0 sign-off,
+flat timing with the electrical report on sign-off's data at both
+revisions, insertion and skew, the top's scan shift, four-state reset on gates and the hand-offs
 have not run on it; see Open items. top-route-15, the first build on the
 RTL of f8ae53e, buffered those pins in its ECO after detailed routing,
 lost setup on the cut nets (-185.9 ps) and stopped in legalization
