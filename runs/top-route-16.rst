@@ -120,6 +120,18 @@ reference the flat session takes over the partitions' registers too (the
 flow reads +4.17 ps). Capture and shift mode, sign-off's extraction, and
 B0's 100 ps limit were not run.
 
+The same data in ``make check-insertion`` (SS, func)::
+
+    INSERTION u_bank0 sinks=4986  srams=8  max_ps=576.7 min_ps=534.0 mean_ps=553.2 skew_ps=42.7
+    INSERTION u_bank2 sinks=4986  srams=8  max_ps=580.2 min_ps=537.6 mean_ps=556.8 skew_ps=42.7
+    INSERTION top     sinks=8210  srams=4  max_ps=573.9 min_ps=481.1 mean_ps=533.2 skew_ps=92.8
+    INSERTION all     sinks=28154 srams=36 max_ps=580.2 min_ps=481.1 mean_ps=548.5 skew_ps=99.1
+    CHECK PASS: clock insertion met
+
+against 590 ps, 80 ps inside a partition and 100 ps across levels, with
+0.9 ps to spare across levels (top-route-14: 607.8 ps, 125.5 ps). The
+partitions' mean arrival lies 20 to 24 ps after the top registers'.
+
 Not run on top-route-16: sign-off (``signoff run signoff/l1d_top.toml``,
 about two hours at the top), flat timing and insertion on sign-off's data,
 the top's scan shift, four-state reset on gates, B0 and the hand-offs.

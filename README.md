@@ -91,7 +91,9 @@ errors. A flat probe in func mode on the flow's extraction finds no slew,
 capacitance or fanout violator on any net at SS or FF, the boundary nets
 with both sides present included, and misses setup by 13.6 ps on five
 endpoints of the l2_req_ready port budget path, which the flow reads at
-+4.17 ps. Its sign-off, its B0 and the B0 sign-off,
++4.17 ps. An insertion probe on the same data reads 481.1 to 580.2 ps at
+SS and 99.1 ps across levels (limits 590 ps and 100 ps; top-route-14:
+607.8 ps and 125.5 ps). Its sign-off, its B0 and the B0 sign-off,
 flat timing with the electrical report on sign-off's data at both
 revisions, insertion and skew, the top's scan shift, four-state reset on gates and the hand-offs
 have not run on it; see Open items. top-route-15, the first build on the
