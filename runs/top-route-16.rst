@@ -100,6 +100,11 @@ Checks on the final database
     ok   utilization: 85810.3 of 154508.7 um2, 55.54%, window none
     CHECK PASS: shares and utilization met on build/l1d_top/6_final.odb
 
+``make check-b0 LEVEL=l1d_top`` on 6_final.odb and the flow's SPEF: no
+hold miss at 10 ps of uncertainty, 2,275 pins over 100 ps at SS (196 at
+TT, 132 at FF), 651 of 53,569 instances to touch (1.22%, limit 5%,
+CHECK PASS).
+
 A flat probe, not the sign-off check: ``make check-flat FLAT_MODES=func``
 with the top's netlist and SPEF from the flow's final stage (6_final.v and
 6_final.spef for both corners, in place of sign-off's netlist and

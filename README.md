@@ -213,7 +213,7 @@ of the RTL before commit f8ae53e.
 | Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top, on the RTL before f8ae53e: all 20 chains (18,218 bits), A0 on top-route-14, B0 on top-b0-6 | `make scan-sim` and `scan-sim-b0` |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 sign-off netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f |
 | Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup by 4.4 ps at SS in func and capture on one top input port path, whose budget's reference the flat session takes 18.3 ps later (top-route-13: -2.7 ps; top-route-12b: -32.3 ps on 115 endpoints); +9.8 ps inside the partitions; hold met at SS (+15.1 ps) and FF (+9.2 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-14 |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.50% top (766 of 51,018; top-route-14); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top (on top-route-12b) 1.64% changed, 0.17% moved | `make check-b0`; the B0 edits' change lists |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.22% top (651 of 53,569; top-route-16, flow database); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top (on top-route-12b) 1.64% changed, 0.17% moved | `make check-b0`; the B0 edits' change lists |
 | B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not made on the current A0 (top-route-14); on top-route-12b: SIGNOFF PASS (30 passed), setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps; flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-14 |
 
