@@ -117,6 +117,10 @@ extraction of each corner) and the partition's sign-off netlist and SPEF
     FLAT func FF hold wns_ps=5.5 tns_ps=0.0 violations=0
     FLAT func FF electrical max_slew_limit_ps=150.0 slew=0 capacitance=0 fanout=0
 
+The flow's SPEF of the top equals the one that sign-off extracts from the
+same database at SS and FF, but for 4 bytes of its header date (compared
+with a timing-only sign-off run, ``signoff run --only
+corners,parasitics,slack,electrical,clocks``, which is not a sign-off).
 No net of either level, the boundary nets with both sides present among
 them, is over 150 ps or its capacitance or fanout limit at SS or FF on the
 flow's extraction. The five setup misses are all l2_req_ready into
