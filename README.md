@@ -294,6 +294,14 @@ configuration up to commit b4f7787; neither runs on the current layout);
 `check-flat-bad`'s tight_transition case, seen to fail (CHECK FAIL
 electrical, top-route-15's flat probe).
 
+Also closed since bank-route-6: the fetch transferred in the first cycle
+of l2_fill_reset, by l2_req_valid gated with its region reset register
+(commit a588b35; test=reset_fetch failed before it, run fn_top3 after it);
+the message model within five minutes (165 s); the top's partition pins
+buffered before global routing instead of after detailed routing, so that
+the top of the current RTL reaches a final database (top-route-16: 459
+nets cut by its ECO instead of 5,167).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
 - The top is not signed off on the current RTL. top-route-16 (on the RTL
