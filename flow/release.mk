@@ -64,6 +64,8 @@ signoff: signoff-levels
 	$(call signoff_step,four-state-reset,$(LEVEL_MAKE) reset-sim)
 	$(call signoff_step,four-state-reset-gates,$(LEVEL_MAKE) reset-sim-gates RESET_NETLIST=$(SIGNOFF_OUT)/l1d_bank/layout/final.v)
 	$(call signoff_step,four-state-reset-gates-b0,$(LEVEL_MAKE) reset-sim-gates-b0 RESET_NETLIST_B0=$(SIGNOFF_OUT)/l1d_bank_b0/layout/final.v)
+	$(call signoff_step,four-state-reset-gates-top,$(LEVEL_MAKE) reset-sim-gates-top RESET_TOP_NETLIST=$(SIGNOFF_OUT)/l1d_top/layout/final.v RESET_NETLIST=$(SIGNOFF_OUT)/l1d_bank/layout/final.v)
+	$(call signoff_step,four-state-reset-gates-top-b0,$(LEVEL_MAKE) reset-sim-gates-top-b0 RESET_TOP_NETLIST_B0=$(SIGNOFF_OUT)/l1d_top_b0/layout/final.v RESET_NETLIST_B0=$(SIGNOFF_OUT)/l1d_bank_b0/layout/final.v)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q " FAIL " $(SIGNOFF_SUMMARY)
 

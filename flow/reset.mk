@@ -62,10 +62,29 @@ reset-sim-gates:
 	@$(RESET_RUN) --level l1d_bank --netlist $(RESET_NETLIST) --work $(RESET_WORK)/gates
 
 # Revision B0: the same run on the B0 partition's netlist as its B0 sign-off
-# read it. The top's gate-level netlist is not simulated here, at A0 or B0.
+# read it.
 RESET_NETLIST_B0 ?= $(BUILD)/signoff/l1d_bank_b0/layout/final.v
 
 .PHONY: reset-sim-gates-b0
 reset-sim-gates-b0:
 	@echo "reset: l1d_bank B0, $(RESET_NETLIST_B0)"
 	@$(RESET_RUN) --level l1d_bank --netlist $(RESET_NETLIST_B0) --work $(RESET_WORK)/gates_b0
+
+# -----------------------------------------------------------------------------
+# Top netlist
+# -----------------------------------------------------------------------------
+
+# The top's netlist as its sign-off read it, with the partition's netlist
+# from the partition's sign-off for the four instances of l1d_bank, at A0
+# and at B0.
+RESET_TOP_NETLIST    ?= $(BUILD)/signoff/l1d_top/layout/final.v
+RESET_TOP_NETLIST_B0 ?= $(BUILD)/signoff/l1d_top_b0/layout/final.v
+
+.PHONY: reset-sim-gates-top reset-sim-gates-top-b0
+reset-sim-gates-top:
+	@echo "reset: l1d_top, $(RESET_TOP_NETLIST) with $(RESET_NETLIST)"
+	@$(RESET_RUN) --level l1d_top --netlist $(RESET_TOP_NETLIST) $(RESET_NETLIST) --work $(RESET_WORK)/gates_top
+
+reset-sim-gates-top-b0:
+	@echo "reset: l1d_top B0, $(RESET_TOP_NETLIST_B0) with $(RESET_NETLIST_B0)"
+	@$(RESET_RUN) --level l1d_top --netlist $(RESET_TOP_NETLIST_B0) $(RESET_NETLIST_B0) --work $(RESET_WORK)/gates_top_b0

@@ -18,7 +18,8 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--root", default=".", help="folder that holds the RTL files of the design list")
 parser.add_argument("--front", default="icarus", choices=["icarus", "yosys"],
                     help="icarus reads the RTL itself, yosys elaborates it to plain Verilog first")
-parser.add_argument("--netlist", help="gate-level netlist of the level instead of its RTL")
+parser.add_argument("--netlist", nargs="+",
+                    help="gate-level netlist of the level instead of its RTL; at the top, the partition's netlist as well")
 parser.add_argument("--threads", default="4")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
 args = parser.parse_args()
@@ -100,10 +101,11 @@ for name in rtl:
 
 front_time = 0.0
 if args.netlist:
-    if not Path(args.netlist).exists():
-        fail(f"{args.netlist} does not exist")
-    design_sources = [str(Path(args.netlist).resolve())]
-    label = f"netlist {args.netlist}"
+    for name in args.netlist:
+        if not Path(name).exists():
+            fail(f"{name} does not exist")
+    design_sources = [str(Path(name).resolve()) for name in args.netlist]
+    label = f"netlist {' '.join(args.netlist)}"
 elif args.front == "yosys":
     # Processes become flops and multiplexers, so an unknown condition gives
     # an unknown result where the RTL would take the else branch.
