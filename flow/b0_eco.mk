@@ -24,6 +24,9 @@ B0_OVERLAY_SDC := $(wildcard constraints/$(LEVEL)_eco_test.sdc)
 # Each round edits the last round's routing, timed on its extraction. Each
 # DRT-1231 names one more instance whose nets are routed anew, in that round
 # and the ones after it.
+# Violations that a round's detailed routing leaves (its DRC report) name
+# their nets, which are routed anew from the next round on; any left after
+# the last round stop the ECO.
 B0_ROUNDS_l1d_bank := 1 2 3
 B0_ROUNDS_l1d_top  := 1 2 3 4
 B0_ROUNDS      := $(B0_ROUNDS_$(LEVEL))
@@ -90,6 +93,13 @@ b0-stage:
 	    echo "$${pin%/*}" >> $(B0_BUILD)/6_2_b0_destroy.txt; \
 	  done; \
 	  if [ $$ok != 1 ]; then echo "b0_route: still DRT-1231 after $(words $(B0_ROUTE_TRIES)) tries"; exit 1; fi; \
+	  drc=$(B0_BUILD)/reports/6_2_b0_route_$${round}_drc.rpt; \
+	  left=$$(grep -c '^violation type' $$drc 2>/dev/null || true); \
+	  if [ -n "$$left" ] && [ "$$left" != 0 ]; then \
+	    if [ $$round = $(lastword $(B0_ROUNDS)) ]; then echo "b0_route: $$left violations left after the last round ($$drc)"; exit 1; fi; \
+	    echo "b0_route: $$left violations left after round $$round; their nets are routed anew in the next round"; \
+	    sed -n 's/^[[:space:]]*srcs: //p' $$drc | tr ' ' '\n' | sed -n 's/^net://p' | sort -u | sed 's/^/net /' >> $(B0_BUILD)/6_2_b0_destroy.txt; \
+	  fi; \
 	  input=$(B0_BUILD)/6_2_b0_route_$$round.odb; spef=$(B0_BUILD)/6_2_b0_route_$$round.spef; \
 	  if [ $$round != $(lastword $(B0_ROUNDS)) ]; then \
 	    EXTRACT_DB=$$input EXTRACT_SPEF=$$spef $(b0_tool) $(FLOW_DIR)/scripts/extract.tcl \
