@@ -23,20 +23,15 @@ gds = "$build/l1d_top_b0/6_final.gds"
 # -----------------------------------------------------------------------------
 
 # The edit resizes a clock buffer only where a clock net is over the limit
-# and all its loads are buffers of one cell. No top clock net qualified in
-# the first round on top-route-5, so nothing is excepted.
+# and all its loads are buffers of one cell, or gives a slow clock net's
+# driver the next larger cell in round 4. No round of the B0 edit of
+# top-route-16 mends a clock net (its change lists name no clock cell), so
+# nothing is excepted.
 [frozen]
 start = "$build/l1d_top/6_final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
-except = [
-  "clock_tap_286",
-  "clock_node_2_265",
-  "clock_node_2_266",
-  "clock_node_2_267",
-  "clock_node_2_268",
-  "clock_node_2_269",
-]
-reason = "resized in place by the B0 edit's fourth round, which B0 allows for clock buffers: clock_tap_286 from BUFx16f to BUFx24 in the fill sites beside it, and its five loads from BUFx12f to BUFx12, whose inputs load its 250 um net less; the net's far loads read 105 ps at SS after round 3 against the 100 ps limit. No clock cell is added, removed or moved."
+except = []
+reason = "no clock cell is excepted: no round of the B0 edit of top-route-16 mends a clock net, so every clock cell keeps its master, place and connections"
 
 # -----------------------------------------------------------------------------
 # Modes
