@@ -10,7 +10,7 @@ the footprint prefetcher with its four history SRAMs, the L2 links and the
 configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 
 The partition of the current RTL is signed off in revisions A0 and B0, and
-the top of the current RTL is not signed off in either revision (section
+the top of the current RTL is signed off in A0 and not yet in B0 (section
 9.1).
 
 1 Outline and layers
@@ -295,29 +295,26 @@ it names another corner.
      - Value
      - Run
    * - Top registers after routing (flow)
-     - 451.8 to 540.7 ps, mean 493.9 ps, skew 88.9 ps
-     - top-route-14
+     - 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps
+     - top-route-16
    * - Every sink after routing, flat with derate
-     - 482.2 to 607.8 ps (631 partition sinks over 590 ps)
-     - top-route-14
+     - 481.1 to 580.2 ps (limit 590 ps)
+     - top-route-16
    * - Mean arrival after routing, flat
-     - top registers 529.6 ps, partitions 557.2 to 561.9 ps
-     - top-route-14
-   * - Partition clock pins, flat (late)
-     - about 361 ps
-     - top-route-14
+     - top registers 533.2 ps, partitions 553.2 to 556.8 ps
+     - top-route-16
    * - Skew across levels, flat
-     - 125.5 ps
-     - top-route-14
+     - 99.1 ps
+     - top-route-16
    * - Skew inside the top's own registers, flat
-     - 98.9 ps
-     - top-route-14
+     - 92.8 ps
+     - top-route-16
    * - Skew inside each partition, flat
-     - 63.3 to 63.4 ps
-     - top-route-14
+     - 42.7 ps
+     - top-route-16
    * - Port registers, sign-off
-     - port skew 46.9 ps (limit 47.15 ps), clock slew 45.7 ps
-     - top-route-14
+     - port skew 44.7 ps (limit 47.15 ps), clock slew 45.1 ps at TT
+     - top-route-16
    * - Partition's own insertion from its pin
      - 179.5 to 195.5 ps for 0 to 150 ps of slew at the pin (mean over
        its register clock pins, SS)
@@ -333,16 +330,13 @@ it names another corner.
 The port delays of section 2.2 refer to the clock pin of a block register
 near the mean arrival, so the chip's registers at the other end of each port
 are taken to be clocked together with the block's registers, not with the
-``clk`` pin. At SS the top registers' mean arrival in the flow is 493.9 ps
-after ``clk`` (top-route-14). The tree stage balances the partition trunk
-against the top's tree on placement-estimated wires, to 0.1 ps in
-top-route-14. After routing the partitions are clocked 28 to 32 ps after
-the top's registers (flat: top 529.6 ps, partitions 557.2 to 561.9 ps), and
-the latest partition sinks reach 607.8 ps, 17.8 ps over the 590 ps limit
-(section 9). In top-route-5 the partition trunk's nets detoured in global
-routing and the partitions were clocked 60 to 70 ps after the top's
-registers (the design review, finding F6); in top-route-10 the levels'
-means lay within 10 ps of each other.
+``clk`` pin. At SS the top registers' mean arrival in the flow is 497.4 ps
+after ``clk`` (top-route-16). The tree stage balances the partition trunk
+against the top's tree on placement-estimated wires (top 565.0 ps,
+partitions 559.6 ps in top-route-16). After routing the partitions are
+clocked 20 to 24 ps after the top's registers (flat: top 533.2 ps,
+partitions 553.2 to 556.8 ps), which moves the reference of the port
+budgets in a flat analysis of both levels (section 9.1).
 
 5 Reset
 =======
@@ -495,8 +489,8 @@ figures.
      - 80.8 mW
      - bank-route-6, build f
    * - ``l1d_top`` as built now (A0)
-     - 372.0 mW
-     - top-route-14
+     - 374.0 mW
+     - top-route-16
 
 6.3 Static drop
 ---------------
@@ -512,7 +506,7 @@ Share          Limit Measured                 Run
 ============== ===== ======================== ============
 Partition      1%    0.52%                    bank-route-6 f
 Top            2%    1.11% (7.8 mV)           top-route-4
-Top, as built  2%    1.11% (7.8 mV)           top-route-14
+Top, as built  2%    1.11% (7.8 mV)           top-route-16
 ============== ===== ======================== ============
 
 The two measured shares add to 1.63%. The top's analysis draws each
@@ -600,18 +594,19 @@ of flip-flops inverts the data that it shifts. That holds for top chains 0
 and 2 and for partition chains 1 and 3 in the runs above. The longest chain
 takes 2,052 shift cycles to load, which is 20.5 us at the 10 ns shift clock.
 The top's chains are those of its scan stage on the current RTL
-(top-route-16); the top is not signed off on it (section 9.1).
+(top-route-16).
 
 7.3 Shift timing
 ----------------
 
-Setup and hold in shift mode are met, at sign-off on the top with the
-partition's model (setup +5,885.1 ps at SS, hold +10.0 ps at FF) and flat
-over both levels (hold +15.1 ps at SS and +9.2 ps at FF; top-route-14).
-All 20 chains shift their patterns through the final netlists with no bit
-lost or flipped, in A0 (top-route-14, ``make scan-sim``) and in B0
-(top-b0-6, ``make scan-sim-b0``; the partition's B0 again in
-top-route-14).
+Setup and hold in shift mode are met in A0, at sign-off on the top with the
+partition's model (setup +5,917.1 ps at SS, hold +9.1 ps at FF) and flat
+over both levels (setup +5,898.0 ps at SS, hold +21.8 ps at SS and +5.5 ps
+at FF; top-route-16). All 20 chains shift their patterns through the A0
+netlists with no bit lost or flipped (top-route-16, ``make scan-sim``:
+18,042 bits compared); the partition's chains also in B0 (bank-route-6,
+build f, ``make scan-sim-b0``). The top's B0 is not signed off on the current
+RTL.
 
 8 Revisions A0 and B0
 =====================
@@ -654,23 +649,21 @@ differences are listed below.
        moved (0.08%), no clock cell among them (B0 of bank-route-6,
        build f)
    * - Top
-     - not signed off on the current RTL (section 9.1); on the RTL before
-       f8ae53e: SIGNOFF PASS, setup +15.1 ps at SS, hold +10.0 ps at FF,
-       no pin over 150 ps (top-route-14), flat timing and insertion fail
-     - not made on the current RTL; on top-route-12b (top-b0-6): SIGNOFF
-       PASS, setup +10.0 ps at SS, hold +3.4 ps at FF with 10 ps of
-       uncertainty, no pin over 100 ps
+     - SIGNOFF PASS, setup +3.7 ps at SS, hold +9.1 ps at FF, no pin over
+       150 ps (top-route-16); flat timing misses setup by 13.6 ps on one
+       port budget path (section 9.1)
+     - not signed off on the current RTL: the B0 of top-route-16
+       (top-b0-8) leaves 8 pins over 100 ps (section 9.1)
    * - Top changes
      - none
-     - 1.64% of the instances added or resized and 0.17% moved
-       (top-b0-6's four rounds; rounds 3 and 4 added 95 repeaters and 24
-       hold buffers), six clock buffers among them resized in place
+     - before B0: 651 of 53,569 instances (1.22%) flagged by the B0 rules
+       (``make check-b0`` on top-route-16); top-b0-8: 135 cells added,
+       655 resized and 51 swapped, no clock cell among them
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
-and pass sign-off's equivalence and frozen-design checks (the partition
-on bank-route-6 build f; the top on top-b0-6, of the RTL before f8ae53e). On top-route-14, B0's rules flag 766 of 51,018 instances
-(1.50%) for repair (``make check-b0``).
+and the partition's B0 passes sign-off's equivalence and frozen-design
+checks (bank-route-6 build f).
 
 9 Known limitations
 ===================
@@ -683,18 +676,16 @@ handling of the interface specification), and at commit a588b35 in the
 top's L2 request queue alone (section 5.1). The partition of the current RTL
 is signed off in both revisions (bank-route-6, build f): SIGNOFF PASS in
 A0 (28 groups passed) and in B0 (29 groups passed), and its own scan
-shift, four-state reset, shares and B0 counts pass on both netlists. The
-top of the current RTL (top-route-16, routed to a final database) is not
-signed off in either revision, and flat timing, insertion and the top's
-scan shift have not run on it.
+shift, four-state reset, shares and B0 counts pass on both netlists.
 
-The rest of this section is of the RTL before f8ae53e. Both levels were
-built again from an empty build folder with the committed flow
-(top-route-14). The top level's A0 read SIGNOFF PASS on top-route-14 (29
-groups passed). The last B0 of the top that was signed off is top-b0-6,
-the B0 of top-route-12b (SIGNOFF PASS, 30 groups passed). Two of the
-project's own checks failed on that A0, and on that B0; each is listed
-below with its run.
+The top of the current RTL is signed off in A0 (top-route-16: SIGNOFF
+PASS, 29 groups passed; setup +3.7 ps at SS, hold +9.1 ps at FF, no pin
+over 150 ps, port skew 44.7 ps against 47.15 ps, DRC and LVS clean,
+374.0 mW on the workload, 1.11% drop). Its scan shift (all 20 chains),
+four-state reset on the gate netlist, shares and clock insertion pass.
+Flat timing of both levels finds no slew, capacitance or fanout violator
+on any net at SS or FF and meets hold in every mode, and misses setup on
+one path, listed below. The top's B0 on this A0 is not signed off.
 
 .. list-table:: Open items of the top
    :header-rows: 1
@@ -705,26 +696,23 @@ below with its run.
      - Limit
      - Run
    * - Flat timing of both levels, A0
-     - setup -4.4 ps at SS in func and capture on one top input port path
-       (``l2_req_ready`` to ``u_l2_req.read_select[1]_reg``); hold met in
-       every mode at SS and FF; shift setup met. The port budget counts
-       from the mean clock arrival at the block's registers, which the flat
-       session takes over the partitions' registers too; they arrive later,
-       so its reference lies 18.3 ps after the top's own sessions'
+     - setup -13.6 ps at SS in func and capture on 5 and 6 endpoints of one
+       top input port path (``l2_req_ready`` to ``u_l2_req.count``); the
+       top's sign-off reads +3.7 ps there. The port budget counts from the
+       mean clock arrival at the block's registers, which the flat session
+       takes over the partitions' registers too; they are clocked 20 to
+       24 ps after the top's, so its reference lies 15.3 ps later (mean
+       arrival 548.5 ps over all registers against 533.2 ps). The
+       path crosses 150 um from the east-edge pin to the queue through
+       three BUFx12f (96 ps)
      - 0
-     - top-route-14
-   * - Clock insertion (the design review, finding R8), A0
-     - 482.2 to 607.8 ps (631 partition sinks over); 125.5 ps across
-       levels, 63.4 ps inside each partition, 98.9 ps among the top's
-       registers
-     - 590 ps, 100 ps, 80 ps
-     - top-route-14
-   * - Flat timing of both levels, B0
-     - setup -30.8 ps at SS (90 endpoints); hold -3.0 ps at FF on 2
-       endpoints inside ``u_bank3``; insertion up to 593.9 ps (6 partition
-       sinks over 590 ps), 89.9 ps across levels
-     - 0; 590 ps, 100 ps
-     - top-b0-6 (B0 of top-route-12b)
+     - top-route-16
+   * - Top, B0
+     - flow's final report: setup +6.2 ps at SS, hold +3.4 ps at FF with
+       10 ps of uncertainty; 8 pins on 3 nets over 100 ps at SS, worst
+       152.2 ps; sign-off and the B0 checks not run
+     - 0; 100 ps
+     - top-b0-8
 
 9.2 Other open items
 --------------------
@@ -740,11 +728,11 @@ The items below are open as well.
 - The repair at global route leaves ``scan_en`` under case analysis, so
   the ECO mends that tree's slow loads (top-route-12b).
 - The B0 edit of the top adds repeaters and repairs setup in its rounds 3
-  and 4 (top-b0-6); the B0 count script does not model the B0 transition
-  limit in repair.
-- Release 1.0 is not done: A0's and B0's flat timing and insertion fail,
-  the top's B0 is not made on the current A0, and no clean-checkout ``make
-  signoff`` of both revisions has run as one command.
+  and 4; the B0 count script does not model the B0 transition limit in
+  repair.
+- Release 1.0 is not done: A0's flat timing fails, the top's B0 is not
+  signed off on the current A0, and no clean-checkout ``make signoff`` of
+  both revisions has run as one command.
 - Partition mutant 106 and top mutant 100 survive, each argued equivalent
   in the design review (findings F11 and F9; runs fn_bank2 and fn_top2).
 - The prefetcher has the limitations given in the plan, section 11, and a
@@ -756,12 +744,9 @@ The items below are open as well.
 
 The items below have no figure yet.
 
-- The four-state reset simulation on the top's netlist. It passes on the RTL
-  of both levels and on the partition's A0 and B0 netlists (bank-route-6,
-  build f).
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
-- A gate-level reset simulation of the top in either revision.
+- A gate-level reset simulation of the top in B0.
 
 10 Hand-off files
 =================
@@ -802,10 +787,8 @@ The state of each revision is given below.
 Revision Hand-off state
 ======== ===================================================================
 A0       Written for the partition from bank-route-6 build f (summary
-         PASS). The top's hand-off of top-route-14 (runs/top-route-14.rst)
-         is of the RTL before f8ae53e; none is written for the current RTL.
+         PASS). The top's, from top-route-16, is not written yet.
 B0       Written for the partition from the B0 of bank-route-6 build f
-         (summary PASS). The top's B0 hand-off of top-b0-6
-         (runs/top-b0-6.rst) is the B0 of top-route-12b; none is written
-         for the current RTL.
+         (summary PASS). None is written for the top, whose B0 is not
+         signed off on the current RTL.
 ======== ===================================================================

@@ -412,11 +412,21 @@ record of each run follows the table, in a file of its own.
      - b4f7787 (ECO settings 2c169cd)
    * - top-route-16
      - l1d_top
-     - the top of the RTL of a588b35 on bank-route-6 f, partition pins buffered before global routing (2,475): global and detailed routing, three ECO passes, final database and GDS; not signed off
-     - global route -12.4; final +4.2
+     - the top of the RTL of a588b35 on bank-route-6 f, partition pins buffered before global routing (2,475): global and detailed routing, three ECO passes, final database and GDS; full sign-off (SIGNOFF PASS), flat timing fails setup by 13.6 ps on one port budget path
+     - global route -12.4; final +4.2; +3.7 at SS (sign-off)
      - global route -40.7; final 0
-     - global route +12.4; final +10.0
+     - global route +12.4; final +10.0; +9.1 at FF (sign-off)
      - 0
-     - detailed routing 0 violations; ECO passes 0
+     - detailed routing 0 violations; ECO passes 0; sign-off clean
      - record runs/top-route-16.rst
      - a588b35 (RTL), 41ca529 (flow)
+   * - top-b0-8
+     - l1d_top
+     - B0 ECO on top-route-16 in four rounds, final database and GDS; 8 pins on 3 nets over 100 ps at SS, so not signed off
+     - +6.2 at SS (flow, B0 rules)
+     - 0
+     - +3.4 at FF with 10 ps of uncertainty (flow)
+     - 0
+     - detailed routing 0 violations after round 4 (round 1 left one short, cleared in round 2)
+     - record runs/top-b0-8.rst
+     - 936f276

@@ -141,6 +141,85 @@ against 590 ps, 80 ps inside a partition and 100 ps across levels, with
 0.9 ps to spare across levels (top-route-14: 607.8 ps, 125.5 ps). The
 partitions' mean arrival lies 20 to 24 ps after the top registers'.
 
-Not run on top-route-16: sign-off (``signoff run signoff/l1d_top.toml``,
-about two hours at the top), flat timing and insertion on sign-off's data,
-the top's scan shift, four-state reset on gates, B0 and the hand-offs.
+Sign-off
+========
+
+``signoff run signoff/l1d_top.toml -j 10 --record`` on the final database
+(about 2 h 10 min) first read SIGNOFF FAIL with 28 groups passed and one
+failed: levels ("build/signoff/l1d_bank/report.json says PASS, but
+changed since: rtl/l1d_l2_req.sv"). The partition's bench is the top's,
+so its sign-off's inputs hold every RTL file, and its reports of
+bank-route-6 build f predated commit a588b35. Both partition sign-offs
+were run again on the same layout (``signoff run signoff/l1d_bank.toml``
+and ``signoff/l1d_bank_b0.toml -D build=build``, -j 4 each, at commit
+336b434): SIGNOFF PASS (28 passed) and SIGNOFF PASS l1d_bank_b0 (29
+passed), every recorded figure as before. The top's sign-off then ran
+again in full (-j 12, commit 336b434):
+
+    SIGNOFF PASS l1d_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Its figures, the same in both runs (runs/signoff.csv)::
+
+    setup   +3.7 ps at SS in func and capture, l2_req_ready to
+            u_l2_req.count[4]_reg/D (TT +108.2 ps, FF +161.6 ps)
+    output  +45.5 ps at SS, g_region_rst[6].u_rst.u_reg to l2_req_valid
+    hold    +9.1 ps at FF, lsu_req3_op[0] to u_ingress3.head_load_reg/D;
+            +25.6 ps at SS, +15.1 ps at TT
+    shift   setup +5,917.1 ps at SS, scan_in[18] to u_bank3/scan_in[2]
+    clocks  port skew 44.7 ps at SS (limit 47.15 ps; 0 of 2,059 port
+            registers over), 26.7 ps at TT, 18.5 ps at FF; clock slew
+            45.1 ps at TT (limit 60 ps)
+    slew    0 pins over 150 ps at SS, TT or FF; worst 144.9 ps at SS on
+            u_prefetch.u_art.g_entry[3].u_gate_identity.u_icg_copy_7/SE
+    power   374.0 mW on test=workload at TT
+    ir      VDD 1.11% (7.79 mV), VSS 0.99% (6.9 mV)
+    drc     258 rules on 327 of 1,633 windows, no marker outside the
+            classes that stock blocks break; lvs 0 shorts, 0 of 55,932
+            nets open
+    size    25,479 cells (limit 57,000), 59,408 endpoints timed
+
+Checks on sign-off's data
+=========================
+
+``make check-flat`` with sign-off's netlists and extraction of both levels
+(536 s)::
+
+    FLAT func SS setup wns_ps=-13.6 tns_ps=-35.3 violations=5
+    FLAT func SS hold wns_ps=21.8 tns_ps=0.0 violations=0
+    FLAT func SS electrical max_slew_limit_ps=150.0 slew=0 capacitance=0 fanout=0
+    FLAT func FF hold wns_ps=5.5 tns_ps=0.0 violations=0
+    FLAT func FF electrical max_slew_limit_ps=150.0 slew=0 capacitance=0 fanout=0
+    FLAT capture SS setup wns_ps=-13.6 tns_ps=-37.9 violations=6
+    FLAT capture SS hold wns_ps=21.8 tns_ps=0.0 violations=0
+    FLAT capture FF hold wns_ps=5.5 tns_ps=0.0 violations=0
+    FLAT shift SS setup wns_ps=5898.0 tns_ps=0.0 violations=0
+    FLAT shift SS hold wns_ps=21.8 tns_ps=0.0 violations=0
+    FLAT shift FF hold wns_ps=5.5 tns_ps=0.0 violations=0
+    (electrical: 0 violators in every mode at SS and FF)
+    CHECK FAIL: 1 checks failed in flat timing (func SS, capture SS)
+
+Setup inside each partition is +7.3 ps and hold inside +5.5 ps at FF. The
+setup misses are those of the probe, l2_req_ready into u_l2_req.count: the
+flat reference (549.2 ps at the chosen register, late) lies behind the
+top's own, since the partitions' registers, clocked 20 to 24 ps after the
+top's, count in its mean. The path leaves the east-edge pin (x 704.7 um)
+through wire8381, wire44898 and rebuffer42640 (BUFx12f, 96 ps) to the
+queue's logic at x 547 to 555 um.
+
+``make check-insertion`` on the same data (146 s): the probe's figures,
+481.1 to 580.2 ps, 99.1 ps across levels, 42.7 ps inside each partition,
+92.8 ps among the top's registers, CHECK PASS.
+
+Scan shift (tests/scan/run_scan_sim.py as ``make scan-sim LEVEL=l1d_top``
+runs it, on the flow's final netlists of both levels, 1,486 s): SCAN PASS,
+20 chains, 28,118 flip-flops, 18,042 bits compared, none wrong.
+
+Four-state reset on the gate netlists (``make reset-sim-gates-top``, on
+sign-off's netlists of the top and the partition, 44 s): RESET PASS, 11
+control outputs known from edge 4, rst_n high at cycle 6, the load
+accepted at 11 and answered at 32 (the same on the flow's final netlist of
+the top).
+
+Hand-off (``make handoff LEVEL=l1d_top``): started after the sign-off;
+see the README for its state.

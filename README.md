@@ -80,91 +80,46 @@ outline or clock tree; 3 cells added and 287 resized or swapped, 1.04%). Its own
 shift, four-state reset on gates, shares, B0 counts; both hand-offs are
 written.
 
-The top of the current RTL is not signed off in either revision.
-top-route-16 (runs/top-route-16.rst), on the RTL of a588b35, the
-signed-off partition and the flow of 41ca529, buffers the partition pins
-that the partition's sign-off does not cover (2,475 pins) before global
-routing, and was routed and closed by its ECO to a final database:
-setup +4.17 ps and hold +10.01 ps in the
-flow's final report, tree 450.1 to 535.0 ps, 0 router violations, GDS 0
-errors. A flat probe in func mode on the flow's extraction finds no slew,
-capacitance or fanout violator on any net at SS or FF, the boundary nets
-with both sides present included, and misses setup by 13.6 ps on five
-endpoints of the l2_req_ready port budget path, which the flow reads at
-+4.17 ps. An insertion probe on the same data reads 481.1 to 580.2 ps at
-SS and 99.1 ps across levels (limits 590 ps and 100 ps; top-route-14:
-607.8 ps and 125.5 ps). Its sign-off, its B0 and the B0 sign-off,
-flat timing with the electrical report on sign-off's data at both
-revisions, insertion and skew, the top's scan shift, four-state reset on gates and the hand-offs
-have not run on it; see Open items. top-route-15, the first build on the
-RTL of f8ae53e, buffered those pins in its ECO after detailed routing,
-lost setup on the cut nets (-185.9 ps) and stopped in legalization
-(DPL-0033); that ECO rule (eco_pin_out_load, eco_pin_in_any) stays in
-flow/scripts/eco.tcl, switched off by the top's ECO settings from commit
-5e0310f, and ran at commit b4f7787 with the ECO settings of 2c169cd.
-Every top-level figure below
-and in the table that names top-route-14, top-b0-6 or an earlier top run is
-of the RTL before f8ae53e, and those databases are gone with their machine.
-The bench, coverage and mutant figures are of the current RTL (commit
-a588b35 for the top, f0579d6 for the partition), and the model figures of
-the current model files. Only `SIGNOFF PASS` is signed off.
+The partition's bench is the top's, so the inputs of its sign-off hold
+every RTL file of the design: after a588b35 its reports no longer matched
+the RTL, and the top's sign-off failed its levels check on them. Both
+partition sign-offs ran again on the current files (at commit 336b434,
+same layout) and read SIGNOFF PASS with the figures above.
 
-The earlier figures, on the RTL before f8ae53e, follow.
+The top of the current RTL is signed off in A0: top-route-16
+(runs/top-route-16.rst; RTL of a588b35, flow of 41ca529, the signed-off
+partition) reads SIGNOFF PASS in `signoff run signoff/l1d_top.toml`
+(29 passed; setup +3.7 ps at SS on l2_req_ready to u_l2_req.count[4]_reg,
+hold +9.1 ps at FF, no pin over 150 ps (worst 144.9 ps at SS), port skew
+44.7 ps against 47.15 ps, clock slew 45.1 ps at TT, DRC and LVS clean,
+374.0 mW on the workload, 1.11% drop). On its sign-off data the project's
+own checks give: scan shift through all 20 chains (18,042 bits, none
+wrong); four-state reset on the gate netlist of both levels, no control
+output unknown from edge 4; insertion 481.1 to 580.2 ps with 99.1 ps
+across levels and 42.7 ps inside each partition (CHECK PASS); shares
+(SLVT 11.25%, hold buffers 4.33%); B0 counts 1.22%. Flat
+timing (`make check-flat`) finds no slew, capacitance or fanout violator on
+any net at SS or FF in any mode, the boundary nets with both sides present
+included, meets hold everywhere (+21.8 ps at SS, +5.5 ps at FF) and setup
+inside the partitions (+7.3 ps), and fails setup by 13.6 ps at SS in func
+and capture on the l2_req_ready port budget path (5 and 6 endpoints into
+u_l2_req.count), which the top's sign-off reads at +3.7 ps: see Open
+items. The top's B0 on this A0 (top-b0-8) reaches a final database with
+8 pins over 100 ps and is not signed off (see Open items).
 
-The partition is signed off, and its rebuild reproduces it: `signoff run
-signoff/l1d_bank.toml` reads SIGNOFF PASS (28 passed) and
-signoff/l1d_bank_b0.toml SIGNOFF PASS (29 passed; 296 instances added or
-resized, 1.03%, 33 moved, 0.11%) with every recorded figure as in
-bank-route-5 and bank-b0-1, which these rebuilds stand for.
+top-route-16 buffers the partition pins that the partition's sign-off does
+not cover (2,475 pins) before global routing. top-route-15, the first
+build on the RTL of f8ae53e, buffered them in its ECO after detailed
+routing, lost setup on the cut nets (-185.9 ps) and stopped in
+legalization (DPL-0033); that ECO rule (eco_pin_out_load, eco_pin_in_any)
+stays in flow/scripts/eco.tcl, switched off by the top's ECO settings
+from commit 5e0310f, and ran at commit b4f7787 with the ECO settings of
+2c169cd.
 
-The top reads SIGNOFF PASS: `signoff run signoff/l1d_top.toml` on
-top-route-14 passes 29 groups, with setup +15.1 ps at SS, hold +10.0 ps at
-FF in every mode, no pin over 150 ps, port skew 46.9 ps (limit 47.15 ps,
-0.25 ps to spare; top-route-13: 39.6 ps), DRC and LVS clean, 372.0 mW on the workload and 1.11% IR drop. Scan shift passes on its
-netlist (20 chains, 18,218 bits). top-route-13 had read SIGNOFF PASS too
-(29 passed; setup +13.3 ps, hold +10.3 ps) in the build folder that was
-lost.
-
-Revision A0 is still not closed as a whole: two of the project's own
-checks fail on top-route-14. Flat timing (`make check-flat`) meets hold in
-every mode (+9.2 ps at FF) and setup inside every partition (+9.8 ps), and
-misses setup by 4.4 ps at SS in func and capture on one top input port
-path, l2_req_ready to u_l2_req.read_select[1]_reg, which the flow reads at
-+13.85 ps. The port budget counts from the mean clock arrival at the
-block's registers; the flat session takes that mean over the partitions'
-registers too, which arrive later, so its reference lies 18.3 ps after the
-one that the top's own sessions use. Insertion (`make check-insertion`)
-runs 482.2 to 607.8 ps against 590 ps (631 partition sinks over) with
-125.5 ps of skew across levels (limit 100 ps). The partitions' clock pins
-are reached about 361 ps after `clk` (late, derated) and their own trees
-add 179 to 246 ps, 63.4 ps of skew inside each; the partitions' mean
-arrival (557 to 562 ps) lies 28 to 32 ps after the top registers' (529.6
-ps), which the tree stage had balanced to 0.1 ps on its wire model, and the
-top's own registers spread over 98.9 ps (top-route-13: 75.0 ps). Both
-misses share that cause: the balance of the partition trunk against the
-top's tree is made on placement-estimated wires and does not hold after
-routing.
-
-The partition's timing views carry derated check margins
-(flow/scripts/view_checks.tcl), and the top's ECO buffers each partition
-pin where the edge or the load would make flat timing read worse than the
-model (plan, section 10.2); before that, flat timing missed by 32.3 ps on
-115 endpoints (top-route-12b). The partition's model was optimistic three
-ways (runs/top-pin-1.rst, design review F12): write_timing_model computes
-each input's setup and hold margin with the derates set aside (12 to 35 ps
-of setup, 13 to 21 ps of hold), it times the inputs at a 0 ps edge, and its
-output arcs leave out the partition's own wire to the pin under the top's
-load.
-
-The top's B0 is not made on the current A0. The last B0 of the top that was
-signed off is top-b0-6, the B0 of top-route-12b: `signoff run
-signoff/l1d_top_b0.toml` read SIGNOFF PASS l1d_top_b0 (30 passed; in
-runs/signoff.csv) with setup +10.0 ps at SS, hold with 10 ps of uncertainty
-+3.4 ps at FF, no pin over 100 ps, six clock buffers resized in place and
-1.64% of the instances added or resized (0.17% moved); its flat timing
-missed setup by 30.8 ps and hold by 3.0 ps at FF, and its insertion ran to
-593.9 ps. top-b0-7, the B0 of top-route-13, stopped in its third round when
-its machine was shut down (runs/top-b0-7.rst).
+Only `SIGNOFF PASS` is signed off. The bench, coverage and mutant figures
+are of the current RTL (commit a588b35 for the top, f0579d6 for the
+partition), the model figures of the current model files, and the layout
+figures of the runs named in each row.
 
 RTL freeze: the RTL is frozen at commit ff9d317 (plan, section 12). From
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -180,10 +135,7 @@ followed a failing test (commit a588b35): l2_req_valid gated with the L2
 request queue's region reset register, so that no fetch is transferred
 while l2_fill_reset is high (test=reset_fetch).
 
-The table gives each target with its figure. The bench, mutant, coverage
-and model rows, and every row that names bank-route-6, are of the current
-RTL; every row that names a top run (top-route-14, top-b0-6 and earlier) is
-of the RTL before commit f8ae53e.
+The table gives each target with its figure, all of the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -195,29 +147,34 @@ of the RTL before commit f8ae53e.
 | Protocol models | no error, every mutant caught; each model within five minutes | message model 18,409,657 states in 165 s, pipeline model 1,170,599 states in 79 s (4 threads); 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of the commit that cut the message model (issue 33) |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +7.3 ps at sign-off in every mode (B0: +13.1 ps) | bank-route-6, build f (full sign-off of A0 and B0) |
 | Hold at FF, l1d_bank | at least 0 | +5.5 ps (B0, with 10 ps of uncertainty: +4.9 ps) | bank-route-6, build f |
-| Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +15.1 ps at SS, hold +10.0 ps at FF | top-route-14 (full sign-off, 98d43c7) |
+| Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +3.7 ps at SS, hold +9.1 ps at FF | top-route-16 (full sign-off, 336b434) |
 | Maximum transition, l1d_bank | 150 ps (B0: 100 ps) | no pin over at SS, TT or FF; worst 138.1 ps (B0: 98.0 ps) | bank-route-6, build f |
-| Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF (electrical 19 of 19 items passed) | top-route-14 (full sign-off) |
+| Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF, worst 144.9 ps at SS (electrical 19 of 19 items passed); flat over both levels, no net over at SS or FF | top-route-16 (full sign-off; `make check-flat`) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 209.8 ps mean from the port (flow, SS), 36.0 ps; port skew 19.5 ps, clock slew 40.7 ps at TT (sign-off) | bank-route-6, build f |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | fails: 482.2 to 607.8 ps flat at SS (631 partition sinks over 590 ps), 125.5 ps across levels, 63.4 ps inside each partition, 98.9 ps among the top's registers (top-route-13: 607.8 ps, 113.8 ps across) | `make check-insertion` on top-route-14 |
-| Top tree | | flow: 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps (top-route-14: 451.8 to 540.7 ps; sign-off port skew 46.9 ps against 47.15 ps, clock slew 45.7 ps) | top-route-16 final report; sign-off not run |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | 481.1 to 580.2 ps flat at SS, 99.1 ps across levels, 42.7 ps inside each partition, 92.8 ps among the top's registers; partitions' mean 553.2 to 556.8 ps against the top's 533.2 ps | `make check-insertion` on top-route-16's sign-off data |
+| Top tree | | flow: 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps; sign-off port skew 44.7 ps against 47.15 ps, clock slew 45.1 ps at TT | top-route-16 |
 | IR drop, partition share | 1% | 0.52% (3.6 mV) | bank-route-6, build f |
-| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-14 (full sign-off) |
-| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 11.25% top (6,027 of 53,569 cells) | `make check-shares`, bank-route-6 build f, top-route-16 (flow database, not signed off) |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.33% top (4,758 buffers, 346.9 of 8,013.6 um2) | `make check-shares`, bank-route-6 build f, top-route-16 (flow database) |
+| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-16 (full sign-off) |
+| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 11.25% top (6,027 of 53,569 cells) | `make check-shares`, bank-route-6 build f, top-route-16 |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.33% top (4,758 buffers, 346.9 of 8,013.6 um2) | `make check-shares`, bank-route-6 build f, top-route-16 |
 | Partition utilization | 53% at start | 52.6% at floorplan, 58.2% routed | bank-route-6, build f |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no wire above M6 in the partition (sign-off wire lengths: M7 0 um); the top's clock tree above its leaves on M5 to M7 | bank-route-6 build f, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations, A0 and B0 | bank-route-6, build f |
-| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-14 (full sign-off) |
-| Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-14 (full sign-off) |
-| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top, on the RTL before f8ae53e: all 20 chains (18,218 bits), A0 on top-route-14, B0 on top-b0-6 | `make scan-sim` and `scan-sim-b0` |
-| Four-state reset | no control output unknown | pass at both levels (RTL) and on the partition's A0 and B0 sign-off netlists; the top's netlist is not simulated | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f |
-| Flat timing (both levels) | setup at SS, hold at SS and FF | fails on setup by 4.4 ps at SS in func and capture on one top input port path, whose budget's reference the flat session takes 18.3 ps later (top-route-13: -2.7 ps; top-route-12b: -32.3 ps on 115 endpoints); +9.8 ps inside the partitions; hold met at SS (+15.1 ps) and FF (+9.2 ps) in every mode; shift-mode setup met | `make check-flat` on top-route-14 |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.22% top (651 of 53,569; top-route-16, flow database); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top (on top-route-12b) 1.64% changed, 0.17% moved | `make check-b0`; the B0 edits' change lists |
-| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not made on the current A0 (top-route-14); on top-route-12b: SIGNOFF PASS (30 passed), setup +10.0 ps at SS, hold +3.4 ps at FF, no pin over 100 ps; flat setup -30.8 ps, flat hold -3.0 ps at FF; insertion to 593.9 ps, 89.9 ps across levels | top-b0-6 (full sign-off, `make check-flat-b0`, `check-insertion-b0`) |
-| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-14 |
+| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-16 (full sign-off) |
+| Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-16 (full sign-off) |
+| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong (top-route-16, A0) | `make scan-sim` and `scan-sim-b0` |
+| Four-state reset | no control output unknown | pass at both levels (RTL), on the partition's A0 and B0 sign-off netlists, and on the top's A0 sign-off netlist with the partition's (control outputs known from edge 4) | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f; `make reset-sim-gates-top` on top-route-16 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF, no slew, capacitance or fanout violator | fails on setup by 13.6 ps at SS in func and capture on the l2_req_ready port budget path (5 and 6 endpoints), whose reference the flat session takes 15.3 ps later; +7.3 ps inside the partitions; hold met at SS (+21.8 ps) and FF (+5.5 ps) in every mode; shift-mode setup met; no violator on any net at SS or FF | `make check-flat` on top-route-16's sign-off data |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.22% top (651 of 53,569; top-route-16); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 135 added, 655 resized, 51 swapped in its change lists (top-b0-8, not signed off) | `make check-b0`; the B0 edit's change lists |
+| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not signed off: flow's final report setup +6.2 ps at SS, hold +3.4 ps at FF, 8 pins on 3 nets over 100 ps (worst 152.2 ps) | top-b0-8 (flow, B0 of top-route-16) |
+| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-16 |
 
 ## Open items
+
+The paragraphs below list what closed, in the order it closed. A sign-off
+result in them that names a top run before top-route-16 is of the RTL
+before f8ae53e, on a layout that is no longer built; the current state is
+the one in Status.
 
 Closed: the specification, interface and review table; the protocol models;
 the full-size RTL of both levels; the bench, coverage and mutant bars in CI;
@@ -298,60 +255,44 @@ Also closed since bank-route-6: the fetch transferred in the first cycle
 of l2_fill_reset, by l2_req_valid gated with its region reset register
 (commit a588b35; test=reset_fetch failed before it, run fn_top3 after it);
 the message model within five minutes (165 s); the top's partition pins
-buffered before global routing instead of after detailed routing, so that
-the top of the current RTL reaches a final database (top-route-16: 459
-nets cut by its ECO instead of 5,167).
+buffered before global routing instead of after detailed routing; the top
+of the current RTL signed off in A0 (top-route-16: SIGNOFF PASS, 29
+passed), with insertion across levels now met (99.1 ps, limit 100 ps;
+top-route-14: 125.5 ps and 607.8 ps), no net of either level over its
+slew, capacitance or fanout limit in flat timing, its scan shift, shares
+and B0 counts; the four-state reset on the top's gate netlist
+(`make reset-sim-gates-top`, new).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- The top is not signed off on the current RTL. top-route-16 (on the RTL
-  of a588b35) has a final database (runs/top-route-16.rst); its sign-off,
-  its B0 and the B0 sign-off, flat timing with the electrical report at
-  both revisions (the boundary nets with both sides present), insertion
-  and skew, the top's scan shift, four-state reset on gates and the
-  hand-offs of the top are still to run on it; the top's sign-off (about
-  two hours) did not fit the time left after the build.
-- The top's B0 configuration names top-b0-6's resized clock buffers under
-  [frozen]; the next top B0 must check that list against its own edit.
-  (The partition's list was checked: build f's B0 resizes no clock cell,
-  and the list is empty.)
-
-- Revision A0 is not closed as a whole: flat timing misses setup by 4.4
-  ps on one top input port path and insertion runs to 607.8 ps with 125.5
-  ps across levels (top-route-14), both below.
-- R8: insertion up to 607.8 ps against 590 ps on 631 partition sinks and
-  125.5 ps of skew across levels. The partitions' clock pins are reached
-  about 361 ps after `clk` and their own trees add 179 to 246 ps; their
-  mean arrival lies 28 to 32 ps after the top registers', although the tree
-  stage balanced the two to 0.1 ps on placement-estimated wires, and the
-  top's own registers spread over 98.9 ps (the port registers' skew at
-  sign-off passes with 0.25 ps to spare, 46.9 ps against 47.15 ps). The next step is a balance that
-  holds after routing (the trunk's delay set on the routed or globally
-  routed wires, or corrected in the ECO, where A0 may still change the
-  clock), then the top built again. Earlier notes that put the partitions'
-  pins at 314 to 318 ps and their latest sinks 289 ps after the pin mixed
-  an early pin arrival with a late sink; both late, they are 361 ps and
-  246 ps.
-- Flat setup -4.4 ps at SS on l2_req_ready to u_l2_req.read_select[1]_reg
-  (top-route-14), which the flow reads at +13.85 ps: the flat session takes
-  the port budget's mean clock arrival over the partitions' registers too,
-  18.3 ps later than the top's sessions. It closes with the partitions
-  clocked together with the top's registers (R8 above).
-- The top's B0 is not made on the current A0: top-b0-7 (on top-route-13)
-  stopped in its third round when its machine was shut down, and the
-  rebuild had no time for it. The last signed-off B0 of the top (top-b0-6,
-  SIGNOFF PASS) is the B0 of top-route-12b, whose flat timing missed setup
-  by 30.8 ps and hold by 3.0 ps (u_bank3, FF) and whose insertion reached
-  593.9 ps. The top's B0 sign-off configuration lists under [frozen] the
-  clock buffers that top-b0-6 resized; a new B0 needs that list checked
-  against its own edit.
-- `make signoff --record` has not run as one command from a clean checkout.
-  top-route-14 ran its make targets and sign-off runs one by one in an
-  empty build folder (all of A0 and the partition's B0); the top's B0 and
-  its sign-off, and the B0 flat and insertion checks, were not run.
-  `signoff run --release` and release 1.0 are not done: A0's flat timing
-  and insertion fail, and the whole of `make signoff` (about seven and a
-  half hours) does not fit one session.
+- Flat timing of A0 fails: setup -13.6 ps at SS in func and capture on
+  l2_req_ready into u_l2_req.count (top-route-16), which the top's
+  sign-off reads at +3.7 ps. The port budget counts from the mean clock
+  arrival at the block's registers; the flat session takes it over the
+  partitions' registers too (548.5 ps), which are clocked 20 to 24 ps
+  after the top's (533.2 ps), so its reference lies 15.3 ps later. The
+  path runs 150 um from the east-edge pin to the queue's logic through
+  three BUFx12f (96 ps), which the ECO's resizing does not shorten. The
+  tree stage balanced the two levels on placement-estimated wires (top
+  565.0 ps, partitions 559.6 ps), and after routing the top's tree comes
+  out about 30 ps earlier than that estimate against the partitions. It
+  closes with the levels balanced on wires that hold after routing, or
+  the path brought to about 20 ps of slack at the top (the queue's logic
+  near its pins, or the flow's repair held to the flat reference), and
+  then the top built again from the tree stage; not started.
+- The top's B0 is not signed off. top-b0-8 (`make LEVEL=l1d_top b0` on
+  top-route-16, runs/top-b0-8.rst) made a final database and GDS in four
+  rounds (setup +6.2 ps at SS, hold +3.4 ps at FF with 10 ps of
+  uncertainty, 0 router violations), and leaves 8 pins on 3 nets over the
+  100 ps limit at SS (worst 152.2 ps), two of them nets of round 3's own
+  repeaters; round 4 saw them and left them. They need a repair on the
+  routed database before the B0 sign-off, and then make check-flat-b0,
+  check-insertion-b0, scan-sim-b0, reset-sim-gates-top-b0 and the B0
+  hand-off. Its first round's detailed routing took 3 h 10 min and left a
+  short, which the B0 stage now sends to the next round (commit 5e1c7c4).
+- `make signoff --record` has not run as one command from a clean
+  checkout, and `signoff run --release` and release 1.0 are not done:
+  A0's flat timing fails and the top's B0 is not signed off.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
@@ -384,8 +325,9 @@ nets a repeater). The B0 edit times its new repeaters' nets without wires,
 which is why round 4 repairs setup again on round 3's routing.
 The partition's stages before routing in the build folder are bank-route-5's,
 and their stamps predate later flow changes: a make of the partition at this
-commit placed it again (seen once, by mistake, this session; stopped at
-global route and the build folder restored), giving databases that differ
-from bank-route-5's in content though not in their reports, so a build from
-a clean checkout is not shown to reproduce bank-route-5 bit for bit. The
-same holds for the top's stages up to the tree (top-route-7's).
+commit placed it again (seen once; stopped at global route and the build
+folder restored), giving databases that differ from bank-route-5's in
+content though not in their reports, so a build from a clean checkout is
+not shown to reproduce bank-route-5 bit for bit. The top's stages of
+top-route-16 were all made from synthesis on, in a build folder that held
+top-route-15.
