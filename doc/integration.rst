@@ -786,8 +786,8 @@ The state of each revision is given below.
 ======== ===================================================================
 Revision Hand-off state
 ======== ===================================================================
-A0       Written for the partition from bank-route-6 build f (summary
-         PASS). The top's, from top-route-16, is not written yet.
+A0       Written for the partition from bank-route-6 build f and for the
+         top from top-route-16 (summary PASS for both).
 B0       Written for the partition from the B0 of bank-route-6 build f
          (summary PASS). None is written for the top, whose B0 is not
          signed off on the current RTL.

@@ -221,5 +221,6 @@ control outputs known from edge 4, rst_n high at cycle 6, the load
 accepted at 11 and answered at 32 (the same on the flow's final netlist of
 the top).
 
-Hand-off (``make handoff LEVEL=l1d_top``): started after the sign-off;
-see the README for its state.
+Hand-off (``make handoff LEVEL=l1d_top``, 1,030 s, the top's timing
+views written one corner a session): 11 files and MANIFEST in
+build/handoff/l1d_top, signoff_summary.txt "verdict PASS".

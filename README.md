@@ -97,7 +97,8 @@ own checks give: scan shift through all 20 chains (18,042 bits, none
 wrong); four-state reset on the gate netlist of both levels, no control
 output unknown from edge 4; insertion 481.1 to 580.2 ps with 99.1 ps
 across levels and 42.7 ps inside each partition (CHECK PASS); shares
-(SLVT 11.25%, hold buffers 4.33%); B0 counts 1.22%. Flat
+(SLVT 11.25%, hold buffers 4.33%); B0 counts 1.22%; the hand-off
+(`make handoff LEVEL=l1d_top`, summary PASS). Flat
 timing (`make check-flat`) finds no slew, capacitance or fanout violator on
 any net at SS or FF in any mode, the boundary nets with both sides present
 included, meets hold everywhere (+21.8 ps at SS, +5.5 ps at FF) and setup
@@ -259,8 +260,8 @@ buffered before global routing instead of after detailed routing; the top
 of the current RTL signed off in A0 (top-route-16: SIGNOFF PASS, 29
 passed), with insertion across levels now met (99.1 ps, limit 100 ps;
 top-route-14: 125.5 ps and 607.8 ps), no net of either level over its
-slew, capacitance or fanout limit in flat timing, its scan shift, shares
-and B0 counts; the four-state reset on the top's gate netlist
+slew, capacitance or fanout limit in flat timing, its scan shift, shares,
+B0 counts and hand-off; the four-state reset on the top's gate netlist
 (`make reset-sim-gates-top`, new).
 
 Open (sign-off misses also stand in signoff/pending with their figures):
