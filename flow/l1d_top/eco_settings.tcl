@@ -75,6 +75,29 @@ set eco_wire_margin 25.0
 # before the mean names the nearest clock gate above it.
 set eco_clock_early 35.0
 
+# Useful skew at the L2 request queue's credit count. The port budgets count
+# from the mean clock arrival at the registers, and make check-flat takes
+# that mean over the partitions' registers too, which are clocked 20 to 24 ps
+# after the top's: on top-route-16 it read setup -13.6 ps from l2_req_ready
+# into u_l2_req.count[4]_reg (count[2], [7], [6] and [5] -9.3 to -1.5 ps),
+# where the top's sign-off read +3.7 ps. The count registers hang on a leaf
+# of their own (clock_leaf_119), and the paths that they start have 30.2 to
+# 69.7 ps of setup there (flat, SS; count[1] 20.7 ps): one clock
+# buffer (eco_clock_cell, about 28 ps at SS and 11.5 ps at FF) in front of
+# each of them but count[1], whose own paths out have 20.7 ps, moves that
+# slack onto the paths in. The setup passes repair the paths out, and the
+# hold repair the paths in, on the routed wires.
+# The names are the database's, with escaped brackets, one braced element each.
+set eco_clock_delay [list \
+  {u_l2_req.count\[0\]_reg} \
+  {u_l2_req.count\[2\]_reg} \
+  {u_l2_req.count\[3\]_reg} \
+  {u_l2_req.count\[4\]_reg} \
+  {u_l2_req.count\[5\]_reg} \
+  {u_l2_req.count\[6\]_reg} \
+  {u_l2_req.count\[7\]_reg} \
+]
+
 # Partition pins (eco.tcl): make check-flat on top-route-12b read setup
 # -32.3 ps where sign-off with the partition's model read +10.0 ps. Part of
 # that was the model's check margins, which write_timing_model computes
