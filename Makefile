@@ -148,13 +148,18 @@ ABSTRACT_STAGE ?= 6_final
 
 abstract: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_clock_ss.txt $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
-$(VIEWS)/$(LEVEL)_views.sdc: $(SDC) $(B)/$(ABSTRACT_STAGE).odb
+# The views are redone when the content of their inputs changes, not their
+# dates: a new checkout gives every script a new date.
+$(VIEWS)/views.sha: $(B)/$(ABSTRACT_STAGE).odb FORCE
+	$(call stamp,$(B)/$(ABSTRACT_STAGE).odb $(SDC) $(or_scripts) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/view_checks.tcl $(partition_views),$(ABSTRACT_STAGE) $(PLACE_VT))
+
+$(VIEWS)/$(LEVEL)_views.sdc: $(VIEWS)/views.sha
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 	@! grep -q set_driving_cell $@
 
 define view_rule
-$(VIEWS)/$(LEVEL)_$(1).lib: $(B)/$(ABSTRACT_STAGE).odb $(VIEWS)/$(LEVEL)_views.sdc $(or_scripts) $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/view_checks.tcl
+$(VIEWS)/$(LEVEL)_$(1).lib: $(VIEWS)/views.sha $(VIEWS)/$(LEVEL)_views.sdc
 	@mkdir -p $(B)/logs
 	@echo "abstract $(1): $(LEVEL)"
 	@start=$$$$(date +%s); \
@@ -194,7 +199,10 @@ PICTURE_DB ?= $(PICTURE_DB_$(PICTURE_STAGE))
 
 picture: $(B)/reports/$(LEVEL)_$(PICTURE_STAGE).png
 
-$(B)/reports/$(LEVEL)_$(PICTURE_STAGE).png: $(PICTURE_DB) $(FLOW_DIR)/scripts/picture.tcl
+$(B)/reports/picture_$(PICTURE_STAGE).sha: $(PICTURE_DB) FORCE
+	$(call stamp,$(PICTURE_DB) $(FLOW_DIR)/scripts/picture.tcl,)
+
+$(B)/reports/$(LEVEL)_$(PICTURE_STAGE).png: $(B)/reports/picture_$(PICTURE_STAGE).sha
 	@mkdir -p $(@D) $(B)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$@ PICTURE_ROUTED=$(if $(filter route,$(PICTURE_STAGE)),1,0) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	  $(FLOW_DIR)/scripts/picture.tcl > $(B)/logs/picture.log 2>&1 || { tail -n 20 $(B)/logs/picture.log; exit 1; }

@@ -113,7 +113,10 @@ b0-stage:
 
 # The finishing stage of A0, on the ECO's folder, times the main mode under
 # the B0 rules.
-$(B0_BUILD)/6_final.odb: $(B0_ROUTED) $(FLOW_DIR)/scripts/finish.tcl
+$(B0_BUILD)/finish.sha: $(B0_ROUTED) FORCE
+	$(call stamp,$(B0_BUILD)/b0.sha $(FLOW_DIR)/scripts/finish.tcl,)
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/finish.sha
 	@echo "finish: $(LEVEL) B0"
 	@cat $(B0_MODE_SDC) $(B0_SDC) > $(B0_BUILD)/$(LEVEL)_b0_func.sdc
 	@FINISH_INPUT=$(basename $(notdir $(B0_ROUTED))) SDC=$(B0_BUILD)/$(LEVEL)_b0_func.sdc \
@@ -126,7 +129,10 @@ $(B0_BUILD)/6_final.odb: $(B0_ROUTED) $(FLOW_DIR)/scripts/finish.tcl
 b0_gds_lefs = $(filter-out $(foreach name,$(PARTITIONS),$(BUILD)/$(name)/views/$(name).lef),$(gds_lefs)) \
   $(foreach name,$(PARTITIONS),$(B0_ROOT)/$(name)/views/$(name).lef)
 
-$(B0_BUILD)/6_final.gds: $(B0_BUILD)/6_final.odb $(FLOW_DIR)/scripts/stream_gds.py $(b0_partition_gds)
+$(B0_BUILD)/gds.sha: $(B0_BUILD)/6_final.odb FORCE
+	$(call stamp,$(B0_BUILD)/finish.sha $(FLOW_DIR)/scripts/stream_gds.py $(b0_partition_gds),)
+
+$(B0_BUILD)/6_final.gds: $(B0_BUILD)/gds.sha
 	@echo "stream_gds: $(LEVEL) B0"
 	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/stream_gds.py --def $(B0_BUILD)/6_final.def --top $(LEVEL) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(b0_gds_lefs) --gds $(gds_cells) \
