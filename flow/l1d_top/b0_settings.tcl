@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # b0_settings.tcl
-# B0 ECO settings of the l1d_top level, read by the B0 edit only
+# B0 ECO settings of the l1d_top level, read by the B0 edit and routing only
 # -----------------------------------------------------------------------------
 
 # Rounds 1 and 2 route the nets that are slow in their wires again on M5 and
@@ -13,27 +13,45 @@
 #     at the pin itself (u_bank1/fetch_tag[20]: 130 ps into 19.7 fF);
 #   - clock_tap_net_286, a BUFx16f driving five tree buffers over 250 um on
 #     M5 and above: 53 ps at the driver, 116 ps at the far load.
-# Rounds 3 and 4 give such nets a repeater instead: among the slow loads
+# Rounds 3 to 5 give such nets a repeater instead: among the slow loads
 # where there are four or more (a BUFx10 for more than seven), near the
 # driver where a slow driver has a few, halfway otherwise. They size drivers
 # by threshold voltage alone, which keeps the wires, route a slow clock net
 # again on M6 and M7 (37% less resistance per micron than M5) with smaller
 # load buffers where they mend it, and repair setup to 10 ps by resizing.
-# Round 4 repairs setup on the wires that round 3 routed (a round times its
-# new repeaters' nets without wires: top-b0-6's first trial lost 14 ps on a
-# path through one), adds a repeater only on nets with 25 ps of setup slack,
-# and may give a slow clock net's driver the next larger cell where it fits
-# at its own origin (clock_tap_net_286: 105 ps at the far load after round
-# 3 on M6 and M7). The second trial of top-b0-6 also routed the nets that
+# Rounds 4 and 5 repair setup on the wires that the round before routed (a
+# round times its new repeaters' nets without wires: top-b0-6's first trial
+# lost 14 ps on a path through one), add repeaters only on nets with some
+# setup slack (below), and may give a slow clock net's driver the next
+# larger cell where it fits at its own origin (clock_tap_net_286: 105 ps at
+# the far load after round 3 on M6 and M7). The second trial of top-b0-6 also routed the nets that
 # round 3 cut for slew on M5 and above: their setup fell to -39.1 ps and 142
 # pins stayed slow, against -3.9 ps and 43 pins without, so that was dropped.
+#
+# top-b0-8 ended round 4 with 8 pins over 100 ps at SS on three nets, two of
+# them behind round 3's own repeaters (b0_slew_net_3_8953563, 150.8 to
+# 152.2 ps; b0_slew_net_3_3253506, up to 140.7 ps; net31015, 105.3 ps).
+# Round 4 saw them and added no repeater, since their drivers' setup slack
+# (-22.2, 8.1 and 11.9 ps, read before its own setup repair, from -46.0 ps
+# on round 3's wires) lay under its room of 25 ps. A fifth round now follows:
+# round 4 adds repeaters on nets with 4 ps of setup slack and repairs setup,
+# and round 5, on round 4's extracted wires, repairs setup again and adds
+# repeaters only where 25 ps remain, since nothing after it times their
+# wires.
 set b0_upper_rounds {1 2}
-set b0_split_rounds {3 4}
-set b0_setup_rounds {3 4}
+set b0_split_rounds {3 4 5}
+set b0_setup_rounds {3 4 5}
 set b0_setup_margin 10
 set b0_split_wide_loads 7
-set b0_split_setup_room {4 25}
-set b0_clock_driver_rounds {4}
+set b0_split_setup_room {4 4 5 25}
+set b0_clock_driver_rounds {4 5}
+
+# Round 1's detailed routing on top-b0-8 took 3 h 10 min: 10 violations were
+# left at its 17th iteration and 1 from its 33rd to its last (the 57th),
+# each of the late iterations 5 to 17 minutes on one thread. It now ends at
+# its 20th iteration; the nets of the violations left are routed anew in
+# round 2 (b0_eco.mk).
+set b0_route_end_iter {1 20}
 
 # Round 3 also makes the top's side of the partitions' pins fit their timing
 # models (b0_edit.tcl, Partition pins), as the A0 ECO stage does (its

@@ -10,6 +10,18 @@
 # nets.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 set round $::env(B0_ROUND)
+
+# A level's B0 settings may end a round's detailed routing at a given
+# iteration (b0_route_end_iter: round and last iteration). The violations
+# that it leaves name their nets, which the next round routes anew.
+if {[file exists $::env(LEVEL_DIR)/b0_settings.tcl]} {
+  source $::env(LEVEL_DIR)/b0_settings.tcl
+}
+set end_iter {}
+if {[info exists b0_route_end_iter] && [dict exists $b0_route_end_iter $round]} {
+  set end_iter [list -droute_end_iter [dict get $b0_route_end_iter $round]]
+  puts "b0 route: detailed routing ends at iteration [dict get $b0_route_end_iter $round]"
+}
 read_db $out/6_1_b0_edit_$round.odb
 set block [ord::get_db_block]
 
@@ -61,7 +73,7 @@ puts "b0 route: $open nets without wires"
 if {$open} {
   lassign $route_layers bottom_layer top_layer
   set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-  detailed_route -output_drc $out/reports/6_2_b0_route_${round}_drc.rpt -verbose 1
+  detailed_route -output_drc $out/reports/6_2_b0_route_${round}_drc.rpt -verbose 1 {*}$end_iter
 }
 
 write_db $out/6_2_b0_route_$round.odb
