@@ -33,17 +33,22 @@
 # 152.2 ps; b0_slew_net_3_3253506, up to 140.7 ps; net31015, 105.3 ps).
 # Round 4 saw them and added no repeater, since their drivers' setup slack
 # (-22.2, 8.1 and 11.9 ps, read before its own setup repair, from -46.0 ps
-# on round 3's wires) lay under its room of 25 ps. A fifth round now follows:
-# round 4 adds repeaters on nets with 4 ps of setup slack and repairs setup,
-# and round 5, on round 4's extracted wires, repairs setup again and adds
+# on round 3's wires) lay under its room of 25 ps. A fifth round now follows.
+# Round 4 reads its room before its own setup repair, on round 3's wires,
+# where setup starts about 50 ps under the +7 ps that the repair then
+# reaches (top-b0-8: -46.0 ps to +7.0 ps), so it adds repeaters on every
+# net whose driver has at least -30 ps there, and repairs setup after them.
+# Round 5, on round 4's extracted wires, repairs setup again and adds
 # repeaters only where 25 ps remain, since nothing after it times their
-# wires.
+# wires. b0_slew_net_3_8953563 carries 24 fF of wire to loads within
+# 37 x 10 um (top-b0-8's final database): it is slow in its wire, which a
+# larger driver does not mend.
 set b0_upper_rounds {1 2}
 set b0_split_rounds {3 4 5}
 set b0_setup_rounds {3 4 5}
 set b0_setup_margin 10
 set b0_split_wide_loads 7
-set b0_split_setup_room {4 4 5 25}
+set b0_split_setup_room {4 -30 5 25}
 set b0_clock_driver_rounds {4 5}
 
 # Round 1's detailed routing on top-b0-8 took 3 h 10 min: 10 violations were
