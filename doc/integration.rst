@@ -296,25 +296,25 @@ it names another corner.
      - Run
    * - Top registers after routing (flow)
      - 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps
-     - top-route-16
+     - top-route-17
    * - Every sink after routing, flat with derate
      - 481.1 to 580.2 ps (limit 590 ps)
-     - top-route-16
+     - top-route-17
    * - Mean arrival after routing, flat
-     - top registers 533.2 ps, partitions 553.2 to 556.8 ps
-     - top-route-16
+     - top registers 533.2 ps, partitions 553.2 to 556.7 ps
+     - top-route-17
    * - Skew across levels, flat
      - 99.1 ps
-     - top-route-16
+     - top-route-17
    * - Skew inside the top's own registers, flat
      - 92.8 ps
-     - top-route-16
+     - top-route-17
    * - Skew inside each partition, flat
      - 42.7 ps
-     - top-route-16
+     - top-route-17
    * - Port registers, sign-off
      - port skew 44.7 ps (limit 47.15 ps), clock slew 45.1 ps at TT
-     - top-route-16
+     - top-route-17
    * - Partition's own insertion from its pin
      - 179.5 to 195.5 ps for 0 to 150 ps of slew at the pin (mean over
        its register clock pins, SS)
@@ -331,12 +331,16 @@ The port delays of section 2.2 refer to the clock pin of a block register
 near the mean arrival, so the chip's registers at the other end of each port
 are taken to be clocked together with the block's registers, not with the
 ``clk`` pin. At SS the top registers' mean arrival in the flow is 497.4 ps
-after ``clk`` (top-route-16). The tree stage balances the partition trunk
+after ``clk`` (top-route-17). The tree stage balances the partition trunk
 against the top's tree on placement-estimated wires (top 565.0 ps,
-partitions 559.6 ps in top-route-16). After routing the partitions are
-clocked 20 to 24 ps after the top's registers (flat: top 533.2 ps,
-partitions 553.2 to 556.8 ps), which moves the reference of the port
-budgets in a flat analysis of both levels (section 9.1).
+partitions 559.6 ps in top-route-16, whose tree top-route-17 keeps). After
+routing the partitions are clocked 20 to 24 ps after the top's registers
+(flat: top 533.2 ps, partitions 553.2 to 556.7 ps), which moves the
+reference of the port budgets 15.3 ps later in a flat analysis of both
+levels. The top's ECO therefore delays seven of the L2 request queue's
+count registers by one clock buffer each (about 28 ps at SS), which
+captures l2_req_ready 500 ps after that reference: flat timing reads
++5.7 ps on that port now, where it read -13.6 ps without the buffers.
 
 5 Reset
 =======
@@ -489,8 +493,8 @@ figures.
      - 80.8 mW
      - bank-route-6, build f
    * - ``l1d_top`` as built now (A0)
-     - 374.0 mW
-     - top-route-16
+     - 374.1 mW
+     - top-route-17
 
 6.3 Static drop
 ---------------
@@ -506,7 +510,7 @@ Share          Limit Measured                 Run
 ============== ===== ======================== ============
 Partition      1%    0.52%                    bank-route-6 f
 Top            2%    1.11% (7.8 mV)           top-route-4
-Top, as built  2%    1.11% (7.8 mV)           top-route-16
+Top, as built  2%    1.11% (7.8 mV)           top-route-17
 ============== ===== ======================== ============
 
 The two measured shares add to 1.63%. The top's analysis draws each
@@ -594,16 +598,16 @@ of flip-flops inverts the data that it shifts. That holds for top chains 0
 and 2 and for partition chains 1 and 3 in the runs above. The longest chain
 takes 2,052 shift cycles to load, which is 20.5 us at the 10 ns shift clock.
 The top's chains are those of its scan stage on the current RTL
-(top-route-16).
+(top-route-16, whose stages up to detailed routing top-route-17 keeps).
 
 7.3 Shift timing
 ----------------
 
 Setup and hold in shift mode are met in A0, at sign-off on the top with the
-partition's model (setup +5,917.1 ps at SS, hold +9.1 ps at FF) and flat
-over both levels (setup +5,898.0 ps at SS, hold +21.8 ps at SS and +5.5 ps
-at FF; top-route-16). All 20 chains shift their patterns through the A0
-netlists with no bit lost or flipped (top-route-16, ``make scan-sim``:
+partition's model (setup +5,915.9 ps at SS, hold +9.1 ps at FF) and flat
+over both levels (setup +5,899.3 ps at SS, hold +21.8 ps at SS and +5.5 ps
+at FF; top-route-17). All 20 chains shift their patterns through the A0
+netlists with no bit lost or flipped (top-route-17, ``make scan-sim``:
 18,042 bits compared); the partition's chains also in B0 (bank-route-6,
 build f, ``make scan-sim-b0``). The top's B0 is not signed off on the current
 RTL.
@@ -649,16 +653,14 @@ differences are listed below.
        moved (0.08%), no clock cell among them (B0 of bank-route-6,
        build f)
    * - Top
-     - SIGNOFF PASS, setup +3.7 ps at SS, hold +9.1 ps at FF, no pin over
-       150 ps (top-route-16); flat timing misses setup by 13.6 ps on one
-       port budget path (section 9.1)
-     - not signed off on the current RTL: the B0 of top-route-16
-       (top-b0-8) leaves 8 pins over 100 ps (section 9.1)
+     - SIGNOFF PASS, setup +15.1 ps at SS, hold +9.1 ps at FF, no pin
+       over 150 ps; flat timing of both levels met (top-route-17)
+     - not signed off on the current RTL: the B0 of top-route-17
+       (top-b0-9) is being made again (section 9.1)
    * - Top changes
      - none
-     - before B0: 651 of 53,569 instances (1.22%) flagged by the B0 rules
-       (``make check-b0`` on top-route-16); top-b0-8: 135 cells added,
-       655 resized and 51 swapped, no clock cell among them
+     - before B0: 650 of 53,576 instances (1.21%) flagged by the B0 rules
+       (``make check-b0`` on top-route-17)
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
@@ -678,14 +680,14 @@ is signed off in both revisions (bank-route-6, build f): SIGNOFF PASS in
 A0 (28 groups passed) and in B0 (29 groups passed), and its own scan
 shift, four-state reset, shares and B0 counts pass on both netlists.
 
-The top of the current RTL is signed off in A0 (top-route-16: SIGNOFF
-PASS, 29 groups passed; setup +3.7 ps at SS, hold +9.1 ps at FF, no pin
+The top of the current RTL is signed off in A0 (top-route-17: SIGNOFF
+PASS, 29 groups passed; setup +15.1 ps at SS, hold +9.1 ps at FF, no pin
 over 150 ps, port skew 44.7 ps against 47.15 ps, DRC and LVS clean,
-374.0 mW on the workload, 1.11% drop). Its scan shift (all 20 chains),
-four-state reset on the gate netlist, shares and clock insertion pass.
-Flat timing of both levels finds no slew, capacitance or fanout violator
-on any net at SS or FF and meets hold in every mode, and misses setup on
-one path, listed below. The top's B0 on this A0 is not signed off.
+374.1 mW on the workload, 1.11% drop). Flat timing of both levels meets
+setup and hold in every mode (setup +5.6 ps at SS, hold +5.5 ps at FF)
+and finds no slew, capacitance or fanout violator on any net at SS or FF;
+its four-state reset on the gate netlist, shares, B0 counts and clock
+insertion pass. The top's B0 on this A0 is not signed off.
 
 .. list-table:: Open items of the top
    :header-rows: 1
@@ -695,24 +697,11 @@ one path, listed below. The top's B0 on this A0 is not signed off.
      - Figure
      - Limit
      - Run
-   * - Flat timing of both levels, A0
-     - setup -13.6 ps at SS in func and capture on 5 and 6 endpoints of one
-       top input port path (``l2_req_ready`` to ``u_l2_req.count``); the
-       top's sign-off reads +3.7 ps there. The port budget counts from the
-       mean clock arrival at the block's registers, which the flat session
-       takes over the partitions' registers too; they are clocked 20 to
-       24 ps after the top's, so its reference lies 15.3 ps later (mean
-       arrival 548.5 ps over all registers against 533.2 ps). The
-       path crosses 150 um from the east-edge pin to the queue through
-       three BUFx12f (96 ps)
-     - 0
-     - top-route-16
    * - Top, B0
-     - flow's final report: setup +6.2 ps at SS, hold +3.4 ps at FF with
-       10 ps of uncertainty; 8 pins on 3 nets over 100 ps at SS, worst
-       152.2 ps; sign-off and the B0 checks not run
+     - not signed off: the B0 edit of top-route-17 (top-b0-9, five rounds)
+       has not finished at this commit; sign-off and the B0 checks not run
      - 0; 100 ps
-     - top-b0-8
+     - top-b0-9
 
 9.2 Other open items
 --------------------
@@ -787,7 +776,7 @@ The state of each revision is given below.
 Revision Hand-off state
 ======== ===================================================================
 A0       Written for the partition from bank-route-6 build f and for the
-         top from top-route-16 (summary PASS for both).
+         top from top-route-17 (summary PASS for both).
 B0       Written for the partition from the B0 of bank-route-6 build f
          (summary PASS). None is written for the top, whose B0 is not
          signed off on the current RTL.

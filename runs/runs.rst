@@ -430,3 +430,13 @@ record of each run follows the table, in a file of its own.
      - detailed routing 0 violations after round 4 (round 1 left one short, cleared in round 2)
      - record runs/top-b0-8.rst
      - 936f276
+   * - top-route-17
+     - l1d_top
+     - the ECO stage of top-route-16 again, with one clock buffer in front of seven of u_l2_req's count registers (useful skew for the l2_req_ready port budget), final database and GDS; full sign-off (SIGNOFF PASS) and flat timing of both levels met
+     - final +15.1; +15.1 at SS (sign-off); flat +5.6
+     - final 0
+     - final +10.0; +9.1 at FF (sign-off); flat +5.5
+     - 0
+     - ECO passes 0 violations (one DRT-0206 net routed anew); sign-off clean
+     - record runs/top-route-17.rst
+     - a588b35 (RTL), 41ca529 (flow to detailed routing), 2f543c4 (ECO settings), 14bc3f1 (sign-off)

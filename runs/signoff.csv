@@ -32,19 +32,19 @@ l1d_bank_b0,wire_length_um,274489
 l1d_top,bench_hit_bytes_per_cycle,128
 l1d_top,bench_hit_latency_cycles,7
 l1d_top,bench_prefetch_under_load_pct,63
-l1d_top,cell_area_um2,8013.65
+l1d_top,cell_area_um2,8014.04
 l1d_top,core_area_um2,154509
 l1d_top,die_area_um2,158506
 l1d_top,excepted_endpoints,84
 l1d_top,exceptions,12
-l1d_top,hold_slack_ns,0.009101
+l1d_top,hold_slack_ns,0.009121
 l1d_top,max_delays_ns,0.943
 l1d_top,period_ns,0.943
-l1d_top,power_mw,374.041
-l1d_top,setup_slack_ns,0.003712
+l1d_top,power_mw,374.051
+l1d_top,setup_slack_ns,0.015104
 l1d_top,synth_cells,27167
 l1d_top,timed_endpoints,59408
-l1d_top,wire_length_um,1.03677e+06
+l1d_top,wire_length_um,1.03676e+06
 l1d_top_b0,b0_changed_pct,1.63686
 l1d_top_b0,b0_moved_pct,0.17313
 l1d_top_b0,bench_hit_bytes_per_cycle,128

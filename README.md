@@ -13,7 +13,7 @@ links and the configuration registers. It is built on the ASAP7 kit for
 The partition routed (bank-route-6, build f, the current RTL): the four
 data SRAMs stand upright, two at the west and east edges and two inside,
 the tag SRAMs in the centre column, pins on the north edge. The routed
-top (top-route-16, the current RTL) is in
+top (top-route-17, the current RTL) is in
 `doc/images/l1d_top_route.png` and both placements in
 `doc/images/*_place.png`. The pictures are made by `make picture LEVEL=...`
 (`PICTURE_STAGE=route` for the routed database; flow/scripts/picture.tcl)
@@ -86,27 +86,32 @@ the RTL, and the top's sign-off failed its levels check on them. Both
 partition sign-offs ran again on the current files (at commit 336b434,
 same layout) and read SIGNOFF PASS with the figures above.
 
-The top of the current RTL is signed off in A0: top-route-16
-(runs/top-route-16.rst; RTL of a588b35, flow of 41ca529, the signed-off
-partition) reads SIGNOFF PASS in `signoff run signoff/l1d_top.toml`
-(29 passed; setup +3.7 ps at SS on l2_req_ready to u_l2_req.count[4]_reg,
-hold +9.1 ps at FF, no pin over 150 ps (worst 144.9 ps at SS), port skew
-44.7 ps against 47.15 ps, clock slew 45.1 ps at TT, DRC and LVS clean,
-374.0 mW on the workload, 1.11% drop). On its sign-off data the project's
-own checks give: scan shift through all 20 chains (18,042 bits, none
-wrong); four-state reset on the gate netlist of both levels, no control
-output unknown from edge 4; insertion 481.1 to 580.2 ps with 99.1 ps
-across levels and 42.7 ps inside each partition (CHECK PASS); shares
-(SLVT 11.25%, hold buffers 4.33%); B0 counts 1.22%; the hand-off
-(`make handoff LEVEL=l1d_top`, summary PASS). Flat
-timing (`make check-flat`) finds no slew, capacitance or fanout violator on
-any net at SS or FF in any mode, the boundary nets with both sides present
-included, meets hold everywhere (+21.8 ps at SS, +5.5 ps at FF) and setup
-inside the partitions (+7.3 ps), and fails setup by 13.6 ps at SS in func
-and capture on the l2_req_ready port budget path (5 and 6 endpoints into
-u_l2_req.count), which the top's sign-off reads at +3.7 ps: see Open
-items. The top's B0 on this A0 (top-b0-8) reaches a final database with
-8 pins over 100 ps and is not signed off (see Open items).
+The top of the current RTL is signed off in A0: top-route-17
+(runs/top-route-17.rst; RTL of a588b35, the signed-off partition, the
+stages up to detailed routing of top-route-16 with the flow of 41ca529,
+and its ECO stage again with the ECO settings of commit 2f543c4) reads
+SIGNOFF PASS in `signoff run signoff/l1d_top.toml` (29 passed, at commit
+14bc3f1; setup +15.1 ps at SS, hold +9.1 ps at FF, no pin over 150 ps
+(worst 144.9 ps at SS), port skew 44.7 ps against 47.15 ps, clock slew
+45.1 ps at TT, DRC and LVS clean, 374.1 mW on the workload, 1.11% drop).
+On its sign-off data the project's own checks give: flat timing of both
+levels (`make check-flat`) met in every mode, setup +5.6 ps at SS, hold
++21.8 ps at SS and +5.5 ps at FF, no slew, capacitance or fanout violator
+on any net at SS or FF, the boundary nets with both sides present
+included (CHECK PASS); insertion 481.1 to 580.2 ps with 99.1 ps across
+levels and 42.7 ps inside each partition (CHECK PASS); four-state reset on
+the gate netlist of both levels, no control output unknown from edge 4;
+shares (SLVT 11.26%, hold buffers 4.33%); B0 counts 1.21%; scan shift
+through all 20 chains on the final netlists (18,042 bits, none wrong);
+the hand-off (`make handoff LEVEL=l1d_top`, summary verdict PASS).
+top-route-17's ECO gives seven of the
+L2 request queue's count registers one clock buffer each (useful skew):
+on top-route-16 (signed off too, 29 passed, setup +3.7 ps) flat timing
+had failed setup by 13.6 ps on l2_req_ready into those registers, since
+its port budget reference, the mean clock arrival over every register of
+both levels, lies 15.3 ps after the top's own.
+
+The top's B0 is made again on top-route-17 (top-b0-9): see Open items.
 
 top-route-16 buffers the partition pins that the partition's sign-off does
 not cover (2,475 pins) before global routing. top-route-15, the first
@@ -148,27 +153,27 @@ The table gives each target with its figure, all of the current RTL.
 | Protocol models | no error, every mutant caught; each model within five minutes | message model 18,409,657 states in 165 s, pipeline model 1,170,599 states in 79 s (4 threads); 12 of 12 model mutants caught | `make model` and `make -C model mutants` on the model files of the commit that cut the message model (issue 33) |
 | Setup at SS, 943 ps, l1d_bank | WNS at least 0 | +7.3 ps at sign-off in every mode (B0: +13.1 ps) | bank-route-6, build f (full sign-off of A0 and B0) |
 | Hold at FF, l1d_bank | at least 0 | +5.5 ps (B0, with 10 ps of uncertainty: +4.9 ps) | bank-route-6, build f |
-| Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +3.7 ps at SS, hold +9.1 ps at FF | top-route-16 (full sign-off, 336b434) |
+| Setup / hold, l1d_top | at least 0 | every setup and hold item met in every mode and corner: setup +15.1 ps at SS, hold +9.1 ps at FF | top-route-17 (full sign-off, 14bc3f1) |
 | Maximum transition, l1d_bank | 150 ps (B0: 100 ps) | no pin over at SS, TT or FF; worst 138.1 ps (B0: 98.0 ps) | bank-route-6, build f |
-| Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF, worst 144.9 ps at SS (electrical 19 of 19 items passed); flat over both levels, no net over at SS or FF | top-route-16 (full sign-off; `make check-flat`) |
+| Maximum transition, l1d_top | 150 ps | no pin over at SS, TT or FF, worst 144.9 ps at SS (electrical 19 of 19 items passed); flat over both levels, no net over at SS or FF | top-route-17 (full sign-off; `make check-flat`) |
 | Clock latency, skew in l1d_bank | 180 ps budget, 80 ps | 209.8 ps mean from the port (flow, SS), 36.0 ps; port skew 19.5 ps, clock slew 40.7 ps at TT (sign-off) | bank-route-6, build f |
-| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | 481.1 to 580.2 ps flat at SS, 99.1 ps across levels, 42.7 ps inside each partition, 92.8 ps among the top's registers; partitions' mean 553.2 to 556.8 ps against the top's 533.2 ps | `make check-insertion` on top-route-16's sign-off data |
-| Top tree | | flow: 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps; sign-off port skew 44.7 ps against 47.15 ps, clock slew 45.1 ps at TT | top-route-16 |
+| Insertion across levels (R8) | 590 ps, skew 80 ps in a partition, 100 ps across levels | 481.1 to 580.2 ps flat at SS, 99.1 ps across levels, 42.7 ps inside each partition, 92.8 ps among the top's registers; partitions' mean 553.2 to 556.8 ps against the top's 533.2 ps | `make check-insertion` on top-route-17's sign-off data |
+| Top tree | | flow: 450.1 to 535.0 ps, mean 497.4 ps, skew 85.0 ps; sign-off port skew 44.7 ps against 47.15 ps, clock slew 45.1 ps at TT | top-route-17 |
 | IR drop, partition share | 1% | 0.52% (3.6 mV) | bank-route-6, build f |
-| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-16 (full sign-off) |
-| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 11.25% top (6,027 of 53,569 cells) | `make check-shares`, bank-route-6 build f, top-route-16 |
-| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.33% top (4,758 buffers, 346.9 of 8,013.6 um2) | `make check-shares`, bank-route-6 build f, top-route-16 |
+| IR drop, top share | 2% | 1.11% (7.8 mV), with M7 straps every 2.7 um | top-route-17 (full sign-off) |
+| SLVT share | at most 28% | 4.76% bank (1,328 of 27,923 cells), 11.26% top (6,034 of 53,576 cells) | `make check-shares`, bank-route-6 build f, top-route-17 |
+| Hold buffers, share of cell area | under 10% bank, 8% top | 3.47% bank (2,021 buffers, 148.0 of 4,260.2 um2), 4.33% top (4,758 buffers, 346.9 of 8,014.0 um2) | `make check-shares`, bank-route-6 build f, top-route-17 |
 | Partition utilization | 53% at start | 52.6% at floorplan, 58.2% routed | bank-route-6, build f |
 | Routing layers | M1 to M6 partition, M1 to M7 top | no wire above M6 in the partition (sign-off wire lengths: M7 0 um); the top's clock tree above its leaves on M5 to M7 | bank-route-6 build f, top-route-2 |
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations, A0 and B0 | bank-route-6, build f |
-| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-16 (full sign-off) |
-| Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-16 (full sign-off) |
-| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong (top-route-16, A0) | `make scan-sim` and `scan-sim-b0` |
-| Four-state reset | no control output unknown | pass at both levels (RTL), on the partition's A0 and B0 sign-off netlists, and on the top's A0 sign-off netlist with the partition's (control outputs known from edge 4) | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f; `make reset-sim-gates-top` on top-route-16 |
-| Flat timing (both levels) | setup at SS, hold at SS and FF, no slew, capacitance or fanout violator | fails on setup by 13.6 ps at SS in func and capture on the l2_req_ready port budget path (5 and 6 endpoints), whose reference the flat session takes 15.3 ps later; +7.3 ps inside the partitions; hold met at SS (+21.8 ps) and FF (+5.5 ps) in every mode; shift-mode setup met; no violator on any net at SS or FF | `make check-flat` on top-route-16's sign-off data |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.22% top (651 of 53,569; top-route-16); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 135 added, 655 resized, 51 swapped in its change lists (top-b0-8, not signed off) | `make check-b0`; the B0 edit's change lists |
+| DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-17 (full sign-off) |
+| Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-17 (full sign-off) |
+| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong (top-route-17, A0) | `make scan-sim` and `scan-sim-b0` |
+| Four-state reset | no control output unknown | pass at both levels (RTL), on the partition's A0 and B0 sign-off netlists, and on the top's A0 sign-off netlist with the partition's (control outputs known from edge 4) | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f; `make reset-sim-gates-top` on top-route-17 |
+| Flat timing (both levels) | setup at SS, hold at SS and FF, no slew, capacitance or fanout violator | met in func, capture and shift: setup +5.6 ps at SS (u_bank3/ret_data[6]_reg to lsu_ret1_data[6]_reg), +7.3 ps inside the partitions; hold +21.8 ps at SS, +5.5 ps at FF; no violator on any net at SS or FF | `make check-flat` on top-route-17's sign-off data (CHECK PASS) |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.21% top (650 of 53,576; top-route-17); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 135 added, 655 resized, 51 swapped in its change lists (top-b0-8, not signed off) | `make check-b0`; the B0 edit's change lists |
 | B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not signed off: flow's final report setup +6.2 ps at SS, hold +3.4 ps at FF, 8 pins on 3 nets over 100 ps (worst 152.2 ps) | top-b0-8 (flow, B0 of top-route-16) |
-| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-16 |
+| Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-17 |
 
 ## Open items
 
@@ -264,23 +269,16 @@ slew, capacitance or fanout limit in flat timing, its scan shift, shares,
 B0 counts and hand-off; the four-state reset on the top's gate netlist
 (`make reset-sim-gates-top`, new).
 
+Also closed since top-route-16: flat timing of A0, by useful skew at the
+L2 request queue's count registers in the top's ECO (top-route-17:
+SIGNOFF PASS, 29 passed, setup +15.1 ps; `make check-flat` CHECK PASS in
+every mode, +5.6 ps, against -13.6 ps on top-route-16); the partition's
+views, the B0 finishing stage, the B0 GDS and the pictures redone by
+content stamps instead of dates (a new checkout had started the
+partition's views again).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- Flat timing of A0 fails: setup -13.6 ps at SS in func and capture on
-  l2_req_ready into u_l2_req.count (top-route-16), which the top's
-  sign-off reads at +3.7 ps. The port budget counts from the mean clock
-  arrival at the block's registers; the flat session takes it over the
-  partitions' registers too (548.5 ps), which are clocked 20 to 24 ps
-  after the top's (533.2 ps), so its reference lies 15.3 ps later. The
-  path runs 150 um from the east-edge pin to the queue's logic through
-  three BUFx12f (96 ps), which the ECO's resizing does not shorten. The
-  tree stage balanced the two levels on placement-estimated wires (top
-  565.0 ps, partitions 559.6 ps), and after routing the top's tree comes
-  out about 30 ps earlier than that estimate against the partitions. It
-  closes with the levels balanced on wires that hold after routing, or
-  the path brought to about 20 ps of slack at the top (the queue's logic
-  near its pins, or the flow's repair held to the flat reference), and
-  then the top built again from the tree stage; not started.
 - The top's B0 is not signed off. top-b0-8 (`make LEVEL=l1d_top b0` on
   top-route-16, runs/top-b0-8.rst) made a final database and GDS in four
   rounds (setup +6.2 ps at SS, hold +3.4 ps at FF with 10 ps of
@@ -321,9 +319,14 @@ inner packed dimension. The B0 script counts hold at 10 ps of uncertainty
 from each mode's SDC and does not model the B0 transition limit in repair.
 In rounds 1 and 2 the B0 edit sends a partition's first output net, not the
 slow one, to the upper layers when the slow net's driver is a partition
-(kept so that those rounds rebuild as they ran; rounds 3 and 4 give such
+(kept so that those rounds rebuild as they ran; rounds 3 to 5 give such
 nets a repeater). The B0 edit times its new repeaters' nets without wires,
-which is why round 4 repairs setup again on round 3's routing.
+which is why rounds 4 and 5 repair setup again on the last round's routing.
+The nets that the B0 stage sends to the next round from a round's left
+violations can include VDD and VSS (a short's sources name both nets);
+the routing script takes only a net's signal wiring off, which the supply
+nets do not have, so they are left as they are, but the list does not
+filter them out.
 The partition's stages before routing in the build folder are bank-route-5's,
 and their stamps predate later flow changes: a make of the partition at this
 commit placed it again (seen once; stopped at global route and the build
