@@ -28,7 +28,7 @@ B0_OVERLAY_SDC := $(wildcard constraints/$(LEVEL)_eco_test.sdc)
 # their nets, which are routed anew from the next round on; any left after
 # the last round stop the ECO.
 B0_ROUNDS_l1d_bank := 1 2 3
-B0_ROUNDS_l1d_top  := 1 2 3 4 5
+B0_ROUNDS_l1d_top  := 1 2 3 4 5 6
 B0_ROUNDS      := $(B0_ROUNDS_$(LEVEL))
 B0_ROUTE_TRIES := 1 2 3 4 5 6
 B0_ROUTED      := $(B0_BUILD)/6_2_b0_route_$(lastword $(B0_ROUNDS)).odb

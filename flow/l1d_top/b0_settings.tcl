@@ -45,7 +45,6 @@
 # larger driver does not mend.
 set b0_upper_rounds {1 2}
 set b0_split_rounds {3 4 5}
-set b0_setup_rounds {3 4 5}
 set b0_setup_margin 10
 set b0_split_wide_loads 7
 set b0_split_setup_room {4 -30 5 25}
@@ -57,6 +56,20 @@ set b0_clock_driver_rounds {4 5}
 # its 20th iteration; the nets of the violations left are routed anew in
 # round 2 (b0_eco.mk).
 set b0_route_end_iter {1 20}
+
+# Round 6. top-b0-9 ended round 5 with no pin over 100 ps but setup
+# -21.9 ps at SS on one path that only the capture mode times (rst_n
+# through sixteen buffers to g_region_rst[7].u_rst.u_reg, the ECO overlay):
+# round 4's setup repair had widened four of its buffers on round 3's
+# wires (+1.55 ps there), the cells moved, and their nets came back from
+# routing longer (place32092 59.2 ps, b0_slew_3_15 50.5 ps, BUFx12f).
+# Round 5's resizing found nothing more. Round 6 routes the nets of 40 um
+# or more on every path under +5 ps again on M5 and above, keeping their
+# cells and places, and repairs setup by threshold-voltage swaps alone.
+set b0_setup_rounds {3 4 5 6}
+set b0_setup_upper_rounds {6}
+set b0_setup_upper_slack 5.0
+set b0_setup_upper_length 40.0
 
 # Round 3 also makes the top's side of the partitions' pins fit their timing
 # models (b0_edit.tcl, Partition pins), as the A0 ECO stage does (its
@@ -74,7 +87,6 @@ set b0_pin_hold 0.0
 # The edit can repair setup by threshold-voltage swaps alone in the rounds
 # that b0_vt_swap_rounds names, which move no cell and cut no net: on the
 # trial of top-pin-1, round 4 reached +10.3 ps on the old wires and +4.3 ps
-# once its resized cells were routed again. top-b0-7 runs four rounds, as
-# top-b0-6 did; a fifth round of swaps alone did not fit its time and was
-# not run.
-set b0_vt_swap_rounds {}
+# once its resized cells were routed again. Round 6 is such a round (see
+# above).
+set b0_vt_swap_rounds {6}

@@ -37,6 +37,9 @@ if {![info exists b0_split_spread_loads]} { set b0_split_spread_loads 4 }
 if {![info exists b0_split_setup_room]} { set b0_split_setup_room {} }
 if {![info exists b0_setup_rounds]}  { set b0_setup_rounds $b0_split_rounds }
 if {![info exists b0_vt_swap_rounds]} { set b0_vt_swap_rounds {} }
+if {![info exists b0_setup_upper_rounds]} { set b0_setup_upper_rounds {} }
+if {![info exists b0_setup_upper_slack]}  { set b0_setup_upper_slack 0.0 }
+if {![info exists b0_setup_upper_length]} { set b0_setup_upper_length 40.0 }
 set upper_round [expr {$round in $b0_upper_rounds}]
 set split_round [expr {$round in $b0_split_rounds}]
 set setup_round [expr {$round in $b0_setup_rounds}]
@@ -376,6 +379,53 @@ dict for {name limit} $violators {
   }
 }
 puts $report "[dict size $upper] nets slow in their wires"
+
+# In b0_setup_upper_rounds, each net of at least b0_setup_upper_length um
+# of wire on a path under b0_setup_upper_slack ps of setup at SS is routed
+# again on M5 and above as well, with its cells, places and loads kept: a
+# long wire that a round's routing took round a crowded strip is mended by
+# the layer, where resizing its buffers moves them and cuts their nets
+# again.
+proc b0_routed_length {dbnet} {
+  set wire [$dbnet getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  set length 0
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} { continue }
+      incr length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+if {$round in $b0_setup_upper_rounds} {
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $b0_setup_upper_slack] {
+    lappend path_pins [[$path_end path] pins]
+  }
+  set setup_nets 0
+  foreach pins $path_pins {
+    foreach pin $pins {
+      set dbpin [sta::sta_to_db_pin $pin]
+      if {$dbpin eq "NULL" || ![$dbpin isOutputSignal]} { continue }
+      set dbnet [$dbpin getNet]
+      if {$dbnet eq "NULL" || [dict exists $upper [$dbnet getName]] || [$dbnet getSigType] eq "CLOCK"} { continue }
+      set length [b0_routed_length $dbnet]
+      if {$length >= $b0_setup_upper_length} {
+        dict set upper [$dbnet getName] $dbnet
+        incr setup_nets
+        puts $report [format "setup upper: %s, %.1f um" [$dbnet getName] $length]
+      }
+    }
+  }
+  puts $report "$setup_nets nets of $b0_setup_upper_length um or more on [llength $path_pins] paths under $b0_setup_upper_slack ps of setup, for M5 and above"
+}
 
 # -----------------------------------------------------------------------------
 # Driver sizes
