@@ -24,14 +24,14 @@ gds = "$build/l1d_top_b0/6_final.gds"
 
 # The edit resizes a clock buffer only where a clock net is over the limit
 # and all its loads are buffers of one cell, or gives a slow clock net's
-# driver the next larger cell in round 4. No round of the B0 edit of
-# top-route-16 mends a clock net (its change lists name no clock cell), so
-# nothing is excepted.
+# driver the next larger cell in rounds 4 and 5. No round of the B0 edit
+# of top-route-17 (top-b0-9) mends a clock net (its change lists name no
+# clock cell), so nothing is excepted.
 [frozen]
 start = "$build/l1d_top/6_final.odb"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
 except = []
-reason = "no clock cell is excepted: no round of the B0 edit of top-route-16 mends a clock net, so every clock cell keeps its master, place and connections"
+reason = "no clock cell is excepted: no round of the B0 edit of top-route-17 mends a clock net, so every clock cell keeps its master, place and connections"
 
 # -----------------------------------------------------------------------------
 # Modes
