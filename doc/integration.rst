@@ -9,9 +9,8 @@ partitions hold the tag and data SRAMs, and the top level holds the crossbar,
 the footprint prefetcher with its four history SRAMs, the L2 links and the
 configuration registers, 36 SRAMs in all. The chip sees only ``l1d_top``.
 
-The partition of the current RTL is signed off in revisions A0 and B0, and
-the top of the current RTL is signed off in A0 and not yet in B0 (section
-9.1).
+Both levels of the current RTL are signed off in revisions A0 and B0
+(section 9.1).
 
 1 Outline and layers
 ====================
@@ -608,9 +607,10 @@ partition's model (setup +5,915.9 ps at SS, hold +9.1 ps at FF) and flat
 over both levels (setup +5,899.3 ps at SS, hold +21.8 ps at SS and +5.5 ps
 at FF; top-route-17). All 20 chains shift their patterns through the A0
 netlists with no bit lost or flipped (top-route-17, ``make scan-sim``:
-18,042 bits compared); the partition's chains also in B0 (bank-route-6,
-build f, ``make scan-sim-b0``). The top's B0 is not signed off on the current
-RTL.
+18,042 bits compared), and through the B0 netlists of both levels
+(top-b0-9 and bank-route-6 build f, ``make scan-sim-b0``). In B0, flat
+shift setup is +5,899.7 ps at SS and hold +3.6 ps at FF with 10 ps of
+uncertainty (top-b0-9).
 
 8 Revisions A0 and B0
 =====================
@@ -655,12 +655,14 @@ differences are listed below.
    * - Top
      - SIGNOFF PASS, setup +15.1 ps at SS, hold +9.1 ps at FF, no pin
        over 150 ps; flat timing of both levels met (top-route-17)
-     - not signed off on the current RTL: the B0 of top-route-17
-       (top-b0-9) is being made again (section 9.1)
+     - SIGNOFF PASS, setup +8.3 ps at SS, hold +3.6 ps at FF
+       with 10 ps of uncertainty, no pin over 100 ps; flat timing of both
+       levels met (top-b0-9)
    * - Top changes
      - none
      - before B0: 650 of 53,576 instances (1.21%) flagged by the B0 rules
-       (``make check-b0`` on top-route-17)
+       (``make check-b0`` on top-route-17); top-b0-9: 131 cells added,
+       661 resized and 57 swapped, no clock cell among them
 
 The B0 rules are an SDC of their own read after each mode's SDC
 (``l1d_bank_b0.sdc``, ``l1d_top_b0.sdc``). Both levels keep A0's die area
@@ -687,21 +689,13 @@ over 150 ps, port skew 44.7 ps against 47.15 ps, DRC and LVS clean,
 setup and hold in every mode (setup +5.6 ps at SS, hold +5.5 ps at FF)
 and finds no slew, capacitance or fanout violator on any net at SS or FF;
 its four-state reset on the gate netlist, shares, B0 counts and clock
-insertion pass. The top's B0 on this A0 is not signed off.
-
-.. list-table:: Open items of the top
-   :header-rows: 1
-   :widths: 22 48 14 16
-
-   * - Item
-     - Figure
-     - Limit
-     - Run
-   * - Top, B0
-     - not signed off: the B0 edit of top-route-17 (top-b0-9, five rounds)
-       has not finished at this commit; sign-off and the B0 checks not run
-     - 0; 100 ps
-     - top-b0-9
+insertion pass. Its B0 (top-b0-9, six rounds of the B0 edit) reads
+SIGNOFF PASS (30 passed; setup +8.3 ps at SS, hold +3.6 ps at FF
+with 10 ps of uncertainty, no pin over 100 ps, the frozen check clean),
+and flat timing of both B0 levels meets setup (+5.8 ps) and hold (+3.6 ps
+at FF) in every mode with no net over 100 ps; its insertion (96.1 ps
+across levels), scan shift, four-state reset and shares pass. The top's
+B0 hand-off is not written (section 10).
 
 9.2 Other open items
 --------------------
@@ -717,11 +711,12 @@ The items below are open as well.
 - The repair at global route leaves ``scan_en`` under case analysis, so
   the ECO mends that tree's slow loads (top-route-12b).
 - The B0 edit of the top adds repeaters and repairs setup in its rounds 3
-  and 4; the B0 count script does not model the B0 transition limit in
-  repair.
-- Release 1.0 is not done: A0's flat timing fails, the top's B0 is not
-  signed off on the current A0, and no clean-checkout ``make signoff`` of
-  both revisions has run as one command.
+  to 5 and routes the long nets of its last setup misses on the upper
+  layers in round 6; the B0 count script does not model the B0 transition
+  limit in repair.
+- Release 1.0 is not done: no clean-checkout ``make signoff`` of both
+  revisions has run as one command, and the top's B0 hand-off is not
+  written.
 - Partition mutant 106 and top mutant 100 survive, each argued equivalent
   in the design review (findings F11 and F9; runs fn_bank2 and fn_top2).
 - The prefetcher has the limitations given in the plan, section 11, and a
@@ -735,7 +730,6 @@ The items below have no figure yet.
 
 - Hold at the ports with the chip's real drivers and loads, and any timing of
   the ``scan_en`` change between shift and capture.
-- A gate-level reset simulation of the top in B0.
 
 10 Hand-off files
 =================
@@ -778,6 +772,6 @@ Revision Hand-off state
 A0       Written for the partition from bank-route-6 build f and for the
          top from top-route-17 (summary PASS for both).
 B0       Written for the partition from the B0 of bank-route-6 build f
-         (summary PASS). None is written for the top, whose B0 is not
-         signed off on the current RTL.
+         (summary PASS). None is written yet for the top, whose B0
+         (top-b0-9) is signed off.
 ======== ===================================================================

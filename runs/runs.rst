@@ -440,3 +440,13 @@ record of each run follows the table, in a file of its own.
      - ECO passes 0 violations (one DRT-0206 net routed anew); sign-off clean
      - record runs/top-route-17.rst
      - a588b35 (RTL), 41ca529 (flow to detailed routing), 2f543c4 (ECO settings), 14bc3f1 (sign-off)
+   * - top-b0-9
+     - l1d_top
+     - B0 ECO on top-route-17 in six rounds (round 6 by hand with the stage's commands), final database and GDS; full sign-off (SIGNOFF PASS) and flat timing of both B0 levels met
+     - +8.3 at SS (flow, B0 rules); +8.3 at SS (sign-off); flat +5.8
+     - 0
+     - +3.6 at FF with 10 ps of uncertainty (flow); +3.6 at FF (sign-off); flat +3.6
+     - 0
+     - detailed routing 0 violations after rounds 2 to 6 (round 1, ended at its 20th iteration, left 4, routed anew in round 2); sign-off clean
+     - record runs/top-b0-9.rst
+     - 14bc3f1 to 16b3d2f (B0 edit and settings), 98216f9 (sign-off)

@@ -45,21 +45,21 @@ l1d_top,setup_slack_ns,0.015104
 l1d_top,synth_cells,27167
 l1d_top,timed_endpoints,59408
 l1d_top,wire_length_um,1.03676e+06
-l1d_top_b0,b0_changed_pct,1.63686
-l1d_top_b0,b0_moved_pct,0.17313
+l1d_top_b0,b0_changed_pct,1.55107
+l1d_top_b0,b0_moved_pct,0.175452
 l1d_top_b0,bench_hit_bytes_per_cycle,128
 l1d_top_b0,bench_hit_latency_cycles,7
 l1d_top_b0,bench_prefetch_under_load_pct,63
-l1d_top_b0,cell_area_um2,7652.24
+l1d_top_b0,cell_area_um2,8039.75
 l1d_top_b0,core_area_um2,154509
 l1d_top_b0,die_area_um2,158506
 l1d_top_b0,excepted_endpoints,84
 l1d_top_b0,exceptions,12
-l1d_top_b0,hold_slack_ns,0.003367
+l1d_top_b0,hold_slack_ns,0.003555
 l1d_top_b0,max_delays_ns,0.943
 l1d_top_b0,period_ns,0.943
-l1d_top_b0,power_mw,371.214
-l1d_top_b0,setup_slack_ns,0.009999
-l1d_top_b0,synth_cells,27138
-l1d_top_b0,timed_endpoints,59555
-l1d_top_b0,wire_length_um,1.03463e+06
+l1d_top_b0,power_mw,374.112
+l1d_top_b0,setup_slack_ns,0.008336
+l1d_top_b0,synth_cells,27167
+l1d_top_b0,timed_endpoints,59408
+l1d_top_b0,wire_length_um,1.03794e+06

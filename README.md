@@ -111,7 +111,21 @@ had failed setup by 13.6 ps on l2_req_ready into those registers, since
 its port budget reference, the mean clock arrival over every register of
 both levels, lies 15.3 ps after the top's own.
 
-The top's B0 is made again on top-route-17 (top-b0-9): see Open items.
+The top's B0 of the current RTL is signed off: top-b0-9
+(runs/top-b0-9.rst; `make LEVEL=l1d_top b0` on top-route-17 in six
+rounds, commits 14bc3f1 to 16b3d2f) reads SIGNOFF PASS in `signoff run
+signoff/l1d_top_b0.toml` (30 passed, at commit 98216f9; setup +8.3 ps
+at SS, hold +3.6 ps at FF with 10 ps of uncertainty, no pin over
+100 ps (worst 98.6 ps), port skew 45.0 ps, the frozen check
+finding no change to logic, ports, pins, outline or clock tree; 131 cells
+added, 661 resized and 57 swapped). On its data the project's own checks
+give: flat timing of both B0 levels met in every mode with the B0 rules
+(setup +5.8 ps at SS, hold +14.2 ps at SS and +3.6 ps at FF, no net over
+100 ps or its capacitance or fanout limit; CHECK PASS); insertion 483.2
+to 579.4 ps, 96.1 ps across levels (CHECK PASS); scan shift through all
+20 chains (18,042 bits, none wrong); four-state reset on the B0 gate
+netlists of both levels; shares (SLVT 12.04%, hold buffers 4.32%). The
+B0 hand-off of the top is not written.
 
 top-route-16 buffers the partition pins that the partition's sign-off does
 not cover (2,475 pins) before global routing. top-route-15, the first
@@ -168,11 +182,11 @@ The table gives each target with its figure, all of the current RTL.
 | DRC, LVS, l1d_bank | clean | pass, 0 router violations, A0 and B0 | bank-route-6, build f |
 | DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-17 (full sign-off) |
 | Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-17 (full sign-off) |
-| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong (top-route-17, A0) | `make scan-sim` and `scan-sim-b0` |
+| Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong, in A0 and B0 (top-route-17, top-b0-9) | `make scan-sim` and `scan-sim-b0` |
 | Four-state reset | no control output unknown | pass at both levels (RTL), on the partition's A0 and B0 sign-off netlists, and on the top's A0 sign-off netlist with the partition's (control outputs known from edge 4) | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f; `make reset-sim-gates-top` on top-route-17 |
 | Flat timing (both levels) | setup at SS, hold at SS and FF, no slew, capacitance or fanout violator | met in func, capture and shift: setup +5.6 ps at SS (u_bank3/ret_data[6]_reg to lsu_ret1_data[6]_reg), +7.3 ps inside the partitions; hold +21.8 ps at SS, +5.5 ps at FF; no violator on any net at SS or FF | `make check-flat` on top-route-17's sign-off data (CHECK PASS) |
-| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.21% top (650 of 53,576; top-route-17); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 135 added, 655 resized, 51 swapped in its change lists (top-b0-8, not signed off) | `make check-b0`; the B0 edit's change lists |
-| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | not signed off: flow's final report setup +6.2 ps at SS, hold +3.4 ps at FF, 8 pins on 3 nets over 100 ps (worst 152.2 ps) | top-b0-8 (flow, B0 of top-route-16) |
+| B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.21% top (650 of 53,576; top-route-17); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 131 added, 661 resized, 57 swapped in its change lists, no clock cell; sign-off 1.55% changed, 0.18% moved (top-b0-9) | `make check-b0`; the B0 edit's change lists |
+| B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | SIGNOFF PASS: setup +8.3 ps at SS, hold +3.6 ps at FF, no pin over 100 ps (worst 98.6 ps); flat over both B0 levels: setup +5.8 ps, hold +3.6 ps at FF, no net over 100 ps | top-b0-9 (full sign-off, 98216f9; `make check-flat-b0`) |
 | Die | at most 19,020 um2 partition, 158,510 um2 top | 167.72 x 113.40 um (19,019.9 um2); 704.75 x 224.91 um (158,505 um2) | bank-route-6 build f; top-route-17 |
 
 ## Open items
@@ -275,23 +289,18 @@ SIGNOFF PASS, 29 passed, setup +15.1 ps; `make check-flat` CHECK PASS in
 every mode, +5.6 ps, against -13.6 ps on top-route-16); the partition's
 views, the B0 finishing stage, the B0 GDS and the pictures redone by
 content stamps instead of dates (a new checkout had started the
-partition's views again).
+partition's views again); the top's B0 of the current RTL (top-b0-9:
+SIGNOFF PASS, no pin over 100 ps), with its flat timing, insertion, scan
+shift, four-state reset and shares.
 
 Open (sign-off misses also stand in signoff/pending with their figures):
 
-- The top's B0 is not signed off. top-b0-8 (`make LEVEL=l1d_top b0` on
-  top-route-16, runs/top-b0-8.rst) made a final database and GDS in four
-  rounds (setup +6.2 ps at SS, hold +3.4 ps at FF with 10 ps of
-  uncertainty, 0 router violations), and leaves 8 pins on 3 nets over the
-  100 ps limit at SS (worst 152.2 ps), two of them nets of round 3's own
-  repeaters; round 4 saw them and left them. They need a repair on the
-  routed database before the B0 sign-off, and then make check-flat-b0,
-  check-insertion-b0, scan-sim-b0, reset-sim-gates-top-b0 and the B0
-  hand-off. Its first round's detailed routing took 3 h 10 min and left a
-  short, which the B0 stage now sends to the next round (commit 5e1c7c4).
+- The top's B0 hand-off (`make handoff LEVEL=l1d_top REVISION=B0`) is not
+  written on top-b0-9; its round 6 ran by hand on the build folder with
+  the stage's commands (runs/top-b0-9.rst), and a `make LEVEL=l1d_top b0`
+  from an empty folder has not run on these commits.
 - `make signoff --record` has not run as one command from a clean
-  checkout, and `signoff run --release` and release 1.0 are not done:
-  A0's flat timing fails and the top's B0 is not signed off.
+  checkout, and `signoff run --release` and release 1.0 are not done.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
