@@ -55,6 +55,12 @@ early_top() {
     signoff run signoff/l1d_top.toml -j 4 --early build/l1d_top/1_synth.v --out build/signoff/ci_top_early
 }
 
+# ---- four-state reset of the RTL, and the lost reset seen to fail ------------
+reset_rtl() {
+    make --no-print-directory reset-sim &&
+    make --no-print-directory reset-sim-bad
+}
+
 # ---- each check seen to fail on a bad input ---------------------------------
 bad_cases() {
     make --no-print-directory ci-flow-bad &&
@@ -65,6 +71,7 @@ bad_cases() {
 check function_top function_top &
 check function_bank function_bank &
 check flow_top flow_top &
+check reset_rtl reset_rtl &
 wait
 check early_bank early_bank &
 check early_top early_top &
@@ -74,7 +81,7 @@ wait
 # ---- summary ----------------------------------------------------------------
 passed=0
 failed=0
-for name in function_top function_bank flow_top early_bank early_top bad_cases; do
+for name in function_top function_bank flow_top reset_rtl early_bank early_top bad_cases; do
     if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
     else

@@ -114,13 +114,19 @@ elif args.front == "yosys":
     script = [f"read_liberty -lib {path}" for path in libraries]
     script.append(f"read_slang --threads {args.threads} --top {args.level} {' '.join(rtl)}")
     script.append("proc")
+    # proc gives a nested branch an undefined input for the case that its
+    # enclosing condition already excludes; with that condition unknown the
+    # constant, not the design's state, would make the result unknown.
+    # Synthesis drops such inputs, and so does this front. -keepdc keeps
+    # every other unknown bit as the RTL computes it.
+    script.append("opt_expr -mux_undef -keepdc")
     script.append(f"write_verilog -noattr {work / 'elaborated.v'}")
     (work / "elaborate.ys").write_text("\n".join(script) + "\n")
     result, front_time = run(["yosys", "-q", "-s", str(work / "elaborate.ys")], "elaborate.log")
     if result.returncode:
         fail("Yosys cannot elaborate the RTL", (work / "elaborate.log").read_text()[-3000:])
     design_sources = [str(work / "elaborated.v")]
-    label = "RTL through Yosys (read_slang, proc)"
+    label = "RTL through Yosys (read_slang, proc, opt_expr -mux_undef)"
 else:
     design_sources = rtl
     label = "RTL"
