@@ -130,6 +130,7 @@ $(B)/place.sha: $(B)/4_1_global_place.odb FORCE
 
 $(B)/4_place.odb: $(B)/place.sha
 	$(call or_stage,$(FLOW_DIR)/scripts/place.tcl,4_place)
+	@echo "place: $(LEVEL) timing on placement's wire estimate with ideal clocks; the clock tree, global routing and ECO stages repair it, and 6_final's report gives the level's figures"
 	@cat $(B)/reports/4_place_timing.txt
 
 # -----------------------------------------------------------------------------
