@@ -714,9 +714,11 @@ The items below are open as well.
   to 5 and routes the long nets of its last setup misses on the upper
   layers in round 6; the B0 count script does not model the B0 transition
   limit in repair.
-- Release 1.0 is not done: no clean-checkout ``make signoff`` of both
-  revisions has run as one command, and the top's B0 hand-off is not
-  written.
+- Release 1.0 is not done: ``make signoff`` has not run here as one
+  command. From an empty build folder, the partition's A0 and B0 with
+  both their sign-offs and the top's A0 to GDS were made with the figures
+  of the signed-off runs (run clean-1); the top's B0 and the top's
+  sign-offs were not made there. The top's B0 hand-off is not written.
 - Partition mutant 106 and top mutant 100 survive, each argued equivalent
   in the design review (findings F11 and F9; runs fn_bank2 and fn_top2).
 - The prefetcher has the limitations given in the plan, section 11, and a

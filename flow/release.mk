@@ -17,7 +17,10 @@
 # Revision B0 of each level is made by its ECO from that level's A0
 # database, the partition first, and signed off by its own configuration,
 # whose build folder is given to the command (-D build). It is not part of
-# CI: A0 takes about four hours on 8 threads, and B0 about three more.
+# CI. From an empty build folder (run clean-1) the partition's A0 took 44
+# minutes and its B0 27, the top's A0 3 h 24 min at the default threads;
+# the top's B0 takes about three to four hours by top-b0-9's round times,
+# and each sign-off run 25 minutes (partition) to 1.5 hours (top).
 SIGNOFF_OUT     ?= $(BUILD)/signoff
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt

@@ -450,3 +450,13 @@ record of each run follows the table, in a file of its own.
      - detailed routing 0 violations after rounds 2 to 6 (round 1, ended at its 20th iteration, left 4, routed anew in round 2); sign-off clean
      - record runs/top-b0-9.rst
      - 14bc3f1 to 16b3d2f (B0 edit and settings), 98216f9 (sign-off)
+   * - clean-1
+     - l1d_bank, l1d_top
+     - both levels from an empty build folder with the targets that make signoff calls: the partition to GDS, views, B0 and both sign-offs (SIGNOFF PASS, 28 and 29 passed) with its own checks; the top to GDS with shares and B0 counts; every figure equal to bank-route-6 build f's, top-route-16's and top-route-17's
+     - partition +7.3 at SS (sign-off), B0 +13.1; top final +15.10 (flow)
+     - 0
+     - partition +5.5 at FF (sign-off), B0 +4.9; top final +10.01 (flow)
+     - 0
+     - detailed routing 0 violations at both levels; partition sign-off clean
+     - record runs/clean-1.rst
+     - 1ddff96

@@ -43,7 +43,7 @@ when it is missing.
 | `make abstract LEVEL=l1d_bank` | the partition's abstract LEF and a Liberty view for each corner, each in a session of its own, from the routed database (`ABSTRACT_STAGE=4_place` for an early top); a second session of each corner writes the inputs' setup and hold margins with the SDC's derates, which write_timing_model leaves out (flow/scripts/view_checks.tcl) |
 | `make handoff LEVEL=...` | the hand-off views of a level in build/handoff/LEVEL: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the summary of the level's sign-off run (it fails without that run's report), and a manifest of hashes |
 | `make handoff LEVEL=... REVISION=B0` | the same views of revision B0 in build/handoff/LEVEL_b0, from the builds of `make b0` and `make b0-abstract`, each mode's SDC with the B0 rules appended; it fails where `make b0` has not run |
-| `make signoff` | outside CI: both levels to GDS in A0 and B0, `signoff run` on all four configurations, then the project's own scripts below (the B0 variants too), with a summary in build/signoff/summary.txt; not yet run in this form |
+| `make signoff` | outside CI: both levels to GDS in A0 and B0, `signoff run` on all four configurations, then the project's own scripts below (the B0 variants too), with a summary in build/signoff/summary.txt; its steps one level at a time, and not the whole command, have run here from an empty build folder (run clean-1, below) |
 | `make scan-sim LEVEL=...` | scan shift simulation of a level's final netlist through every chain (at the top, the partitions' chains too); `scan-sim-bad` cuts a link and must fail |
 | `make check-shares LEVEL=...` | SLVT share of cells, hold-buffer share of cell area and utilization; `check-shares-bad` must fail |
 | `make b0 LEVEL=...` | revision B0 by timing ECO from the level's routed A0 database: transition repair to 100 ps, hold with 10 ps of uncertainty, rerouting, final views and GDS in build/LEVEL_b0; the top times the partition's B0 views and merges its B0 GDS |
@@ -52,7 +52,7 @@ when it is missing.
 | `make check-flat` | flat timing of the whole hierarchy in sta from each level's final netlist and SPEF: setup at SS, hold at SS and FF, and the slew, capacitance and fanout violators of every net (the nets across the partition boundary included), every mode; `check-flat-bad` must fail |
 | `make check-insertion` | clock insertion from the clk port to every register and SRAM clock pin, flat at SS with derate, and skew within each partition and across levels; `check-insertion-bad` must fail |
 | `make check-flat-b0`, `make check-insertion-b0`, `make scan-sim-b0 LEVEL=...` | the same checks on revision B0: both levels' B0 sign-off netlists and parasitics, each mode's SDC with the B0 rules; the B0 netlists with A0's chain lists |
-| `make reset-sim` | four-state Icarus simulation of both levels: no control output unknown after reset; `reset-sim-bad` drops a reset and must fail |
+| `make reset-sim` | four-state Icarus simulation of both levels: no control output unknown after reset; `reset-sim-bad` drops a reset and must fail (both in `make ci`) |
 | `make model` | the two Murphi models of the protocol and the pipeline (outside CI) |
 | `signoff run signoff/l1d_bank.toml` | the full sign-off of a level |
 
@@ -85,6 +85,17 @@ every RTL file of the design: after a588b35 its reports no longer matched
 the RTL, and the top's sign-off failed its levels check on them. Both
 partition sign-offs ran again on the current files (at commit 336b434,
 same layout) and read SIGNOFF PASS with the figures above.
+
+A build from an empty folder gives the same design (run clean-1,
+runs/clean-1.rst, at commit 1ddff96, with the targets that `make signoff`
+calls, one level at a time): the partition's A0 and B0 come out with
+build f's stage figures, read SIGNOFF PASS in both sign-offs (28 and 29
+passed) with every recorded figure unchanged in runs/signoff.csv, and pass
+scan shift, shares, B0 counts and four-state reset on RTL and gates; the
+top's A0 comes out with top-route-16's figures up to detailed routing and
+top-route-17's after its ECO (final setup +15.10 ps, hold +10.01 ps), with
+the same shares and B0 counts. The top's sign-off on that build, its B0
+and the checks that read the top's sign-off data did not run in clean-1.
 
 The top of the current RTL is signed off in A0: top-route-17
 (runs/top-route-17.rst; RTL of a588b35, the signed-off partition, the
@@ -183,7 +194,7 @@ The table gives each target with its figure, all of the current RTL.
 | DRC, LVS, l1d_top | clean | pass, 0 router violations | top-route-17 (full sign-off) |
 | Equivalence, gate simulation | pass | pass at both levels | bank-route-6 build f (A0 and B0); top-route-17 (full sign-off) |
 | Scan shift | no bit lost or flipped | partition: 4 chains, 1,026 bits compared, none wrong, in A0 and B0 (bank-route-6 build f); top: all 20 chains, 18,042 bits compared, none wrong, in A0 and B0 (top-route-17, top-b0-9) | `make scan-sim` and `scan-sim-b0` |
-| Four-state reset | no control output unknown | pass at both levels (RTL), on the partition's A0 and B0 sign-off netlists, and on the top's A0 sign-off netlist with the partition's (control outputs known from edge 4) | `make reset-sim`; `make reset-sim-gates` and `reset-sim-gates-b0` on bank-route-6 build f; `make reset-sim-gates-top` on top-route-17 |
+| Four-state reset | no control output unknown | pass at both levels (RTL: partition's load answered at cycle 18, top's control outputs known from edge 4 and its load answered at cycle 32), on the partition's A0 and B0 sign-off netlists, and on the top's A0 and B0 sign-off netlists with the partition's (control outputs known from edge 4) | `make reset-sim` in `make ci` (commit 6afd25e) and run clean-1; `make reset-sim-gates` and `reset-sim-gates-b0` on run clean-1's partition; `make reset-sim-gates-top` on top-route-17, `-top-b0` on top-b0-9 |
 | Flat timing (both levels) | setup at SS, hold at SS and FF, no slew, capacitance or fanout violator | met in func, capture and shift: setup +5.6 ps at SS (u_bank3/ret_data[6]_reg to lsu_ret1_data[6]_reg), +7.3 ps inside the partitions; hold +21.8 ps at SS, +5.5 ps at FF; no violator on any net at SS or FF | `make check-flat` on top-route-17's sign-off data (CHECK PASS) |
 | B0 counts (R10) | at most 5% of instances | before B0: 0.93% bank (261 of 27,923; bank-route-6 build f), 1.21% top (650 of 53,576; top-route-17); as made by B0: bank 1.04% changed (3 added, 286 resized, 1 swapped), 0.08% moved (build f); top 131 added, 661 resized, 57 swapped in its change lists, no clock cell; sign-off 1.55% changed, 0.18% moved (top-b0-9) | `make check-b0`; the B0 edit's change lists |
 | B0, l1d_top (10 ps hold uncertainty, 100 ps transition) | setup, hold at least 0; 100 ps | SIGNOFF PASS: setup +8.3 ps at SS, hold +3.6 ps at FF, no pin over 100 ps (worst 98.6 ps); flat over both B0 levels: setup +5.8 ps, hold +3.6 ps at FF, no net over 100 ps | top-b0-9 (full sign-off, 98216f9; `make check-flat-b0`) |
@@ -293,14 +304,26 @@ partition's views again); the top's B0 of the current RTL (top-b0-9:
 SIGNOFF PASS, no pin over 100 ps), with its flat timing, insertion, scan
 shift, four-state reset and shares.
 
+Also closed since top-b0-9: the four-state reset simulation of the RTL
+(`make reset-sim`), which passes at both levels again and runs in `make
+ci` with its bad case (commit 6afd25e); the placement stage's timing
+summary in make's output, now headed as the wire estimate that later
+stages repair (commit 1ddff96); a build from an empty folder of the
+partition's A0 and B0 with both sign-offs, and of the top's A0 to GDS,
+equal to the signed-off runs (clean-1).
+
 Open (sign-off misses also stand in signoff/pending with their figures):
 
 - The top's B0 hand-off (`make handoff LEVEL=l1d_top REVISION=B0`) is not
   written on top-b0-9; its round 6 ran by hand on the build folder with
   the stage's commands (runs/top-b0-9.rst), and a `make LEVEL=l1d_top b0`
   from an empty folder has not run on these commits.
-- `make signoff --record` has not run as one command from a clean
-  checkout, and `signoff run --release` and release 1.0 are not done.
+- `make signoff` has not run as one command on this machine. Run clean-1
+  made both levels' A0, the partition's B0 and the partition's two
+  sign-offs from an empty build folder, with the figures of the signed-off
+  runs; the top's B0 from an empty folder, the top's two sign-offs on such
+  a build and the checks that read them have not run there. `signoff run
+  --release` and release 1.0 are not done.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
   resistance-aware global routing the return data closes with +30.4 ps at
@@ -324,7 +347,11 @@ of triggers with a full ART loses footprints (63% on the bench's default
 seed, run h_mut_so_top). A replay now waits one cycle more, and a bank replays at most once
 every four cycles. The four-state reset simulation elaborates the RTL with
 Yosys first, because Icarus 13 cannot compile a variable index into an
-inner packed dimension. The B0 script counts hold at 10 ps of uncertainty
+inner packed dimension; it then drops the undefined multiplexer inputs
+that Yosys's proc gives a nested branch for the case its enclosing
+condition excludes (opt_expr -mux_undef -keepdc), as synthesis does, so an
+unknown condition still gives an unknown result wherever the two branches
+differ. The B0 script counts hold at 10 ps of uncertainty
 from each mode's SDC and does not model the B0 transition limit in repair.
 In rounds 1 and 2 the B0 edit sends a partition's first output net, not the
 slow one, to the upper layers when the slow net's driver is a partition
@@ -336,11 +363,7 @@ violations can include VDD and VSS (a short's sources name both nets);
 the routing script takes only a net's signal wiring off, which the supply
 nets do not have, so they are left as they are, but the list does not
 filter them out.
-The partition's stages before routing in the build folder are bank-route-5's,
-and their stamps predate later flow changes: a make of the partition at this
-commit placed it again (seen once; stopped at global route and the build
-folder restored), giving databases that differ from bank-route-5's in
-content though not in their reports, so a build from a clean checkout is
-not shown to reproduce bank-route-5 bit for bit. The top's stages of
-top-route-16 were all made from synthesis on, in a build folder that held
-top-route-15.
+Run clean-1 shows that a build from an empty folder reproduces the
+partition's A0 and B0 and the top's A0 figure for figure (the stage
+reports, and the partition's recorded sign-off figures); it does not
+compare the databases bit for bit.
