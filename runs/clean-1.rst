@@ -100,7 +100,13 @@ On 6_final.odb: ``make check-shares LEVEL=l1d_top`` CHECK PASS (SLVT
 LEVEL=l1d_top`` CHECK PASS (650 of 53,576, 1.21%).
 
 ``signoff run signoff/l1d_top.toml -j 14 --out build/signoff/l1d_top
---record`` started on this build at 19:31 (UTC) and had not finished when this record was written; its figures are not part of clean-1.
+--record`` started on this build at 19:31 (UTC) and had not ended when
+the session stopped at 20:50, so it gave no verdict. By then 20 groups
+had passed and none had failed, among them slack (54 of 54 items),
+corners (14 of 14), electrical (19 of 19), DRC, LVS, equivalence, gate
+simulation and grid; three were not applicable (rebuilt, frozen,
+antenna). The groups after grid did not run, and runs/signoff.csv was not
+written by it.
 
 Not run in this record: the top's B0 (``make LEVEL=l1d_top b0``, about
 three to four hours in top-b0-9's six rounds), its sign-off, and the

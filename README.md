@@ -94,8 +94,10 @@ passed) with every recorded figure unchanged in runs/signoff.csv, and pass
 scan shift, shares, B0 counts and four-state reset on RTL and gates; the
 top's A0 comes out with top-route-16's figures up to detailed routing and
 top-route-17's after its ECO (final setup +15.10 ps, hold +10.01 ps), with
-the same shares and B0 counts. The top's sign-off on that build, its B0
-and the checks that read the top's sign-off data did not run in clean-1.
+the same shares and B0 counts. The top's A0 sign-off on that build did
+not end before the session stopped (20 groups passed, slack 54 of 54 and
+DRC and LVS among them, none failed, no verdict); its B0 and the checks
+that read the top's sign-off data did not run in clean-1.
 
 The top of the current RTL is signed off in A0: top-route-17
 (runs/top-route-17.rst; RTL of a588b35, the signed-off partition, the
@@ -322,7 +324,8 @@ Open (sign-off misses also stand in signoff/pending with their figures):
   made both levels' A0, the partition's B0 and the partition's two
   sign-offs from an empty build folder, with the figures of the signed-off
   runs; the top's B0 from an empty folder, the top's two sign-offs on such
-  a build and the checks that read them have not run there. `signoff run
+  a build (the A0 one ended without a verdict) and the checks that read
+  them have not run there. `signoff run
   --release` and release 1.0 are not done.
 - A register stage on the bank-to-return crossing (hit latency 8) was
   built and reviewed on a side branch and is not adopted: with
